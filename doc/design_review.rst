@@ -1,0 +1,104 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+worked concrete cases through it. Each row is a fault that a case showed, with
+the fix that the specification now carries and the test or run that covers it.
+Bench runs are named by their plusargs in ``design.json``. R14 to R17 came from a
+second reading of the plan against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Synchronous resets behind clock gates that open only on a write: from an all-X start the control registers never see an edge and ``m_axis_tvalid`` stays X; a compute reset in mid-frame leaves enable, ``W`` and the origin at their old values.
+     - high
+     - Every clock-gate enable includes its domain's synchronized reset; the minimum reset length counts one gated edge.
+     - four-state run (``make fourstate``); bench ``test=reset_compute`` (every register read back at its default)
+   * - R2
+     - The frame-end clamp uses frame N's ``W``, and frame N+1 copies a larger ``W`` written meanwhile, so with the beam near column 250 the window leaves the frame.
+     - high
+     - Center and manual origin unclamped; each frame copies ``W`` and origin together at its first beat and clamps with its own ``W``.
+     - bench ``test=centroid`` (``W`` written in each cycle 20 to 34 after a last beat, beam near the edge, also under the floor)
+   * - R3
+     - A compute reset just after the node took a read loses it; no response ever comes and after four such resets the node refuses every read.
+     - high
+     - The ring node answers every request outstanding at a compute reset with an error response and clears the count.
+     - bench ``test=reset_compute`` (``rst_n`` asserted in each ring cycle between a read's acceptance and its response)
+   * - R4
+     - At ``W = 256`` the last write of an even crop row and the first read of the next odd row fall on the same edge of the single-port bin SRAMs.
+     - high
+     - Bin SRAM reads and writes at one pipeline edge, 2 x 2 sums one cycle later.
+     - bench ``test=crop`` (distinct values in columns 0 to 7 and 248 to 255 of every row)
+   * - R5
+     - A start of frame in the first cycle after ``rst_n`` rises is ignored, since the framer's reset ends two edges later.
+     - medium
+     - The specification names the end of each reset and the first accepted transfer (edge ``E0+2`` and ``R0+2``).
+     - bench ``test=reset_both`` (transfers at the first accepted edge and one edge earlier)
+   * - R6
+     - Seven closure stages in map read, gain and interpolation give a pixel latency of 30 and an origin at cycle 31.
+     - medium
+     - Radix-8 centroid divider; at most four added stages up to the end of interpolation and two in the centroid.
+     - RTL assertion in ``fcp`` (active in every run); bench figure ``latency_cycles``
+   * - R7
+     - A frame starting between the two floor writes copies a floor never written; the two halves of the center can be read across an update.
+     - medium
+     - ``FLOOR_HI`` held until ``FLOOR_LO``; reading ``CENTER_X`` copies ``cy`` for ``CENTER_Y``.
+     - bench ``test=centroid``
+   * - R8
+     - The size table added to 57,000 cells, and hold buffers on 1,436 SRAM inputs could add thousands more.
+     - medium
+     - One tile table pick per beat; SRAM hold met by clock offset and one delay per shared bus; the size is corrected, never padded.
+     - first synthesis cell count in ``runs/``; placed and hold-buffer counts recorded
+   * - R9
+     - The bin SRAMs draw about 3.1 mW each at ``W = 256`` against 1 mW assumed, and a grid sized for 1 mW fails the drop limit there.
+     - medium
+     - Grid sized for about 7 mW at each map macro and 4 mW at each bin macro, M9 straps over every macro.
+     - sign-off ``ir`` at the slow corner on the workload
+   * - R10
+     - Supply straps on M5, a signal layer.
+     - medium
+     - No supply strap on M3 to M7.
+     - floorplan check in CI (``make check-floorplan``)
+   * - R11
+     - A map read while streaming collides with the mask read; a disable gate that closes before the last frame drains freezes it; map SRAM clocks behind the pipeline gate never see the commit.
+     - medium
+     - Map access and gain writes only while drained, refused with an error otherwise; pipeline gate closes after drain; a clock gate for each SRAM.
+     - bench ``test=ring``
+   * - R12
+     - An auto-incrementing map window puts a refused and retried write in the wrong word.
+     - medium
+     - Sixteen window addresses and a command register.
+     - bench ``test=ring``
+   * - R13
+     - Gating the bin and square-root lanes by crop row freezes the last binned row when the window ends at row 255.
+     - medium
+     - Gate enables follow the stage valid bits.
+     - bench ``test=crop`` (origin at ``256 - W``)
+   * - R14
+     - The ring node saw the compute reset through a flag cleared asynchronously, which fell at any phase of ``ring_clk``, so flops deciding one request could disagree and a read could vanish.
+     - high
+     - The ring side sees the compute reset only through an ordinary two-flop ``ring_clk`` synchronizer, and every outstanding request is answered with an error when it arrives.
+     - bench ``test=reset_compute``; sign-off ``crossings``
+   * - R15
+     - Clocking the SRAMs later than the registers that feed them makes their 50 ps input hold worse (-63 ps at 40 ps of offset).
+     - medium
+     - SRAM clock pins clocked earlier than their source registers, the offset bounded by fast-corner hold and slow-corner setup.
+     - clock tree stage record in ``runs/``; sign-off hold at the fast corner
+   * - R16
+     - After a compute reset a map command is accepted while the earlier writes were refused, writing a default row; a ``FLOOR_LO`` accepted with ``FLOOR_HI`` refused sets a wrong floor.
+     - medium
+     - ``MAP_CMD`` and ``FLOOR_LO`` are refused with an error unless their earlier writes arrived since the last command; the master waits for earlier responses.
+     - bench ``test=ring`` and ``test=reset_compute``
+   * - R17
+     - A write accepted and then lost at a compute reset was silent, yet reset does not restore SRAM contents.
+     - medium
+     - Every request, writes too, gets a response once carried out; those outstanding at a compute reset get an error; requests unanswered at a ring reset are repeated by the master.
+     - bench ``test=reset_compute`` and ``test=reset_ring``

@@ -1,0 +1,501 @@
+=====================================================
+Frame conditioning pipeline (fcp): specification
+=====================================================
+
+The frame conditioning pipeline takes one 256 x 256 frame of photon counts from
+the sensor deserializer, corrects every pixel for gain, fills masked pixels by
+interpolation, measures the beam center, crops a square window around the center
+of the previous frame, bins the window 2 x 2 and sends the variance-stabilized
+bins to the frame compressor. It is one flat hard macro in ASAP7, clocked at
+1.125 GHz, with about 50,000 placed standard cells and seven SRAM macros.
+Settings, gain tables and maps are loaded over a daisy-chained register ring
+that runs on its own 200 MHz clock.
+
+The ports, the register ring protocol and the registers are given in the
+interface document (*Frame conditioning pipeline: interface*). This document
+gives the arithmetic, the framing, the pipeline, the clocks and resets and the
+physical plan. Every rule here is bit-exact; the reference model in
+``model/fcp_model_pkg.sv`` implements them at frame level and the testbench
+compares the block against it.
+
+Normal operation
+================
+
+A frame is 8,192 beats on ``s_axis``, 32 beats (one row) after another, each beat
+carrying eight 16-bit counts. Row ``r`` beat ``b`` carries columns ``8b`` to
+``8b+7`` in lanes 0 to 7 (lane ``l`` in bits ``16l+15:16l``). The sensor is
+four tiles of 64 columns, and beat ``b`` lies in tile ``b / 8``, so the eight
+lanes of a beat always share one tile. At least 32 idle cycles follow the last
+beat, so frames arrive every 8,224 cycles or more (137,000 frames/s).
+
+For every frame the block
+
+1. multiplies each count by the flat-field factor that its gain code selects,
+2. replaces each masked pixel by the interpolation of its nearest measured
+   neighbours in the same row,
+3. sums the conditioned frame with column and row weights, and at the frame end
+   computes the beam center and from it the crop origin of a later frame,
+4. crops a window of ``W x W`` pixels at the origin copied when the frame started,
+   forms 2 x 2 bin sums and counts of measured pixels, and
+5. sends ``2*sqrt(S + 3/8)`` of each bin sum, four bins a beat, with the counts.
+
+The pipeline is free running. Every stage advances every cycle, nothing stalls,
+and so every latency is fixed. There is no back pressure at either stream.
+
+Numbers
+=======
+
+All values are unsigned. ``Um.n`` is a fixed-point number with ``m`` integer and
+``n`` fraction bits. "Round half to even" (RNE) of a value ``x / 2^k`` means
+``q = floor(x / 2^k)`` plus one when the remainder is more than half, or exactly
+half and ``q`` is odd.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - bits
+     - range
+   * - input count ``c``
+     - U16
+     - 16
+     - 0 to 65,535
+   * - flat-field factor ``g``
+     - U1.11
+     - 12
+     - 0 to 4095/2048
+   * - conditioned pixel ``p``
+     - U16.2 (quarter counts)
+     - 18
+     - 0 to 262,143
+   * - bin sum ``n``
+     - U18.2 (quarter counts)
+     - 20
+     - 0 to 1,048,572
+   * - output value
+     - U11.5
+     - 16
+     - 0 to 32,768
+   * - beam center ``cx``, ``cy``
+     - U8.4
+     - 12
+     - 0 to 4,080
+
+Gain correction
+===============
+
+Each tile ``t`` has a table of 16 factors ``G[t][0..15]`` (U1.11), held in
+registers. The gain map gives every pixel a 4-bit code ``e``. The corrected
+pixel is
+
+``p = min(RNE(c * G[t][e] / 2^9), 2^18 - 1)``
+
+The product ``c * G`` is U17.11 (28 bits). Dropping nine fraction bits with RNE
+gives quarter counts, and the result saturates at 262,143 (65,535.75 counts).
+Example: ``c = 1000``, ``G = 0x0C01`` (1.50049) gives ``c*G = 3,073,000``,
+``/512 = 6001.95``, so ``p = 6002`` (1500.5 counts). With ``G = 0x0FFF`` every
+count from 32,776 up saturates.
+
+Interpolation of masked pixels
+==============================
+
+The mask map marks pixels with no valid measurement (dead pixels and the gaps
+between tiles). A measured pixel keeps ``p``. A masked pixel at column ``x`` is
+replaced by a value from the nearest measured pixels to its left and right in
+the same row and frame, searched over at most ``REACH`` columns each way
+(``REACH`` is a top-level parameter, 4 to 8, planned 6).
+
+Let ``L`` be the nearest measured column in ``x-REACH .. x-1`` and ``R`` the
+nearest in ``x+1 .. x+REACH``; columns outside 0 to 255 do not exist. With
+``dl = x - L`` and ``dr = R - x``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - found
+     - value
+   * - both
+     - ``RNE((p[L]*dr + p[R]*dl) / (dl + dr))``, with division by ``dl + dr`` (2 to ``2*REACH``) rounded half to even
+   * - left only
+     - ``p[L]``
+   * - right only
+     - ``p[R]``
+   * - neither
+     - 0
+
+The neighbours are the corrected values ``p`` of measured pixels only. A masked
+neighbour is never used, even after its own interpolation. The numerator is
+below ``2^22`` and the result is never larger than ``max(p[L], p[R])``, so it
+fits 18 bits. Example with ``REACH = 6``: columns 63 and 64 masked, ``p[62] = 400``,
+``p[65] = 1001``, gives ``(400*2 + 1001*1)/3 = 600.33`` at column 63 (600) and
+``(400*1 + 1001*2)/3 = 800.67`` at column 64 (801). A quotient of exactly
+``k + 1/2`` goes to the even neighbour: ``(5*1 + 8*1)/2 = 6.5`` gives 6.
+
+The search never crosses a row end. When a frame is cut short by a framing
+error (see Framing), the last accepted beat has no right-hand neighbour beat,
+and columns beyond it are out of reach.
+
+Beam center and crop origin
+===========================
+
+Over the whole conditioned frame (all 65,536 pixels, masked ones with their
+interpolated values) the block forms
+
+- ``S = sum p`` (34 bits),
+- ``Sx = sum p * x`` and ``Sy = sum p * y`` for column ``x`` and row ``y`` (42 bits each).
+
+At the end of a complete frame (see Framing) it decides:
+
+- If ``S = 0`` or ``S >> 2`` is below the frame's copy of the floor (a 32-bit
+  count in whole photons), the center and the tracked origin keep their values
+  and the status bit ``under_floor`` is set.
+- Otherwise ``cx = floor(16*Sx/S)`` and ``cy = floor(16*Sy/S)`` (U8.4, 1/16 pixel,
+  truncated) become the center, ``under_floor`` is cleared, and the tracked origin
+  becomes ``ox = clamp(floor(cx/16) - W/2, 0, 256 - W)`` and likewise ``oy``, with
+  the crop size ``W`` in the registers at that cycle.
+
+The center itself is never clamped. The frame count increments at every
+complete frame, whatever the floor decides. An aborted frame changes none of
+these.
+
+Example: a uniform frame of ``p = 4`` gives ``S = 262,144``, ``Sx = 4 * 256 *
+32,640 = 33,423,360``, so ``cx = floor(16 * 127.5) = 2040`` (127.5 pixels).
+With ``W = 64`` the tracked origin is ``127 - 32 = 95`` in each axis.
+
+Frame settings
+==============
+
+Each frame copies its settings together when its first beat is checked: crop
+size ``W``, the origin, and the floor. The origin is the tracked origin when
+tracking is on (``CTRL.track``), and the manual origin otherwise. The frame
+then clamps its origin with its own ``W`` to ``min(o, 256 - W)`` in each axis,
+so a window can never leave the frame, whatever was written in the frame gap.
+A setting written while a frame is in flight, or a tracked origin computed
+then, is used from the next frame on. The copy is readable as ``APPLIED``.
+
+The new tracked origin is written at most 30 cycles after the frame's last beat
+is at the pins, before the next frame can start (at least 33 cycles after it),
+so with tracking on, frame ``N+1`` crops around the center of frame ``N``.
+An assertion in the RTL checks this deadline in every simulation.
+
+Crop and binning
+================
+
+The crop window of a frame is rows ``oy .. oy+W-1`` and columns
+``ox .. ox+W-1``, with ``W = 16*(k+1)`` for the crop code ``k`` (0 to 15) and any
+origin. Crop row ``i`` is frame row ``oy + i``. Bin ``(u, v)``, for binned row
+``u`` and bin column ``v`` in ``0 .. W/2-1``, covers the pixels at rows
+``oy+2u`` and ``oy+2u+1`` and columns ``ox+2v`` and ``ox+2v+1``:
+
+- ``n`` is the sum of their four conditioned values (quarter counts, 20 bits),
+- ``m`` is the number of them that are measured (not masked), 0 to 4.
+
+The output value of a bin is ``round(sqrt(512*(2n + 3)))``, which is
+``2*sqrt(n/4 + 3/8)`` in U11.5. The square root is rounded to nearest. Ties
+cannot occur, since ``k + 1/2`` squared is never an integer. For ``n = 0`` the
+value is 39 (``sqrt(1536) = 39.19``, 1.219), for ``n = 4`` (one count) 76
+(2.375), and for the largest sum, ``n = 1,048,572``, 32,768 (1024.0).
+
+Output stream
+=============
+
+A frame produces ``W/2`` binned rows of ``W/8`` beats, four bins a beat, in
+row order. Beat ``j`` of binned row ``u`` carries bins ``4j .. 4j+3``, the
+leftmost in ``m_axis_tdata[15:0]``. ``m_axis_tuser[3q+2:3q]`` is the count ``m``
+of bin ``4j+q``, ``m_axis_tuser[12]`` marks the first beat of the frame
+(``u = 0``, ``j = 0``), and ``m_axis_tlast`` marks the last beat of each binned
+row (``j = W/8-1``). At ``W = 256`` a frame gives 4,096 beats.
+
+The beats of binned row ``u`` leave while crop row ``2u+1`` arrives, so the
+output stream has the input's rhythm: ``W/8`` consecutive beats a binned row,
+then a pause.
+
+Framing
+=======
+
+The framer checks every cycle at the input register. A beat is a cycle with
+``s_axis_tvalid`` high. While the block is idle (no frame in progress):
+
+- a beat with ``tuser`` high starts a frame if ``CTRL.enable`` is 1 at that
+  cycle; while ``CTRL.enable`` is 0 every beat is ignored,
+- a beat with ``tuser`` low is a stray beat; it is dropped and counted.
+
+A started frame expects 8,192 consecutive beats, with ``tlast`` high on exactly
+beats 31, 63, ..., 8191, and ``tuser`` high on beat 0 alone. After beat 8,191
+the frame is complete and the block is idle again. The first cycle that breaks
+these rules at position ``q`` (the index the beat would have) aborts the frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at position ``q``
+     - outcome
+   * - no beat (``tvalid`` low)
+     - aborted; the block is idle from the next cycle
+   * - ``tlast`` missing, or ``tlast`` early
+     - aborted; this beat is dropped
+   * - ``tuser`` high (``q > 0``)
+     - aborted; this beat starts a new frame if ``CTRL.enable`` is 1, and is
+       checked as its beat 0
+
+The beats 0 to ``q-1`` of an aborted frame are processed normally, as a frame
+that ended after beat ``q-1``, with the right-hand search of that beat cut at its
+last column. Every output beat whose pixels all lie in those beats is sent,
+with the ordinary framing bits, and no other. Such a frame has no complete last
+binned row, so its output ends without a final ``tlast`` of the frame. The
+aborted frame changes no center, origin, ``under_floor`` or frame count, and
+``FRAME_ERRORS`` counts it.
+
+Frames that start fewer than 32 idle cycles after the previous frame are
+processed normally. Only the tracked origin of the previous frame may then be
+too late for them, and they use the one in force at their first beat.
+
+Enable and drain
+================
+
+``CTRL.enable`` is read only at a start of frame. Clearing it lets the frame in
+flight complete. Once the last frame has left every stage and the frame-end
+decision is done, the status bit ``drained`` is set and the pipeline clock gate
+closes. Map access and gain-table writes are carried out only while ``drained``
+is 1 (see the interface document). ``drained`` is 1 after reset.
+
+Pipeline and latency
+====================
+
+The stages below are counted in cycles after the beat is at the pins. Stage
+numbers are the plan; the exact figures are set at RTL freeze and stated in
+this section then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stages
+     - unit
+     - work
+   * - S0
+     - ``fcp_frame``
+     - input register, row and beat counters, framing checks, map read address, frame settings copy and clamp
+   * - S1-S2
+     - ``fcp_map``
+     - mask and gain SRAM read; mask slice (256 to 8) and gain code slice (256 to 32)
+   * - S3-S5
+     - ``fcp_gain``
+     - tile table pick, 16-to-1 factor pick per lane, product, RNE, saturation
+   * - S6-S11
+     - ``fcp_interp``
+     - one-beat look-ahead window, nearest measured pixel each side, weighted sum, division by reciprocal and remainder, RNE
+   * - S12-S13
+     - ``fcp_crop``
+     - crop window, alignment to ``ox mod 8`` across two beats, horizontal pair sums and counts
+   * - S14
+     - ``fcp_bin``
+     - bin SRAM access: even crop rows write pair sums, odd crop rows read them, at the same edge
+   * - S15
+     - ``fcp_bin``
+     - 2 x 2 sums and counts
+   * - S16-S22
+     - ``fcp_sqrt``
+     - ``round(sqrt(512*(2n+3)))``
+   * - S23
+     - ``fcp_out``
+     - output register
+
+Conditioned pixels leaving ``fcp_interp`` also feed ``fcp_centroid``, which keeps
+the sums and runs the frame-end divider (radix 8, three quotient bits a cycle,
+x and y side by side) and the clamp.
+
+The pixel latency of a bin is counted from the cycle in which the last input
+beat holding one of its pixels is at the pins to the cycle in which its output
+beat is at the pins. With ``ox mod 8 = 0`` an output beat comes from one input
+beat. Otherwise it takes its first bins from one input beat and the rest from
+the next, and the earlier bins wait one cycle more. The latency must be at most
+33 cycles for both; the plan gives 24 and 25.
+
+Two reserves apply to stages added for timing closure. Every stage up to the
+end of ``fcp_interp`` delays the frame-end decision as well as the pixels, so at
+most four stages may be added there and at most two inside ``fcp_centroid``.
+The rest of the pixel reserve goes after ``fcp_interp``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame-end step (plan)
+     - cycle after the last beat
+   * - last conditioned beat leaves ``fcp_interp``
+     - 12
+   * - frame sums final
+     - 15
+   * - two 12-bit quotients, radix 8
+     - 19
+   * - clamp, floor and zero test
+     - 20
+   * - tracked origin written
+     - 21 (limit 30)
+
+Memories
+========
+
+All seven memories are kit macros, each behind a wrapper module. They have one
+port, no write mask and a read latency of one cycle. The kit model's read data
+is undefined after a cycle without ``ce_in``, so the design uses read data only
+in the cycle after a read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - words x bits
+     - contents
+   * - ``u_mask_ram``
+     - ``fakeram7_256x256``
+     - 256 x 256
+     - word ``r`` bit ``x``: 1 when pixel ``(r, x)`` is masked
+   * - ``u_gain_ram0`` .. ``u_gain_ram3``
+     - ``fakeram7_256x256``
+     - 256 x 256
+     - ram ``t`` word ``r`` bits ``4j+3:4j``: gain code of pixel ``(r, 64t+j)``
+   * - ``u_bin_ram0``, ``u_bin_ram1``
+     - ``fakeram_32x46``
+     - 32 x 46
+     - partial sums of an even crop row: word ``j`` (output beat), two bins of 21 bits (19-bit sum, 2-bit count), ram 0 bins ``4j``, ``4j+1``, ram 1 bins ``4j+2``, ``4j+3``
+
+While a frame streams, the mask ram is read on every beat at the row address,
+and gain ram ``t`` on the beats of tile ``t``. Map rows are written whole from a
+256-bit staging register that drives the write data of all five map macros, and
+a single row address drives their address pins. Map reads and writes are done
+only while the pipeline is drained. Every SRAM has its own clock gate, open
+only in cycles in which it is accessed or its domain is in reset.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - uncertainty (setup, hold)
+     - drives
+   * - ``clk``
+     - 889 ps (1.125 GHz)
+     - 27 ps, 8 ps
+     - pipeline, register file, SRAMs, FIFO compute sides
+   * - ``ring_clk``
+     - 5.0 ns (200 MHz), asynchronous to ``clk``
+     - 27 ps, 8 ps
+     - ring node, FIFO ring sides
+
+In mode ``func`` both clocks run at their periods. In mode ``shift``,
+``scan_en`` is 1, both clocks run at 10 ns and each of the 16 scan chains (15
+on ``clk``, one on ``ring_clk``) shifts. ``scan_en`` also opens every clock gate.
+Timing is signed off at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip
+variation, 10% on the SRAMs, which have a typical view only, and hold also at
+the fast corner.
+
+The two clocks meet only in two asynchronous FIFOs with Gray-coded pointers
+(``fcp_cdc_fifo``) and in reset and status synchronizers (``fcp_sync``, two
+flops). Each FIFO path is bounded by a ``set_max_delay`` of one ``clk`` period
+without clock latency, with its hold check removed.
+
+Resets
+======
+
+``rst_n`` resets the compute domain and ``ring_rst_n`` the ring domain. Both are
+active low and asynchronous at the pins. Each passes through a two-flop
+synchronizer in its own domain, and the logic behind it is reset synchronously,
+because ASAP7's scan flops have no asynchronous reset. Every clock-gate enable
+includes its domain's synchronized reset, so every register sees clock edges
+while the reset is held.
+
+End of a reset. Let ``E0`` be the first rising edge of ``clk`` at which ``rst_n``
+is sampled high. The compute domain leaves reset at ``E0+1``, and the first beat
+that the framer takes is the one sampled at the pins at ``E0+2``; a start of
+frame sampled at ``E0+1`` or earlier is ignored. Likewise for ``ring_rst_n`` and
+its edge ``R0`` on ``ring_clk``: the ring domain leaves reset at ``R0+1``, ring
+words sampled at ``R0+2`` and later enter the node, and earlier ones are lost.
+
+Minimum length. Each reset pin must be held low for at least 40 ns (eight
+``ring_clk`` periods) with both clocks running. This covers the synchronizer in
+each domain, the crossing of the reset status into the other domain (three
+``ring_clk`` cycles), one gated clock edge and the FIFO reset handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - outcome
+   * - compute (``rst_n``)
+     - pipeline emptied, any frame in flight dropped, every register at its default (maps are not cleared); the ring node refuses requests within three ``ring_clk`` edges of ``rst_n`` falling, answers every request still outstanding with an error response, and accepts again once both FIFO sides have left reset
+   * - ring (``ring_rst_n``)
+     - ring node emptied, ``ring_out`` idle, outstanding requests forgotten (they are never answered and must be repeated), both FIFOs emptied; the frame stream and all registers carry on unchanged
+
+Both FIFOs are held empty on both sides while either domain is in reset. The
+compute side leaves its FIFO reset only after it has seen the ring side leave
+its own, so stale pointers never cross. The ring side learns of a compute reset
+through a two-flop ``ring_clk`` synchronizer of the compute domain's reset, and
+only the synchronizer's output reaches the accept logic, so every decision in a
+ring cycle sees one value.
+
+Clock gating and scan
+=====================
+
+Clock gates are ``ICGx*_ASAP7_75t_L`` cells behind ``fcp_clock_gate``, with
+``SE`` tied to ``scan_en``. They gate the register file and the gain tables, the
+map staging register, the centroid divider, the bin and square-root stages when
+no valid bin is in them, the whole pipeline once it is drained, and each SRAM
+when it is not accessed. Gate enables follow the stage valid bits, so the last
+binned row of a frame always drains.
+
+Every flop except the first stage of a synchronizer is replaced by a scan flop
+and stitched into one of 16 chains, balanced in length, each inside one clock
+domain. ``scan_in[i]`` and ``scan_out[i]`` are chain ``i``; chain 15 is the ring
+domain's.
+
+Physical plan
+=============
+
+Sizes. At the first synthesis the standard cells take about 6,400 um2 (50,000
+cells of 0.13 um2 on average) and the macros 14,101 um2 (five of 33.25 x 84.0 um
+and two of 6.08 x 11.2 um). At 53% starting utilization the core is
+``20,500 / 0.53 = 38,700 um2``, which at about 1.6:1 is close to 250 x 155 um.
+The outline is fixed at RTL freeze and given here then.
+
+Floorplan. The five map macros stand in one row along the north edge, flush
+with it, in column order (mask, then tiles 0 to 3). They are paired so that pin
+edges face each other across shared channels, with the read-data end of each
+pin edge pointing down at the logic band. The 128-bit beat and the pipeline run
+west to east in the band below them (about 65 um high): input registers and
+framer at the west pins, then map slices at the channel mouths, gain lanes with
+their tables, interpolation lanes, and in the east part the crop, the two bin
+SRAMs beside ``fcp_bin``, the square-root lanes and the output registers at the
+east pins. ``fcp_centroid`` sits below the interpolation lanes. The ring node,
+the FIFOs and the register file sit by the south pins. Channels between macros
+carry soft placement blockages.
+
+Pins. Pixels enter on the west edge and bins leave on the east edge. The ring,
+both clocks, both resets and the scan ports are on the south edge. Buses are
+placed in bit order, bit 0 first, from the south end of the west and east edges
+and from the west end of the south edge, with each control bit next to its
+bus.
+
+Power. Signals route on M1 to M7. The supply mesh is on M8 (horizontal) and M9
+(vertical), with the block's supply pins on M9, and no supply strap on M3 to M7.
+The rails on M1 and M2 and each SRAM's M4 supply pins reach the M9 straps
+through via stacks. The static drop at the slow corner is at most 3% of the
+supply on each rail. Sign-off adds an assumed 4 mW for each 256 x 256 macro and
+1 mW for each 32 x 46 macro to the power that their typical-only Liberty gives,
+so the mesh is sized for about 7 mW at each map macro and 4 mW at each bin
+macro, with M9 straps over every macro. These power figures are estimates.
+
+Clock tree. The compute tree drives about 7,500 flops through the clock gates.
+The SRAM inputs need 50 ps of hold at every corner. Hold slack at an SRAM input
+is the source register's clock latency plus its clock-to-output and wire delay,
+less the SRAM's clock latency and the 50 ps. With about 35 ps of clock-to-output
+and wire at the fast corner, equal latencies leave -23 ps after the 8 ps of
+uncertainty, so the SRAM clock pins are hung on the register tree ahead of the
+registers that feed them, early by an offset bounded by fast-corner hold below
+and by slow-corner setup into the SRAM and out of its read data above. One
+delay cell ahead of each shared bus's five-way branch makes up any remaining
+hold, in place of buffers on each of the 1,436 SRAM input pins.

@@ -1,0 +1,76 @@
+# Limits of the frame conditioning pipeline, from its requirements
+kind = "block"
+kit = "asap7"
+
+# about 50,000 placed cells planned; the ceiling is twice that
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+corner = "SS"
+macro_mw.fakeram7_256x256 = 4.0
+macro_mw.fakeram_32x46 = 1.0
+
+# compute clock, 1.125 GHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.889
+uncertainty_ns = [0.008, 0.027]
+
+# register ring clock, 200 MHz, asynchronous
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.027]
+
+# scan shift, 100 MHz on every clock
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+# pixels from the sensor deserializer
+[[timing.port]]
+name = "s_axis_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_L"
+
+# bins to the frame compressor
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func"]
+output_ns = [0.0, 0.355]
+load_ff = 10
+
+# register ring
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+load_ff = 10
+
+# one frame per 8,224 cycles in the sustained workload
+[[goal]]
+figure = "bench_frame_cycles"
+max = 8224
+
+# pixel latency, from a bin's last input beat to its output beat
+[[goal]]
+figure = "bench_latency_cycles"
+max = 33
