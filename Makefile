@@ -1,0 +1,140 @@
+# fcp implementation flow
+
+NUM_THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+BUILD := build/flow
+KEYS := $(BUILD)/keys
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+SCRATCH := $(BUILD)/scratch
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+SDC_FUNC := constraints/fcp_func.sdc
+SDC_SHIFT := constraints/fcp_shift.sdc
+SETTINGS := flow/settings.tcl
+LIBRARIES := flow/libraries.tcl
+
+export FLOW_HOME NUM_THREADS
+export FLOW_DIR := $(BUILD)
+
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit
+
+# One tool at a time, so a run never takes more than NUM_THREADS cores.
+.NOTPARALLEL:
+
+# A failed step leaves no checkpoint behind, and its log tail is shown.
+.DELETE_ON_ERROR:
+define run_logged
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "$(1): $(3)"
+	@$(2) > $(LOGS)/$(1).log 2>&1 || { tail -n 40 $(LOGS)/$(1).log; echo "$(1) failed, log in $(LOGS)/$(1).log"; exit 1; }
+endef
+
+.PHONY: all synth floorplan global place report flow-ci check-design check-floorplan \
+  check-negative cts route final clean-flow FORCE
+
+all: report
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/3_pdn.odb
+global: $(BUILD)/4_1_global.odb
+place: $(BUILD)/4_place.odb
+report: $(REPORTS)/4_place_timing.txt
+
+# Content keys
+# A stage is redone when the content of its inputs changes, not their dates: each key holds
+# the hashes of the stage's inputs and of the key before it, and is rewritten only when that
+# text changes. The build folder outlives checkouts, whose files all carry new dates.
+define content_key
+$(KEYS)/$(1).key: FORCE
+	@mkdir -p $(KEYS)
+	@{ sha256sum $(2); echo "threads $(NUM_THREADS)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content_key,synth,flow/synth.tcl $(RTL_FILES)))
+$(eval $(call content_key,floorplan,flow/floorplan.tcl $(SETTINGS) $(LIBRARIES) $(SDC_FUNC) $(KEYS)/synth.key))
+$(eval $(call content_key,pdn,flow/pdn.tcl $(SETTINGS) $(KEYS)/floorplan.key))
+$(eval $(call content_key,global,flow/global_place.tcl $(SETTINGS) $(LIBRARIES) $(KEYS)/pdn.key))
+$(eval $(call content_key,place,flow/place.tcl $(SETTINGS) $(LIBRARIES) $(KEYS)/global.key))
+$(eval $(call content_key,report,flow/report.tcl $(SETTINGS) $(LIBRARIES) $(KEYS)/place.key))
+
+$(KEYS)/floorplan.key: $(KEYS)/synth.key
+$(KEYS)/pdn.key: $(KEYS)/floorplan.key
+$(KEYS)/global.key: $(KEYS)/pdn.key
+$(KEYS)/place.key: $(KEYS)/global.key
+$(KEYS)/report.key: $(KEYS)/place.key
+
+# Stages
+$(BUILD)/1_synth.v: $(KEYS)/synth.key
+	$(call run_logged,1_synth,RTL_FILES="$(RTL_FILES)" $(YOSYS) -c flow/synth.tcl,Yosys synthesis)
+
+$(BUILD)/2_floorplan.odb: $(KEYS)/floorplan.key $(BUILD)/1_synth.v
+	$(call run_logged,2_floorplan,SDC_FILE=$(SDC_FUNC) $(OPENROAD_RUN) flow/floorplan.tcl,floorplan)
+
+$(BUILD)/3_pdn.odb: $(KEYS)/pdn.key $(BUILD)/2_floorplan.odb
+	$(call run_logged,3_pdn,$(OPENROAD_RUN) flow/pdn.tcl,power grid)
+
+$(BUILD)/4_1_global.odb: $(KEYS)/global.key $(BUILD)/3_pdn.odb
+	$(call run_logged,4_1_global,$(OPENROAD_RUN) flow/global_place.tcl,global placement)
+
+$(BUILD)/4_place.odb: $(KEYS)/place.key $(BUILD)/4_1_global.odb
+	$(call run_logged,4_place,$(OPENROAD_RUN) flow/place.tcl,setup repair and detailed placement)
+
+$(REPORTS)/4_place_timing.txt: $(KEYS)/report.key $(BUILD)/4_place.odb
+	$(call run_logged,4_place_report,REPORT_STAGE=4_place $(OPENROAD_RUN) flow/report.tcl,placement report)
+	@tail -n 1 $(LOGS)/4_place_report.log
+
+# Later stages
+cts route final:
+	@echo "$@ is not part of this flow yet"; exit 1
+
+# Checks
+# check-design holds a checkpoint to its constraints in both modes, to legal macros and to
+# connected supplies. check-floorplan holds it and the settings to the floorplan and scan
+# targets. Both run on the global placement in CI.
+CHECK_DB ?= $(BUILD)/4_1_global.odb
+CHECK_SETTINGS ?= $(SETTINGS)
+
+check-design: $(CHECK_DB)
+	$(call run_logged,check_design_func,CHECK_DB=$(CHECK_DB) CHECK_SDC=$(SDC_FUNC) $(OPENROAD_RUN) flow/check_design.tcl,design check in func)
+	@tail -n 1 $(LOGS)/check_design_func.log
+	$(call run_logged,check_design_shift,CHECK_DB=$(CHECK_DB) CHECK_SDC=$(SDC_SHIFT) $(OPENROAD_RUN) flow/check_design.tcl,design check in shift)
+	@tail -n 1 $(LOGS)/check_design_shift.log
+
+check-floorplan: $(CHECK_DB)
+	$(call run_logged,check_floorplan,CHECK_DB=$(CHECK_DB) CHECK_SETTINGS=$(CHECK_SETTINGS) $(OPENROAD_RUN) flow/check_floorplan.tcl,floorplan check)
+	@grep -h "^NOTE\|^check_floorplan" $(LOGS)/check_floorplan.log
+
+# Negative cases
+# Each check must fail on a broken input: a constraint naming a register that does not
+# exist, a macro moved off its place with an unconnected supply pin, and settings that put
+# signals on M8. The broken copies live in the scratch folder.
+check-negative: $(BUILD)/4_1_global.odb
+	@mkdir -p $(SCRATCH) $(LOGS)
+	@sed 's/u_request_fifo.storage/u_request_fifo.no_such_storage/' $(SDC_FUNC) > $(SCRATCH)/broken.sdc
+	@sed 's/^set signal_layers .*/set signal_layers {M2 M8}/' $(SETTINGS) > $(SCRATCH)/broken_settings.tcl
+	@SCRATCH_DB=$(SCRATCH)/broken.odb $(OPENROAD_RUN) flow/break_design.tcl > $(LOGS)/break_design.log 2>&1
+	@! CHECK_DB=$(BUILD)/4_1_global.odb CHECK_SDC=$(SCRATCH)/broken.sdc $(OPENROAD_RUN) flow/check_design.tcl \
+	  > $(LOGS)/negative_sdc.log 2>&1 || { echo "check_design passed a broken SDC"; exit 1; }
+	@grep -q "FAIL sdc" $(LOGS)/negative_sdc.log
+	@! CHECK_DB=$(SCRATCH)/broken.odb CHECK_SDC=$(SDC_FUNC) $(OPENROAD_RUN) flow/check_design.tcl \
+	  > $(LOGS)/negative_macro.log 2>&1 || { echo "check_design passed a broken database"; exit 1; }
+	@grep -q "FAIL macros" $(LOGS)/negative_macro.log && grep -q "FAIL supply" $(LOGS)/negative_macro.log
+	@! CHECK_DB=$(BUILD)/4_1_global.odb CHECK_SETTINGS=$(SCRATCH)/broken_settings.tcl $(OPENROAD_RUN) flow/check_floorplan.tcl \
+	  > $(LOGS)/negative_settings.log 2>&1 || { echo "check_floorplan passed broken settings"; exit 1; }
+	@grep -q "FAIL layers" $(LOGS)/negative_settings.log
+	@! CHECK_DB=$(SCRATCH)/broken.odb CHECK_SETTINGS=$(SETTINGS) $(OPENROAD_RUN) flow/check_floorplan.tcl \
+	  > $(LOGS)/negative_floorplan.log 2>&1 || { echo "check_floorplan passed a moved macro"; exit 1; }
+	@grep -q "FAIL macros" $(LOGS)/negative_floorplan.log
+	@echo "check-negative: every check failed on its broken input"
+
+# CI: synthesis, floorplan, power grid and global placement, then the checks
+flow-ci: $(BUILD)/4_1_global.odb
+	$(MAKE) --no-print-directory check-design check-floorplan check-negative
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,370 @@
+# Floorplan and scan targets held on a placed checkpoint and on the flow's settings
+
+source $::env(CHECK_SETTINGS)
+set_thread_count $::env(NUM_THREADS)
+
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures {}
+set notes {}
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc area_of {box} {
+  return [expr {[microns [$box getDX]] * [microns [$box getDY]]}]
+}
+
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+
+# Routing layers
+# Signals and clocks stay on M1 to M7, and the block's pins too.
+set allowed {M1 M2 M3 M4 M5 M6 M7}
+foreach {kind layers} [list signal $signal_layers clock $clock_layers] {
+  foreach layer $layers {
+    if {$layer ni $allowed} {
+      lappend failures "layers: $kind routing reaches $layer"
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$supply && $layer ne "M9"} {
+        lappend failures "layers: supply pin [$bterm getName] on $layer"
+      } elseif {!$supply && $layer ni $allowed} {
+        lappend failures "layers: pin [$bterm getName] on $layer"
+      }
+    }
+  }
+}
+
+# Supply straps
+# Straps and rings only on M1, M2, M8 and M9. On M3 to M7 only via stacks and their fill.
+set strap_layers {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      set shape [$box getWireShapeType]
+      if {$shape in {STRIPE RING COREWIRE BLOCKWIRE PADRING}} {
+        dict lappend strap_layers $net,$layer $box
+        if {$layer ni {M8 M9}} {
+          lappend failures "supply: $net strap on $layer"
+        }
+      } elseif {$layer ni $supply_layers && $shape ne "DRCFILL"} {
+        lappend failures "supply: $net $shape shape on $layer"
+      }
+    }
+  }
+  foreach layer {M8 M9} {
+    if {![dict exists $strap_layers $net,$layer]} {
+      lappend failures "supply: no $net strap on $layer"
+    }
+  }
+}
+
+# Macros
+# Map macros in one row flush with the north edge in column order, pin edges paired across
+# shared channels, bin macros in the east part of the logic band facing west.
+proc find_macro {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+# Pin edge of a fakeram macro: its pins sit on the master's west edge.
+proc pin_edge {inst} {
+  switch [$inst getOrient] {
+    R0 - MX { return west }
+    MY - R180 { return east }
+    default { return other }
+  }
+}
+
+set map_order {u_mask_ram u_gain_ram0 u_gain_ram1 u_gain_ram2 u_gain_ram3}
+set expected_edges {east west east west east}
+set previous ""
+set map_bottom [$core yMax]
+foreach name $map_order edge $expected_edges {
+  set inst [find_macro *${name}.*]
+  if {$inst eq ""} {
+    lappend failures "macros: $name not found"
+    continue
+  }
+  set box [$inst getBBox]
+  set map_bottom [expr {min($map_bottom, [$box yMin])}]
+  if {[pin_edge $inst] ne $edge} {
+    lappend failures "macros: $name has its pins on the [pin_edge $inst] edge ([$inst getOrient]), $edge expected"
+  }
+  if {[$inst getOrient] ni {R0 MY}} {
+    lappend failures "macros: $name is [$inst getOrient], so its read data would not end at the bottom"
+  }
+  if {abs([$box yMax] - [$core yMax]) > round(0.05 * $dbu)} {
+    lappend failures "macros: $name is not flush with the north edge"
+  }
+  if {$previous ne ""} {
+    set previous_box [$previous getBBox]
+    if {[$box xMin] <= [$previous_box xMax]} {
+      lappend failures "macros: $name is not east of [$previous getName]"
+    }
+    set gap [microns [expr {[$box xMin] - [$previous_box xMax]}]]
+    if {[pin_edge $previous] eq "east" && [pin_edge $inst] eq "west" && $gap < $map_channel - 0.1} {
+      lappend failures [format "macros: channel before %s is %.2f um, %.2f planned" $name $gap $map_channel]
+    }
+  }
+  set previous $inst
+}
+
+set band_top $map_bottom
+foreach name {u_bin_ram0 u_bin_ram1} {
+  set inst [find_macro *${name}.*]
+  if {$inst eq ""} {
+    lappend failures "macros: $name not found"
+    continue
+  }
+  set box [$inst getBBox]
+  if {[pin_edge $inst] ne "west"} {
+    lappend failures "macros: $name faces [pin_edge $inst], west expected"
+  }
+  if {[$box xMin] < [$core xMin] + [$core dx] / 2} {
+    lappend failures "macros: $name is not in the east half"
+  }
+  if {[$box yMax] > $band_top} {
+    lappend failures "macros: $name reaches above the logic band"
+  }
+}
+
+# Keep-outs
+# No cell inside a macro halo. The channel blockages must be there, and cells may take
+# only a small part of them (buffers of repair and the SRAM interface cells).
+set halo [expr {round($macro_halo * $dbu)}]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [list [$inst getName] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set channels {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0.0 [area_of $box]]
+  }
+}
+if {[llength $channels] < 2} {
+  lappend failures "keep-outs: [llength $channels] channel blockages, 2 expected"
+}
+
+set intruders 0
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+set scan_flops 0
+set kept_flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [area_of $box]}]
+    continue
+  }
+  set cell_area [expr {$cell_area + [area_of $box]}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach keepout $keepouts {
+    lassign $keepout name x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      incr intruders
+      if {$intruders <= 5} {
+        lappend failures "keep-outs: [$inst getName] inside the halo of $name"
+      }
+    }
+  }
+  set index 0
+  foreach channel $channels {
+    lassign $channel x1 y1 x2 y2 filled
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      lset channels $index 4 [expr {$filled + [area_of $box]}]
+    }
+    incr index
+  }
+
+  # Scan
+  set master_name [$master getName]
+  if {[string match SDFH* $master_name]} {
+    incr flops
+    incr scan_flops
+  } elseif {[regexp {^DFF|^SDF|^DHL|^DLL} $master_name]} {
+    incr flops
+    if {![string match $sync_first_stage [$inst getName]]} {
+      lappend kept_flops [$inst getName]
+    }
+  }
+}
+if {$intruders > 5} {
+  lappend failures "keep-outs: [expr {$intruders - 5}] more cells inside macro halos"
+}
+foreach channel $channels {
+  lassign $channel x1 y1 x2 y2 filled area
+  set share [expr {$filled / $area}]
+  lappend notes [format "channel at x %.1f um: %.1f%% taken by cells" [microns $x1] [expr {100 * $share}]]
+  if {$share > $channel_fill_max} {
+    lappend failures [format "keep-outs: channel at x %.1f um is %.1f%% filled, at most %.1f%% allowed" [microns $x1] [expr {100 * $share}] [expr {100 * $channel_fill_max}]]
+  }
+}
+
+# Utilization
+# The outline holds the synthesized cells and the macros at the starting utilization, and
+# the placed design stays under the placement limit.
+set synth_cell_area [[odb::dbDoubleProperty_find $block synth_cell_area] getValue]
+set synthesized [expr {$synth_cell_area + $macro_area}]
+set starting [expr {$synthesized / $core_area}]
+set placed [expr {($cell_area + $macro_area) / $core_area}]
+lappend notes [format "utilization: %.1f%% at synthesis, %.1f%% placed" [expr {100 * $starting}] [expr {100 * $placed}]]
+if {abs($starting - $core_utilization) > $utilization_tolerance} {
+  lappend failures [format "utilization: outline gives %.1f%% at synthesis, %.1f%% planned" [expr {100 * $starting}] [expr {100 * $core_utilization}]]
+}
+if {$placed > $placed_utilization_max} {
+  lappend failures [format "utilization: %.1f%% placed, at most %.1f%%" [expr {100 * $placed}] [expr {100 * $placed_utilization_max}]]
+}
+set aspect [expr {double([$core dx]) / [$core dy]}]
+lappend notes [format "core %.2f x %.2f um, %.2f:1" [microns [$core dx]] [microns [$core dy]] $aspect]
+if {abs($aspect - $core_aspect) > 0.1} {
+  lappend failures [format "outline: aspect %.2f:1, %.2f:1 planned" $aspect $core_aspect]
+}
+
+# Pins
+# West: s_axis_*; east: m_axis_*; south: everything else. Each bus in bit order from the
+# south end (west, east) or the west end (south), with its control bits next to it.
+set die [$block getDieArea]
+proc pin_place {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    return ""
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set edge_pins {west {} east {} south {}}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  lassign [pin_place $name] x y
+  if {$x <= [$die xMin] + $halo} {
+    set edge west
+  } elseif {$x >= [$die xMax] - $halo} {
+    set edge east
+  } elseif {$y <= [$die yMin] + $halo} {
+    set edge south
+  } else {
+    set edge north
+  }
+  set expected [expr {[string match s_axis_* $name] ? "west" : ([string match m_axis_* $name] ? "east" : "south")}]
+  if {$edge ne $expected} {
+    lappend failures "pins: $name on the $edge edge, $expected expected"
+  } else {
+    dict lappend edge_pins $edge [list [expr {$edge eq "south" ? $x : $y}] $name]
+  }
+}
+
+set groups {
+  west {s_axis_tdata {s_axis_tvalid s_axis_tuser s_axis_tlast}}
+  east {m_axis_tdata {} m_axis_tuser {m_axis_tvalid m_axis_tlast}}
+  south {scan_in scan_en scan_out {} ring_in_data {ring_in_valid ring_in_first} ring_out_data {ring_out_valid ring_out_first}}
+}
+dict for {edge list} $groups {
+  set ordered {}
+  foreach entry [lsort -real -index 0 [dict get $edge_pins $edge]] {
+    lappend ordered [lindex $entry 1]
+  }
+  foreach {bus controls} $list {
+    set positions {}
+    foreach name $ordered {
+      if {[regexp "^${bus}\\\[(\\d+)\\\]$" $name -> bit]} {
+        lappend positions [list [lsearch -exact $ordered $name] $bit]
+      }
+    }
+    set bits {}
+    foreach entry [lsort -integer -index 0 $positions] {
+      lappend bits [lindex $entry 1]
+    }
+    if {$bits ne [lsort -integer $bits] || [llength $bits] == 0} {
+      lappend failures "pins: $bus is not in bit order from the start of the $edge edge"
+      continue
+    }
+    set first [lindex [lsort -integer -index 0 $positions] 0 0]
+    set last [lindex [lsort -integer -index 0 $positions] end 0]
+    if {$last - $first + 1 != [llength $bits]} {
+      lappend failures "pins: $bus is split by other pins"
+    }
+    foreach control $controls {
+      set index [lsearch -exact $ordered $control]
+      if {$index < 0 || $index < $first - [llength $controls] || $index > $last + [llength $controls]} {
+        lappend failures "pins: $control is not next to $bus"
+      }
+    }
+  }
+}
+
+# Scan
+# Every flop but the first stages of synchronizers is a scan flop. Chains are checked once
+# they are stitched.
+lappend notes "scan: $scan_flops of $flops flops are scan flops"
+if {[llength $kept_flops]} {
+  lappend failures "scan: [llength $kept_flops] flops are not scan flops, first [lindex $kept_flops 0]"
+}
+set stitched 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  set nets [list [$bterm getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        incr stitched
+      } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]] && $pin eq "A"} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+}
+if {$stitched == 0} {
+  lappend notes "scan: no scan_in reaches an SI pin, so the chains are not stitched yet and their order, length and clock domains were not checked"
+} else {
+  lappend failures "scan: $stitched chains are stitched, and the chain check is not written yet"
+}
+
+# Verdict
+foreach note $notes {
+  puts "NOTE $note"
+}
+if {[llength $failures]} {
+  foreach failure $failures {
+    puts "FAIL $failure"
+  }
+  puts "check_floorplan: [llength $failures] failures on $::env(CHECK_DB)"
+  exit 1
+}
+puts "check_floorplan: passed on $::env(CHECK_DB)"

@@ -1,0 +1,38 @@
+# Flow settings of fcp, by stage
+
+# Floorplan
+set core_utilization 0.53
+set core_aspect 1.6
+set core_margin 2.16
+set map_channel 27.0
+set map_back_gap 2.16
+set macro_halo 2.0
+set channel_mouth 12.0
+set bin_ram_x_fraction 0.72
+set bin_ram_gap 4.32
+set tap_distance 25
+set pin_layer_h M4
+set pin_layer_v M5
+
+# Power grid
+set rail_width 0.018
+set strap_width 1.6
+set strap_pitch_m9 5.4
+set strap_pitch_m8 5.4
+set supply_layers {M1 M2 M8 M9}
+
+# Placement and repair
+# Scan flops stay allowed in repair, since they are swapped in before it and may be resized.
+set sync_first_stage {*_sync.stage1*}
+set repair_dont_use {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */DFFHQx4* */DFFLQx4* */DFFASRHQN* */DHL* */DLL*}
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set place_density 0.62
+set setup_margin_ps 10
+
+# Checks
+set utilization_tolerance 0.01
+set placed_utilization_max 0.70
+set channel_fill_max 0.15
+set slvt_share_max 0.28
+set max_fanout 24
