@@ -194,8 +194,8 @@ origin. Crop row ``i`` is frame row ``oy + i``. Bin ``(u, v)``, for binned row
 The output value of a bin is ``round(sqrt(512*(2n + 3)))``, which is
 ``2*sqrt(n/4 + 3/8)`` in U11.5. The square root is rounded to nearest. Ties
 cannot occur, since ``k + 1/2`` squared is never an integer. For ``n = 0`` the
-value is 39 (``sqrt(1536) = 39.19``, 1.219), for ``n = 4`` (one count) 76
-(2.375), and for the largest sum, ``n = 1,048,572``, 32,768 (1024.0).
+value is 39 (``sqrt(1536) = 39.19``, 1.219), for ``n = 4`` (one count) 75
+(2.344), and for the largest sum, ``n = 1,048,572``, 32,768 (1024.0).
 
 Output stream
 =============
