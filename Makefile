@@ -138,3 +138,26 @@ flow-ci: $(BUILD)/4_1_global.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Project checks
+# The sign-off command judges lock, design and bench (with mutants once the bench passes);
+# the flow runs through global placement; signoff --early holds the placed design's
+# constraints; the four-state run checks the reset of every control output.
+SIGNOFF_OUT := build/signoff
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+
+.PHONY: ci function early fourstate test
+
+function:
+	signoff run signoff/fcp.toml --only $(SIGNOFF_FUNCTION) --out $(SIGNOFF_OUT)/function
+
+early: $(BUILD)/4_1_global.odb
+	signoff run signoff/fcp.toml --early $(BUILD)/4_1_global.odb --out $(SIGNOFF_OUT)/early
+
+fourstate:
+	./checks/fourstate.sh
+	./checks/fourstate.sh --selftest
+
+ci: function flow-ci early fourstate
+
+test: ci

@@ -139,7 +139,8 @@ Ports
 
 Outputs are driven from flops. ``m_axis_tdata``, ``m_axis_tuser`` and
 ``m_axis_tlast`` are meaningful only while ``m_axis_tvalid`` is 1; they hold
-their last values otherwise. The ``ring_out`` word of an idle slot has
+their last values otherwise. ``m_axis_tvalid``, ``m_axis_tlast`` and
+``m_axis_tuser[12]`` are 0 after a compute reset. The ``ring_out`` word of an idle slot has
 ``first`` and ``data`` at 0.
 
 Pixel streams

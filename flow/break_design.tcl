@@ -1,9 +1,9 @@
-# Broken copy of the global placement for the checks' negative cases: the mask macro turned
-# and moved onto its neighbour, and one tap cell cut from VDD
+# Broken copy of the global placement for the checks' negative cases
 
 read_db $::env(FLOW_DIR)/4_1_global.odb
 set block [ord::get_db_block]
 
+# Mask macro turned and moved onto its neighbour
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [string match *u_mask_ram.* [$inst getName]]} {
     set box [$inst getBBox]
@@ -14,6 +14,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# One tap cell cut from VDD
 foreach inst [$block getInsts] {
   if {[string match TAPCELL* [[$inst getMaster] getName]]} {
     [$inst findITerm VDD] disconnect

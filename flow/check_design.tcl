@@ -1,5 +1,4 @@
-# Design checks for CI: constraints that match nothing, unconstrained endpoints, macro
-# legality and supply connections, on one checkpoint in one mode
+# CI checks of one checkpoint in one mode: constraints, endpoints, macros and supplies
 
 source [file join [file dirname [info script]] libraries.tcl]
 

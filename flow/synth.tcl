@@ -74,7 +74,7 @@ hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge
 
-tee -q -o $out/reports/synth_check.txt check -mapped -assert
+tee -o $out/reports/synth_check.txt check -mapped -assert
 tee -q -o $out/reports/synth_stat.txt stat {*}$liberty_args -liberty [lindex $macro_libs 0] -liberty [lindex $macro_libs 1]
 
 write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v

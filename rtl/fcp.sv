@@ -210,7 +210,7 @@ module fcp #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst) begin
       assert (!decision_pending || frame_done || (decision_age < 6'd30))
         else $error("tracked origin not decided within 30 cycles of the frame's last beat");

@@ -26,7 +26,8 @@ module fcp_gain (
   output logic [11:0]  gain_rdata
 );
 
-  logic        table_clk;
+  logic [63:0] entry_clk;
+  logic [11:0] entry_data;
   logic [11:0] factors [64];
   logic [11:0] tile_factors [16];
 
@@ -47,12 +48,14 @@ module fcp_gain (
   logic [27:0]  sum_s4 [8];
   logic [27:0]  carry_s4 [8];
 
-  logic [27:0]  product [8];
-  logic         round_up [8];
-  logic [19:0]  rounded [8];
+  logic [9:0]   product_low [8];
+  logic [27:0]  round_row [8];
+  logic [27:0]  rounded_sum [8];
+  logic [27:0]  rounded_carry [8];
+  logic [27:0]  rounded [8];
 
   // Carry-save adder, three rows in, sum and carry rows out. No carry is lost at the top because
-  // every row stays below the 28-bit product.
+  // every row stays below 2^28 (the largest product plus 256).
   function automatic logic [55:0] compress(input logic [27:0] a, input logic [27:0] b, input logic [27:0] c);
     logic [27:0] sum;
     logic [27:0] carry;
@@ -62,21 +65,25 @@ module fcp_gain (
   endfunction
 
   // Factor tables
-  fcp_clock_gate u_table_gate (
-    .clk        (clk),
-    .enable     (gain_we | rst),
-    .test_enable(scan_en),
-    .gated_clk  (table_clk)
-  );
+  // Each entry has its own clock gate, so an entry needs no hold or reset multiplexer and all of
+  // them share one data input.
+  assign entry_data = rst ? 12'h800 : gain_wdata;
 
-  always_ff @(posedge table_clk) begin
-    for (int i = 0; i < 64; i++) begin
-      if (rst) begin
-        factors[i] <= 12'h800;
-      end else if (gain_we && (gain_addr == 6'(i))) begin
-        factors[i] <= gain_wdata;
-      end
+  for (genvar i = 0; i < 64; i++) begin : g_entry
+    logic [11:0] factor;
+
+    fcp_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     ((gain_we & (gain_addr == 6'(i))) | rst),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      factor <= entry_data;
     end
+
+    assign factors[i] = factor;
   end
 
   assign gain_rdata = factors[gain_addr];
@@ -141,15 +148,21 @@ module fcp_gain (
 
   always_ff @(posedge stage_clk) begin
     mask_s4 <= mask_s3;
-    sum_s4 <= sum_row;
-    carry_s4 <= carry_row;
+    for (int l = 0; l < 8; l++) begin
+      sum_s4[l] <= sum_row[l];
+      carry_s4[l] <= carry_row[l];
+    end
   end
 
   // S5 rounding and saturation
+  // Adding 255 plus the quotient's last bit (product bit 9) before the shift rounds half to even.
+  // That bit comes from the low ten bits alone, so the correction joins the sum and carry rows as
+  // a third row and one adder remains.
   for (genvar l = 0; l < 8; l++) begin : g_round
-    assign product[l] = sum_s4[l] + carry_s4[l];
-    assign round_up[l] = product[l][8] & ((product[l][7:0] != 8'd0) | product[l][9]);
-    assign rounded[l] = 20'(product[l][27:9]) + 20'(round_up[l]);
+    assign product_low[l] = sum_s4[l][9:0] + carry_s4[l][9:0];
+    assign round_row[l] = product_low[l][9] ? 28'd256 : 28'd255;
+    assign {rounded_carry[l], rounded_sum[l]} = compress(sum_s4[l], carry_s4[l], round_row[l]);
+    assign rounded[l] = rounded_sum[l] + rounded_carry[l];
   end
 
   always_ff @(posedge stage_clk) begin
@@ -163,7 +176,7 @@ module fcp_gain (
   always_ff @(posedge stage_clk) begin
     out_mask <= mask_s4;
     for (int l = 0; l < 8; l++) begin
-      out_pixels[18*l +: 18] <= (rounded[l][19:18] != 2'd0) ? 18'h3ffff : rounded[l][17:0];
+      out_pixels[18*l +: 18] <= rounded[l][27] ? 18'h3ffff : rounded[l][26:9];
     end
   end
 

@@ -15,11 +15,18 @@ module fcp_out (
   output logic        m_axis_tlast
 );
 
+  // Framing bits are reset, so no control output is unknown after reset
   always_ff @(posedge clk) begin
     if (rst) begin
       m_axis_tvalid <= 1'b0;
+      m_axis_tuser[12] <= 1'b0;
+      m_axis_tlast <= 1'b0;
     end else begin
       m_axis_tvalid <= in_valid;
+      if (in_valid) begin
+        m_axis_tuser[12] <= in_side[0];
+        m_axis_tlast <= in_side[1];
+      end
     end
   end
 
@@ -27,8 +34,7 @@ module fcp_out (
   always_ff @(posedge clk) begin
     if (in_valid) begin
       m_axis_tdata <= in_roots;
-      m_axis_tuser <= {in_side[0], in_counts};
-      m_axis_tlast <= in_side[1];
+      m_axis_tuser[11:0] <= in_counts;
     end
   end
 

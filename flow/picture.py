@@ -1,0 +1,70 @@
+# Layout picture, second step: instance boxes coloured by unit, drawn by KLayout into a PNG
+import os
+import klayout.db as db
+import klayout.lay as lay
+
+table_file = os.environ["PICTURE_TABLE"]
+png_file = os.environ["PICTURE_PNG"]
+width = int(os.environ.get("PICTURE_WIDTH", "1000"))
+
+colours = {
+    "macro": "#707070",
+    "u_frame": "#1f77b4",
+    "u_map": "#17becf",
+    "u_gain": "#2ca02c",
+    "u_interp": "#ff7f0e",
+    "u_centroid": "#d62728",
+    "u_crop": "#9467bd",
+    "u_bin": "#8c564b",
+    "u_sqrt": "#e377c2",
+    "u_out": "#bcbd22",
+    "u_control": "#7f7f7f",
+    "other": "#c7c7c7",
+}
+
+layout = db.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("fcp")
+layers = {name: layout.layer(index, 0) for index, name in enumerate(colours)}
+outline = layout.layer(100, 0)
+
+with open(table_file) as table:
+    for line in table:
+        fields = line.split()
+        if fields[0] == "die":
+            x0, y0, x1, y1 = (int(value) for value in fields[1:5])
+            top.shapes(outline).insert(db.Box(x0, y0, x1, y1))
+            continue
+        name, master = fields[0], fields[1]
+        x0, y0, x1, y1 = (int(value) for value in fields[2:6])
+        if master.startswith("fakeram"):
+            group = "macro"
+        else:
+            unit = name.split(".")[0].split("/")[0]
+            group = unit if unit in colours else "other"
+        top.shapes(layers[group]).insert(db.Box(x0, y0, x1, y1))
+
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+index = view.create_layout(True)
+view.cellview(index).layout().assign(layout)
+view.cellview(index).cell = view.cellview(index).layout().top_cell()
+
+for name, layer in list(layers.items()) + [("outline", outline)]:
+    props = lay.LayerPropertiesNode()
+    info = layout.get_info(layer)
+    props.source = f"{info.layer}/{info.datatype}@1"
+    colour = int(colours.get(name, "#000000")[1:], 16)
+    props.fill_color = colour
+    props.frame_color = colour if name != "outline" else 0
+    props.dither_pattern = 0 if name != "outline" else 1
+    props.name = name
+    view.insert_layer(view.end_layers(), props)
+
+view.max_hier()
+die = layout.top_cell().dbbox()
+height = int(width * die.height() / die.width())
+view.zoom_box(die.enlarged(die.width() * 0.005, die.width() * 0.005))
+view.save_image(png_file, width, height)
+print(f"picture written: {png_file} ({width} x {height})")
