@@ -377,7 +377,13 @@ module fcp_regs #(
     end else if (map_rdata_valid) begin
       staging <= map_rdata;
     end else if (store_map_data) begin
-      staging[16*command_address[3:0] +: 16] <= command_data;
+      // One constant slice per word. A variable slice on the left became a shift by a negative
+      // amount in the synthesis reading, which Verilator then simulates as zero.
+      for (int word = 0; word < 16; word++) begin
+        if (command_address[3:0] == 4'(word)) begin
+          staging[16*word +: 16] <= command_data;
+        end
+      end
     end
   end
 
