@@ -23,24 +23,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "fcp_tb",
-    "files": ["model/fcp_model_pkg.sv", "tb/fcp_bench_pkg.sv", "tb/fcp_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "model/fcp_model_pkg.sv",
+      "tb/fcp_bench_pkg.sv",
+      "tb/fcp_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=arithmetic",
+      "+test=crop",
+      "+test=centroid",
+      "+test=ring",
+      "+test=framing",
+      "+test=reset_compute",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=reset_release"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/fcp_model_pkg.sv",
-  "macros": ["fakeram7_256x256", "fakeram_32x46"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/fcp_func.sdc"]},
-  "goal": {"figure": "bench_frame_cycles", "claimed": 8224},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/fcp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": 8224
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

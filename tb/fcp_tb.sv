@@ -628,7 +628,7 @@ module fcp_tb;
     end
   end
 
-  function automatic bit [127:0] beat_data(counts_t counts, int position);
+  function automatic bit [127:0] beat_data(const ref counts_t counts, input int position);
     bit [127:0] data;
     for (int lane = 0; lane < 8; lane++) begin
       data[16 * lane +: 16] = counts[8 * position + lane];
@@ -996,6 +996,17 @@ module fcp_tb;
     request.pending = 1'b1;
     active_requests.push_back(request);
     return request;
+  endfunction
+
+  // Drop requests not yet sent
+  function automatic void cancel_pending();
+    foreach (active_requests[i]) begin
+      if (active_requests[i].pending) begin
+        active_requests[i].pending = 1'b0;
+        active_requests[i].refused = 1'b1;
+        active_requests[i].done = 1'b1;
+      end
+    end
   endfunction
 
   function automatic int open_requests();
@@ -1700,11 +1711,19 @@ module fcp_tb;
     ring_rst_n = 1'b1;
   endtask
 
+  // ring_offset may be negative, when the ring reset comes first
   task automatic hold_both_resets(realtime length, realtime ring_offset = 0);
     fork
-      hold_compute_reset(length);
       begin
-        #(ring_offset);
+        if (ring_offset < 0) begin
+          #(-ring_offset);
+        end
+        hold_compute_reset(length);
+      end
+      begin
+        if (ring_offset > 0) begin
+          #(ring_offset);
+        end
         hold_ring_reset(length);
       end
     join

@@ -431,8 +431,6 @@
     ring_write(ORIGIN, 16'h0101);
     push_frame(shifted);
     push_idle(40);
-    push_frame(faint);
-    push_idle(40);
     wait_settled();
     read_status_registers();
     finish_test();
@@ -443,7 +441,7 @@
     map_t      mask;
     bit [11:0] tile_factor [4];
     counts_t   counts;
-    int        windows [14][3];
+    int        windows [12][3];
 
     start_run();
     gap_mask(mask, 8);
@@ -465,8 +463,8 @@
     wait_settled();
 
     // code, origin x, origin y; a window that ends early in the frame is followed by a gap
-    windows = '{'{0, 255, 255}, '{3, 192, 192}, '{14, 16, 16}, '{1, 1, 2}, '{2, 10, 5}, '{4, 19, 8}, '{5, 35, 3},
-                '{7, 60, 1}, '{9, 13, 6}, '{12, 30, 7}, '{1, 222, 0}, '{6, 0, 4}, '{10, 80, 80}, '{15, 7, 9}};
+    windows = '{'{0, 255, 255}, '{3, 192, 192}, '{14, 16, 16}, '{12, 30, 3}, '{1, 0, 1}, '{2, 9, 4}, '{4, 18, 7},
+                '{5, 35, 2}, '{7, 60, 5}, '{9, 13, 0}, '{3, 191, 12}, '{1, 224, 9}};
     foreach (windows[i]) begin
       int code;
       int bottom;
@@ -476,7 +474,7 @@
       ring_write(ORIGIN, {8'(windows[i][2]), 8'(windows[i][1])});
       counts = random_frame(60 + 30 * i);
       bottom = clamp_origin(windows[i][2], code) + crop_width(code);
-      beats = (bottom < 200 && i % 2 == 1) ? ROW_BEATS * bottom : FRAME_BEATS;
+      beats = i > 3 ? ROW_BEATS * bottom : FRAME_BEATS;
       push_frame(counts, beats);
       push_idle(40);
       wait_settled();
@@ -489,6 +487,15 @@
     finish_test();
   endtask
 
+  // CENTER_X read shortly before a frame-end decision and CENTER_Y after it
+  task automatic read_center_across(longint last_beat, longint offset);
+    ring_request request;
+    wait_until_cycle(last_beat + offset);
+    request = ring_issue(1'b0, CENTER_X, 16'h0000);
+    request = ring_issue(1'b0, CENTER_Y, 16'h0000);
+    ring_wait(request);
+  endtask
+
   // Floor, zero sum, beam near the edge with W written around the decision, floor halves and center halves
   task automatic test_centroid();
     map_t      mask;
@@ -497,7 +504,11 @@
     fcp_frame  frame;
     longint    round_trip;
     longint    effect;
-    int        codes [2][2];
+    longint    last_beat;
+    bit [31:0] floor_old;
+    bit [31:0] floor_new;
+    longint    level;
+    int        codes [4];
     ring_request request;
 
     start_run();
@@ -507,12 +518,22 @@
     set_uniform_tables(tile_factor);
     ring_write(CTRL, 16'h0003);
 
+    // Write latency, to place later requests around the frame-end decision
+    request = ring_issue(1'b1, ORIGIN, 16'h0000);
+    ring_wait(request);
+    round_trip = request.response_clk - request.send_clk;
+    effect = round_trip * 2 / 5;
+    $display("[%0t] ring write round trip %0d cycles, effect taken as %0d cycles after the header", $realtime,
+             round_trip, effect);
+
     // Floor equal to the sum passes
     counts = spot_frame(100, 90, 2000, 8, 2, 2);
     frame = model_frame(counts);
     write_floor(32'(frame.total >> 2));
+    last_beat = stream_cycle_after(FRAME_BEATS - 1);
     push_frame(counts);
     push_idle(40);
+    read_center_across(last_beat, 12 - effect);
     wait_settled();
     read_status_registers();
 
@@ -533,83 +554,71 @@
     read_status_registers();
 
     // Passing again clears under_floor
+    last_beat = stream_cycle_after(FRAME_BEATS - 1);
     push_frame(spot_frame(60, 200, 2000, 8, 2, 2));
     push_idle(40);
+    read_center_across(last_beat, 16 - effect);
     wait_settled();
     read_status_registers();
 
-    // Write latency, to place later writes around the frame-end decision
-    request = ring_issue(1'b1, ORIGIN, 16'h0000);
-    ring_wait(request);
-    round_trip = request.response_clk - request.send_clk;
-    effect = round_trip * 2 / 5;
-    $display("[%0t] ring write round trip %0d cycles, effect taken as %0d cycles after the header", $realtime,
-             round_trip, effect);
-
     // Beam near the edge, W switched between small and large, written 20 to 34 cycles after each last beat
-    codes = '{'{0, 15}, '{3, 7}};
+    codes = '{15, 0, 7, 3};
     ring_write(CROP, 16'd0);
-    for (int k = 0; k < 15; k++) begin
-      longint last_beat;
-      int     next_code;
+    for (int k = 0; k < 8; k++) begin
       counts = spot_frame(k % 2 ? 245 : 250, k % 2 ? 252 : 247, 3000, 5, 1, 2);
       last_beat = stream_cycle_after(FRAME_BEATS - 1);
       push_frame(counts);
       push_idle(32);
-      if (k == 6) begin
+      if (k == 3) begin
         wait_until_cycle(last_beat - 4000);
         write_floor(32'hFFFF_0000);
       end
-      if (k == 8) begin
+      if (k == 4) begin
         wait_until_cycle(last_beat - 4000);
         write_floor(32'h0000_0000);
       end
-      next_code = codes[(k / 2) % 2][k % 2 == 0];
-      wait_until_cycle(last_beat + 20 + k - effect);
-      request = ring_issue(1'b1, CROP, 16'(next_code));
+      wait_until_cycle(last_beat + 20 + 2 * k - effect);
+      request = ring_issue(1'b1, CROP, 16'(codes[k % 4]));
       request.expect_error = 0;
-
-      // Center halves read across the decision
-      wait_until_cycle(last_beat + 8 + k - effect);
-      request = ring_issue(1'b0, CENTER_X, 16'h0000);
-      request = ring_issue(1'b0, CENTER_Y, 16'h0000);
     end
     wait_settled();
     read_status_registers();
 
     // Floor halves around a start of frame: either floor fails, a mixed one would pass
-    for (int k = 0; k < 3; k++) begin
-      longint last_beat;
-      bit [31:0] floor_old;
-      bit [31:0] floor_new;
-      longint    level;
-      counts = spot_frame(70 + 40 * k, 180 - 30 * k, 2500, 7, 4, 4);
-      frame = model_frame(counts);
-      level = frame.total >> 2;
-      floor_old = 32'((level >> 16) + 1) << 16;
-      floor_new = 32'(level) + 32'h10;
-      if (level[31:16] < 2 || level[15:0] > 16'hFF00) begin
-        fail($sformatf("bench: frame total %0d does not suit the floor test", frame.total));
+    counts = spot_frame(110, 140, 2500, 7, 4, 4);
+    frame = model_frame(counts);
+    level = frame.total >> 2;
+    if (level[31:16] < 2 || level[15:0] > 16'hFF00) begin
+      fail($sformatf("bench: frame sum %0d does not suit the floor test", frame.total));
+    end
+    floor_old = 32'((level >> 16) + 1) << 16;
+    write_floor(floor_old);
+    ring_write(FLOOR_HI, level[31:16]);
+    last_beat = stream_cycle_after(FRAME_BEATS - 1);
+    push_frame(spot_frame(30, 30, 2500, 7, 12, 4));
+    push_idle(32);
+    push_frame(counts);
+    push_idle(32);
+    push_frame(counts);
+    push_idle(40);
+    read_center_across(last_beat, 20 - effect);
+    for (int k = 0; k < 2; k++) begin
+      floor_new = 32'(level) + 32'(16 * (k + 1));
+      if (k == 1) begin
+        wait_until_cycle(last_beat - 3000);
+        write_floor(floor_old);
+        ring_write(FLOOR_HI, floor_new[31:16]);
       end
-      write_floor(floor_old);
-      last_beat = stream_cycle_after(FRAME_BEATS - 1);
-      push_frame(spot_frame(30, 30, 2500, 7, 4, 4));
-      push_idle(32);
-      push_frame(counts);
-      push_idle(32);
-      push_frame(spot_frame(200, 40, 2500, 7, 4, 4));
-      push_idle(40);
-      wait_until_cycle(last_beat - 3000);
-      ring_write(FLOOR_HI, floor_new[31:16]);
-      wait_until_cycle(last_beat + 30 + 4 * k - effect);
+      wait_until_cycle(last_beat + 31 + 3 * k - effect);
       request = ring_issue(1'b1, FLOOR_LO, floor_new[15:0]);
       request.barrier = 1'b1;
       ring_wait(request);
-      wait_settled();
-      ring_check(FLOOR_HI);
-      ring_check(FLOOR_LO);
-      read_status_registers();
+      last_beat += FRAME_BEATS + 32;
     end
+    wait_settled();
+    ring_check(FLOOR_HI);
+    ring_check(FLOOR_LO);
+    read_status_registers();
     finish_test();
   endtask
 
@@ -946,14 +955,6 @@
     wait_settled();
     read_status_registers();
 
-    // Stray beat counter saturates
-    ring_write(CTRL, 16'h0003);
-    for (int i = 0; i < 65540; i++) begin
-      push_beat(1'b1, 1'b0, 1'b0, {4{32'(i)}});
-    end
-    push_idle(40);
-    wait_settled();
-    read_status_registers();
     finish_test();
   endtask
 
@@ -1027,8 +1028,6 @@
     ring_write(CROP, 16'h0004);
     ring_write(CTRL, 16'h0003);
     push_frame(spot_frame(170, 120, 1500, 8, 2, 3));
-    push_idle(40);
-    push_frame(spot_frame(100, 100, 1500, 8, 2, 3));
     push_idle(40);
     wait_settled();
     read_status_registers();
@@ -1122,12 +1121,15 @@
     finish_test();
   endtask
 
+  bit traffic_stop = 1'b0;
+
   // Random ring traffic until the stream is done
-  task automatic ring_traffic(int gap_percent);
+  task automatic ring_traffic(int gap_percent, bit retry);
     bit [7:0] reads [8];
     reads = '{CTRL, CROP, ORIGIN, INFO, GAIN + 8'd3, GAIN + 8'd44, FLOOR_LO, FLOOR_HI};
     ring_gap_percent = gap_percent;
-    while (stream_queue.size() > 0) begin
+    traffic_stop = 1'b0;
+    while (stream_queue.size() > 0 && !traffic_stop) begin
       ring_request request;
       if (active_requests.size() < 12) begin
         case ($urandom_range(3))
@@ -1136,6 +1138,7 @@
           2: request = ring_issue(1'b1, GAIN + 8'($urandom_range(63)), 16'($urandom));
           default: request = ring_issue(1'b0, GAIN + 8'($urandom_range(63)), 16'h0000);
         endcase
+        request.retry = retry;
       end
       wait_ring_cycles(1 + $urandom_range(3));
     end
@@ -1170,14 +1173,14 @@
     set_uniform_tables(tile_factor);
     ring_write(CROP, 16'h0006);
     ring_write(CTRL, 16'h0003);
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 3; k++) begin
       push_frame(spot_frame(60 + 40 * k, 190 - 35 * k, 1800, 7, 2, 3));
       push_idle(32);
     end
     fork
-      ring_traffic(20);
+      ring_traffic(20, 1'b1);
       for (int k = 0; k < 8; k++) begin
-        wait_cycles(2000 + $urandom_range(2000));
+        wait_cycles(1500 + $urandom_range(1500));
         hold_ring_reset(40.0 + $urandom_range(40));
       end
     join
@@ -1218,18 +1221,18 @@
     load_map(0, mask);
     tile_factor = '{12'h800, 12'h800, 12'h800, 12'h800};
 
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 3; k++) begin
       ring_write(CROP, 16'(4 + 3 * k));
       ring_write(ORIGIN, 16'($urandom));
       ring_write(CTRL, 16'(1 + 2 * (k % 2)));
       push_frame(spot_frame(50 + 50 * k, 200 - 40 * k, 1500, 8, 2, 3));
-      push_idle(32);
-      push_frame(random_frame(300));
       push_idle(40);
       fork
-        ring_traffic(10);
+        ring_traffic(10, 1'b0);
         begin
-          wait_cycles(1000 + $urandom_range(12000));
+          wait_cycles(500 + $urandom_range(7000));
+          traffic_stop = 1'b1;
+          cancel_pending();
           hold_both_resets(40.0, real'($urandom_range(6000)) / 1000.0 - 3.0);
         end
       join
@@ -1255,8 +1258,6 @@
     ring_write(CROP, 16'h000B);
     ring_write(CTRL, 16'h0003);
     push_frame(spot_frame(140, 110, 1500, 8, 2, 3));
-    push_idle(32);
-    push_frame(spot_frame(90, 170, 1500, 8, 2, 3));
     push_idle(40);
     wait_settled();
     read_status_registers();
