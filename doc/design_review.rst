@@ -41,11 +41,11 @@ second reading of the plan against the requirements.
      - A start of frame in the first cycle after ``rst_n`` rises is ignored, since the framer's reset ends two edges later.
      - medium
      - The specification names the end of each reset and the first accepted transfer (edge ``E0+2`` and ``R0+2``).
-     - bench ``test=reset_both`` (transfers at the first accepted edge and one edge earlier)
+     - bench ``test=reset_release`` (transfers at the first accepted edge and one edge earlier)
    * - R6
      - Seven closure stages in map read, gain and interpolation give a pixel latency of 30 and an origin at cycle 31.
      - medium
-     - Radix-8 centroid divider; at most four added stages up to the end of interpolation and two in the centroid.
+     - A faster centroid divider (two quotient bits a cycle after normalization, decision at cycle 23); at most four added stages up to the end of interpolation and two in the centroid.
      - RTL assertion in ``fcp`` (active in every run); bench figure ``latency_cycles``
    * - R7
      - A frame starting between the two floor writes copies a floor never written; the two halves of the center can be read across an update.

@@ -302,8 +302,9 @@ this section then.
      - output register
 
 Conditioned pixels leaving ``fcp_interp`` also feed ``fcp_centroid``, which keeps
-the sums and runs the frame-end divider (radix 8, three quotient bits a cycle,
-x and y side by side) and the clamp.
+the sums and runs the frame-end divider and the clamp. The divider normalizes
+both moments by the leading zeros of ``S`` and then forms two quotient bits a
+cycle for x and y side by side (carry-save radix-2 digits, two a cycle).
 
 The pixel latency of a bin is counted from the cycle in which the last input
 beat holding one of its pixels is at the pins to the cycle in which its output
@@ -326,12 +327,10 @@ The rest of the pixel reserve goes after ``fcp_interp``.
      - 12
    * - frame sums final
      - 15
-   * - two 12-bit quotients, radix 8
-     - 19
-   * - clamp, floor and zero test
-     - 20
-   * - tracked origin written
-     - 21 (limit 30)
+   * - two 12-bit quotients, two bits a cycle
+     - 22
+   * - tracked origin written, floor and zero test done
+     - 23 (limit 30)
 
 Memories
 ========

@@ -60,7 +60,9 @@ set liberty_args {}
 foreach lib $cell_libs {
   lappend liberty_args -liberty $lib
 }
-abc -D 889 -constr $constraints {*}$liberty_args {*}$dont_use_args
+# ABC sees no clock-to-output, setup, uncertainty, derate or wire, so it is given
+# 750 ps of the 889 ps period; at 889 it relaxed the centroid sums into ripple adders.
+abc -D 750 -constr $constraints {*}$liberty_args {*}$dont_use_args
 opt_clean -purge
 
 # Per-module report

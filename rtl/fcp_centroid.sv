@@ -1,10 +1,11 @@
 // Beam center and tracked crop origin from the conditioned frame.
 //
-// Every valid beat adds its pixel sum and its column and row moments to three
-// accumulators, which a start of frame clears. At the end of a complete frame the
-// sums are frozen into a radix-8 divider that finds floor(16*Sx/S) and
-// floor(16*Sy/S) side by side, three bits a cycle, and the last cycle applies the
-// floor test and the clamp and pulses frame_done.
+// Every valid beat adds its pixel sum S and column moment Sx to accumulators, and every row
+// end but the last adds the running S to a third, which gives the row moment as 255*S minus
+// that sum. The accumulators pass the carry out of each 12-bit segment on a cycle later, so
+// no carry crosses more than a segment in a cycle. At the end of a complete frame the sums are
+// shifted by the leading zeros of S, and a carry-save SRT divider finds floor(16*Sx/S) and
+// floor(16*Sy/S) side by side, two digits a cycle, before the floor test, the clamp and frame_done.
 
 module fcp_centroid (
   input  logic         clk,
@@ -26,76 +27,51 @@ module fcp_centroid (
   localparam int TOTAL_BITS = 21;
   localparam int LANE_MOMENT_BITS = 23;
   localparam int X_MOMENT_BITS = 30;
-  localparam int Y_MOMENT_BITS = 29;
   localparam int SUM_BITS = 34;
   localparam int MOMENT_BITS = 42;
   localparam int QUOTIENT_BITS = 12;
-  localparam int PARTIAL_BITS = SUM_BITS + 3;
-  localparam int STEPS = QUOTIENT_BITS / 3;
+  localparam int LANE_ROWS = 3;
+  localparam int X_ROWS = 2;
 
   // Adder words are wider than any sum here. Unused high bits are constant and vanish in synthesis.
   localparam int WORD_BITS = 48;
-  localparam int MAX_ROWS = 12;
+  localparam int MAX_ROWS = 13;
+  localparam int SEGMENT = 12;
+  localparam int SEGMENTS = WORD_BITS / SEGMENT;
+
+  // |R| stays below 2^46, and a guard bit keeps the estimate of 2*R, which can fall below -2^47, from wrapping
+  localparam int REMAINDER_BITS = 49;
 
   typedef logic [WORD_BITS-1:0] word_t;
   typedef logic [MAX_ROWS-1:0][WORD_BITS-1:0] rows_t;
+  typedef logic [REMAINDER_BITS-1:0] remainder_t;
+  typedef logic [1:0][REMAINDER_BITS-1:0] pair_t;
+  typedef logic [1:0][QUOTIENT_BITS-1:0] quotient_t;
 
-  // Kogge-Stone sum, so that the wide adds keep a logarithmic depth whatever adder synthesis would map
-  function automatic word_t prefix_add(input word_t a, input word_t b, input logic carry_in);
-    word_t carry_generate;
-    word_t carry_propagate;
-    word_t next_generate;
-    word_t next_propagate;
-    carry_generate = a & b;
-    carry_propagate = a ^ b;
-    carry_generate[0] = carry_generate[0] | (carry_propagate[0] & carry_in);
-    for (int span = 1; span < WORD_BITS; span = span * 2) begin
-      next_generate = carry_generate;
-      next_propagate = carry_propagate;
-      for (int i = span; i < WORD_BITS; i++) begin
-        next_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i - span]);
-        next_propagate[i] = carry_propagate[i] & carry_propagate[i - span];
-      end
-      carry_generate = next_generate;
-      carry_propagate = next_propagate;
-    end
-    return a ^ b ^ {carry_generate[WORD_BITS-2:0], carry_in};
-  endfunction
+  // Segment sums and the carry each segment still owes the next
+  typedef struct packed {
+    logic [SEGMENTS-1:1] carries;
+    word_t               sum;
+  } deferred_t;
 
-  // Brent-Kung sum for the divider, where area counts for more than the last gate levels
-  function automatic word_t brent_kung_add(input word_t a, input word_t b, input logic carry_in);
-    word_t carry_generate;
-    word_t carry_propagate;
-    int span;
-    carry_generate = a & b;
-    carry_propagate = a ^ b;
-    carry_generate[0] = carry_generate[0] | (carry_propagate[0] & carry_in);
-    for (int level = 1; (1 << level) <= WORD_BITS; level++) begin
-      span = 1 << (level - 1);
-      for (int i = (1 << level) - 1; i < WORD_BITS; i = i + (1 << level)) begin
-        carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i - span]);
-        carry_propagate[i] = carry_propagate[i] & carry_propagate[i - span];
-      end
-    end
-    for (int level = $clog2(WORD_BITS); level > 0; level--) begin
-      span = 1 << (level - 1);
-      for (int i = (1 << level) + span - 1; i < WORD_BITS; i = i + (1 << level)) begin
-        carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i - span]);
-        carry_propagate[i] = carry_propagate[i] & carry_propagate[i - span];
-      end
-    end
-    return a ^ b ^ {carry_generate[WORD_BITS-2:0], carry_in};
-  endfunction
+  typedef struct packed {
+    logic  plus;
+    logic  minus;
+    pair_t rows;
+  } step_t;
 
-  // 3:2 compression of count rows to two
-  function automatic logic [1:0][WORD_BITS-1:0] compress(input rows_t rows, input int count);
+  // 3:2 compression of count rows to target rows
+  function automatic rows_t compress(input rows_t rows, input int count, input int target);
     rows_t work;
     rows_t next;
     int groups;
     work = rows;
-    next = rows;
-    while (count > 2) begin
+    while (count > target) begin
       groups = count / 3;
+      if (count - groups < target) begin
+        groups = count - target;
+      end
+      next = work;
       for (int group = 0; group < groups; group++) begin
         next[2*group] = work[3*group] ^ work[3*group + 1] ^ work[3*group + 2];
         next[2*group + 1] = ((work[3*group] & work[3*group + 1]) | (work[3*group] & work[3*group + 2]) | (work[3*group + 1] & work[3*group + 2])) << 1;
@@ -103,24 +79,142 @@ module fcp_centroid (
       for (int row = 3 * groups; row < count; row++) begin
         next[row - groups] = work[row];
       end
+      for (int row = count - groups; row < MAX_ROWS; row++) begin
+        next[row] = '0;
+      end
       work = next;
       count = count - groups;
     end
-    return {work[1], work[0]};
+    return work;
   endfunction
 
-  function automatic word_t tree_sum(input rows_t rows, input int count);
-    logic [1:0][WORD_BITS-1:0] pair;
-    pair = compress(rows, count);
-    return prefix_add(pair[0], pair[1], 1'b0);
+  // Adds count rows to an accumulator, each segment taking the carry owed to it.
+  // Two 12-bit rows and one owed carry stay below 2^13, so a segment never owes more than one.
+  function automatic deferred_t accumulate(input deferred_t base, input rows_t rows, input int count);
+    rows_t               work;
+    word_t               first_row;
+    word_t               second_row;
+    word_t               sum;
+    logic [SEGMENTS-1:1] owed;
+    logic [SEGMENTS-1:1] carries;
+    logic [SEGMENT:0]    partial;
+    work = rows;
+    work[count] = base.sum;
+    work = compress(work, count + 1, 2);
+    first_row = work[0];
+    second_row = work[1];
+    owed = base.carries;
+    sum = '0;
+    carries = '0;
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      partial = (SEGMENT+1)'(first_row[SEGMENT*segment +: SEGMENT]) + (SEGMENT+1)'(second_row[SEGMENT*segment +: SEGMENT]);
+      if (segment > 0) begin
+        partial = partial + (SEGMENT+1)'(owed[segment]);
+      end
+      sum[SEGMENT*segment +: SEGMENT] = partial[SEGMENT-1:0];
+      if (segment < SEGMENTS - 1) begin
+        carries[segment + 1] = partial[SEGMENT];
+      end
+    end
+    return {carries, sum};
   endfunction
 
-  // Beat sum and lane moment
-  logic                        in_valid;
-  rows_t                       total_rows;
-  rows_t                       lane_rows;
-  logic [TOTAL_BITS-1:0]       total;
-  logic [LANE_MOMENT_BITS-1:0] lane_moment;
+  // Owed carries as a row
+  function automatic word_t carry_word(input logic [SEGMENTS-1:1] carries);
+    word_t result;
+    result = '0;
+    for (int segment = 1; segment < SEGMENTS; segment++) begin
+      result[SEGMENT*segment] = carries[segment];
+    end
+    return result;
+  endfunction
+
+  // Carry out of a + b over the low width bits
+  function automatic logic carry_out(input word_t a, input word_t b, input int width);
+    word_t mask;
+    word_t total;
+    mask = (word_t'(1) << width) - word_t'(1);
+    total = (a & mask) + (b & mask);
+    return total[width];
+  endfunction
+
+  // Leading zeros by a tree of halves. The caller pads with ones, so the word is never zero.
+  function automatic logic [5:0] leading_zeros(input logic [63:0] value);
+    logic [63:0]      zero;
+    logic [63:0][5:0] count;
+    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+      zero[bit_index] = !value[bit_index];
+      count[bit_index] = '0;
+    end
+    for (int level = 0; level < 6; level++) begin
+      for (int node = 0; node < (32 >> level); node++) begin
+        count[node] = zero[2*node + 1] ? (count[2*node] | (6'd1 << level)) : count[2*node + 1];
+        zero[node] = zero[2*node + 1] && zero[2*node];
+      end
+    end
+    return count[0];
+  endfunction
+
+  function automatic pair_t carry_save(input remainder_t a, input remainder_t b, input remainder_t c, input logic carry_in);
+    pair_t                     result;
+    logic [REMAINDER_BITS-2:0] majority;
+    majority = (REMAINDER_BITS-1)'((a & b) | (a & c) | (b & c));
+    result[0] = a ^ b ^ c;
+    result[1] = {majority, carry_in};
+    return result;
+  endfunction
+
+  // Estimate of 2*R from the top five bits of both rows
+  function automatic logic [4:0] estimate_of(input pair_t rows);
+    return rows[0][REMAINDER_BITS-2 -: 5] + rows[1][REMAINDER_BITS-2 -: 5];
+  endfunction
+
+  function automatic logic [4:0] estimate_after(input pair_t rows, input remainder_t addend, input logic carry_in);
+    return estimate_of(carry_save(rows[0] << 1, rows[1] << 1, addend, carry_in));
+  endfunction
+
+  // One radix-2 SRT step. The estimate is low by less than 2^45 and D is at least 2^44,
+  // so digit 0, chosen only for an estimate of -2^44, keeps R in [-D, D).
+  function automatic step_t srt_step(input pair_t rows, input remainder_t divisor, input logic [4:0] estimate);
+    step_t      result;
+    remainder_t doubled_sum;
+    remainder_t doubled_carry;
+    remainder_t addend;
+    doubled_sum = rows[0] << 1;
+    doubled_carry = rows[1] << 1;
+    result.plus = !estimate[4];
+    result.minus = estimate[4] && !(&estimate[3:0]);
+    addend = result.plus ? ~divisor : (result.minus ? divisor : '0);
+    result.rows = carry_save(doubled_sum, doubled_carry, addend, result.plus);
+    return result;
+  endfunction
+
+  // Quotient Q in [1] and Q - 1 in [0], converted on the fly
+  function automatic quotient_t convert(input quotient_t value, input logic plus, input logic minus);
+    quotient_t                result;
+    logic [QUOTIENT_BITS-2:0] high;
+    logic [QUOTIENT_BITS-2:0] high_minus;
+    high = value[1][QUOTIENT_BITS-2:0];
+    high_minus = value[0][QUOTIENT_BITS-2:0];
+    if (plus) begin
+      result[1] = {high, 1'b1};
+      result[0] = {high, 1'b0};
+    end else if (minus) begin
+      result[1] = {high_minus, 1'b1};
+      result[0] = {high_minus, 1'b0};
+    end else begin
+      result[1] = {high, 1'b0};
+      result[0] = {high_minus, 1'b1};
+    end
+    return result;
+  endfunction
+
+  // Beat sum and lane moment as carry-save rows
+  logic  in_valid;
+  rows_t total_rows;
+  rows_t lane_rows;
+  rows_t total_set;
+  rows_t lane_set;
 
   assign in_valid = in_tag[15];
 
@@ -142,107 +236,156 @@ module fcp_centroid (
     end
   end
 
-  assign total = TOTAL_BITS'(tree_sum(total_rows, LANES));
-  assign lane_moment = LANE_MOMENT_BITS'(tree_sum(lane_rows, MAX_ROWS));
+  assign total_set = compress(total_rows, LANES, 2);
+  assign lane_set = compress(lane_rows, 12, LANE_ROWS);
 
   logic                        beat_valid;
   logic                        beat_start;
   logic                        beat_end;
-  logic [7:0]                  beat_row;
+  logic                        beat_row_end;
   logic [4:0]                  beat_index;
-  logic [TOTAL_BITS-1:0]       beat_total;
-  logic [LANE_MOMENT_BITS-1:0] beat_lane_moment;
+  logic [TOTAL_BITS-1:0]       beat_total [2];
+  logic [LANE_MOMENT_BITS-1:0] beat_lane [LANE_ROWS];
 
+  // Row ends of rows 0 to 254
   always_ff @(posedge clk) begin
     beat_start <= in_tag[14];
     beat_end <= in_tag[13];
-    beat_row <= in_tag[12:5];
+    beat_row_end <= in_tag[4:0] == 5'd31 && in_tag[12:5] != 8'd255;
     beat_index <= in_tag[4:0];
-    beat_total <= total;
-    beat_lane_moment <= lane_moment;
+    for (int row = 0; row < 2; row++) begin
+      beat_total[row] <= TOTAL_BITS'(total_set[row]);
+    end
+    for (int row = 0; row < LANE_ROWS; row++) begin
+      beat_lane[row] <= LANE_MOMENT_BITS'(lane_set[row]);
+    end
   end
 
-  // Column and row moments of the beat, column = 8 * index + lane, kept as two rows each
+  // Column moment of the beat, column = 8 * index + lane
   rows_t x_rows;
-  rows_t y_rows;
+  rows_t x_set;
+  rows_t beat_rows;
 
   always_comb begin
     for (int row = 0; row < MAX_ROWS; row++) begin
       x_rows[row] = '0;
-      y_rows[row] = '0;
+      beat_rows[row] = '0;
     end
     for (int bit_index = 0; bit_index < 5; bit_index++) begin
-      x_rows[bit_index] = beat_index[bit_index] ? word_t'(beat_total) << (bit_index + 3) : '0;
+      for (int row = 0; row < 2; row++) begin
+        x_rows[2*bit_index + row] = beat_index[bit_index] ? word_t'(beat_total[row]) << (bit_index + 3) : '0;
+      end
     end
-    x_rows[5] = word_t'(beat_lane_moment);
-    for (int bit_index = 0; bit_index < 8; bit_index++) begin
-      y_rows[bit_index] = beat_row[bit_index] ? word_t'(beat_total) << bit_index : '0;
+    for (int row = 0; row < LANE_ROWS; row++) begin
+      x_rows[10 + row] = word_t'(beat_lane[row]);
+    end
+    for (int row = 0; row < 2; row++) begin
+      beat_rows[row] = word_t'(beat_total[row]);
     end
   end
 
-  logic [1:0][WORD_BITS-1:0] x_pair;
-  logic [1:0][WORD_BITS-1:0] y_pair;
+  assign x_set = compress(x_rows, 10 + LANE_ROWS, X_ROWS);
 
-  assign x_pair = compress(x_rows, 6);
-  assign y_pair = compress(y_rows, 8);
-
+  // Frame sum S, cleared by a start of frame
   logic                     product_valid;
   logic                     product_start;
   logic                     product_end;
-  logic [TOTAL_BITS-1:0]    product_total;
-  logic [X_MOMENT_BITS-1:0] product_x [2];
-  logic [Y_MOMENT_BITS-1:0] product_y [2];
+  logic                     product_row_end;
+  logic [X_MOMENT_BITS-1:0] product_x [X_ROWS];
+  logic [SUM_BITS-1:0]      sum_bits;
+  logic [2:1]               sum_owed;
+  deferred_t                sum;
+  deferred_t                sum_next;
+
+  assign sum = {1'b0, sum_owed, word_t'(sum_bits)};
+  assign sum_next = accumulate(beat_start ? '0 : sum, beat_rows, 2);
 
   always_ff @(posedge clk) begin
     product_start <= beat_start;
     product_end <= beat_end;
-    product_total <= beat_total;
-    for (int row = 0; row < 2; row++) begin
-      product_x[row] <= X_MOMENT_BITS'(x_pair[row]);
-      product_y[row] <= Y_MOMENT_BITS'(y_pair[row]);
+    product_row_end <= beat_row_end;
+    for (int row = 0; row < X_ROWS; row++) begin
+      product_x[row] <= X_MOMENT_BITS'(x_set[row]);
+    end
+    if (beat_valid) begin
+      sum_bits <= SUM_BITS'(sum_next.sum);
+      sum_owed <= sum_next.carries[2:1];
     end
   end
 
-  logic                     moment_valid;
-  logic                     moment_start;
-  logic                     moment_end;
-  logic [TOTAL_BITS-1:0]    moment_total;
-  logic [X_MOMENT_BITS-1:0] moment_x;
-  logic [Y_MOMENT_BITS-1:0] moment_y;
+  // Column moment Sx, and the sum of S over the ends of rows 0 to 254
+  rows_t                  product_rows;
+  rows_t                  row_end_rows;
+  logic [MOMENT_BITS-1:0] sum_x_bits;
+  logic [3:1]             sum_x_owed;
+  logic [MOMENT_BITS-1:0] sum_rows_bits;
+  logic [3:1]             sum_rows_owed;
+  deferred_t              sum_x;
+  deferred_t              sum_rows;
+  deferred_t              sum_x_next;
+  deferred_t              sum_rows_next;
 
-  always_ff @(posedge clk) begin
-    moment_start <= product_start;
-    moment_end <= product_end;
-    moment_total <= product_total;
-    moment_x <= X_MOMENT_BITS'(prefix_add(word_t'(product_x[0]), word_t'(product_x[1]), 1'b0));
-    moment_y <= Y_MOMENT_BITS'(prefix_add(word_t'(product_y[0]), word_t'(product_y[1]), 1'b0));
-  end
-
-  // Frame sums, cleared by a start of frame
-  logic                   frame_end;
-  logic [SUM_BITS-1:0]    sum;
-  logic [MOMENT_BITS-1:0] sum_x;
-  logic [MOMENT_BITS-1:0] sum_y;
-
-  always_ff @(posedge clk) begin
-    if (moment_valid) begin
-      sum <= SUM_BITS'(prefix_add(moment_start ? '0 : word_t'(sum), word_t'(moment_total), 1'b0));
-      sum_x <= MOMENT_BITS'(prefix_add(moment_start ? '0 : word_t'(sum_x), word_t'(moment_x), 1'b0));
-      sum_y <= MOMENT_BITS'(prefix_add(moment_start ? '0 : word_t'(sum_y), word_t'(moment_y), 1'b0));
+  always_comb begin
+    for (int row = 0; row < MAX_ROWS; row++) begin
+      product_rows[row] = '0;
+      row_end_rows[row] = '0;
+    end
+    for (int row = 0; row < X_ROWS; row++) begin
+      product_rows[row] = word_t'(product_x[row]);
+    end
+    if (product_valid && product_row_end) begin
+      row_end_rows[0] = sum.sum;
+      row_end_rows[1] = carry_word(sum.carries);
     end
   end
+
+  assign sum_x = {sum_x_owed, word_t'(sum_x_bits)};
+  assign sum_rows = {sum_rows_owed, word_t'(sum_rows_bits)};
+  assign sum_x_next = accumulate(product_start ? '0 : sum_x, product_rows, X_ROWS);
+  assign sum_rows_next = accumulate(sum_rows, row_end_rows, 2);
+
+  // The row sum updates every cycle, so its owed carries are settled long before the frame ends
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      sum_x_bits <= MOMENT_BITS'(sum_x_next.sum);
+      sum_x_owed <= sum_x_next.carries;
+    end
+    if (product_valid && product_start) begin
+      sum_rows_bits <= '0;
+      sum_rows_owed <= '0;
+    end else begin
+      sum_rows_bits <= MOMENT_BITS'(sum_rows_next.sum);
+      sum_rows_owed <= sum_rows_next.carries;
+    end
+  end
+
+  // S in full, and the shift that puts it in [2^32, 2^34) taken from its rows
+  logic [SUM_BITS-1:0] total;
+  logic [5:0]          shift;
+  logic [SUM_BITS-1:0] total_bits;
+  logic [32:0]         total_top;
+
+  assign total_bits = SUM_BITS'(sum.sum | carry_word(sum.carries));
+  assign total_top = {total_bits[33] | total_bits[32], total_bits[31:0]};
+
+  always_ff @(posedge clk) begin
+    if (product_valid && product_end) begin
+      total <= SUM_BITS'(sum.sum + carry_word(sum.carries));
+      shift <= leading_zeros({total_top, {31{1'b1}}});
+    end
+  end
+
+  logic frame_end;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_valid <= 1'b0;
       product_valid <= 1'b0;
-      moment_valid <= 1'b0;
       frame_end <= 1'b0;
     end else begin
       beat_valid <= in_valid;
       product_valid <= beat_valid;
-      moment_valid <= product_valid;
-      frame_end <= moment_valid && moment_end;
+      frame_end <= product_valid && product_end;
     end
   end
 
@@ -259,101 +402,175 @@ module fcp_centroid (
     end
   end
 
-  // Divider sequence: setup, then four quotient steps, the last one deciding
-  logic [STEPS-1:0] phase;
-  logic             deciding;
+  // Divider sequence: setup, five double steps, a last step, then the decision
+  localparam int PHASES = 7;
+
+  logic [PHASES-1:0] phase;
+  logic              stepping;
+  logic              last_step;
+  logic              deciding;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       phase <= '0;
       frame_done <= 1'b0;
     end else begin
-      phase <= {phase[STEPS-2:0], frame_end};
+      phase <= {phase[PHASES-2:0], frame_end};
       frame_done <= deciding;
     end
   end
 
-  assign deciding = phase[STEPS - 1];
+  assign stepping = |phase[PHASES-3:0];
+  assign last_step = phase[PHASES - 2];
+  assign deciding = phase[PHASES - 1];
 
-  // Multiples of S and the floor test
-  word_t                   floor_difference;
-  logic [PARTIAL_BITS-1:0] divisor;
-  logic [PARTIAL_BITS-1:0] divisor_3;
-  logic [PARTIAL_BITS-1:0] divisor_5;
-  logic [PARTIAL_BITS-1:0] divisor_7;
-  logic [PARTIAL_BITS-1:0] multiple [8];
-  logic                    under;
+  // Floor test in 8-bit groups over two cycles
+  word_t      floor_shifted;
+  word_t      floor_inverted;
+  logic [3:0] floor_generate;
+  logic [3:0] floor_propagate;
+  logic       total_zero;
+  logic       reached;
+  logic       under;
 
-  assign floor_difference = brent_kung_add(word_t'(sum[SUM_BITS-1:2]), ~word_t'(floor_end), 1'b1);
+  assign floor_shifted = word_t'(total[SUM_BITS-1:2]);
+  assign floor_inverted = {16'b0, ~floor_end};
 
   always_ff @(posedge clk) begin
     if (frame_end) begin
-      divisor <= PARTIAL_BITS'(sum);
-      divisor_3 <= PARTIAL_BITS'(brent_kung_add(word_t'(sum), word_t'(sum) << 1, 1'b0));
-      divisor_5 <= PARTIAL_BITS'(brent_kung_add(word_t'(sum), word_t'(sum) << 2, 1'b0));
-      divisor_7 <= PARTIAL_BITS'(brent_kung_add(word_t'(sum) << 3, ~word_t'(sum), 1'b1));
-      under <= sum == '0 || floor_difference[WORD_BITS-1];
+      total_zero <= total == '0;
+      for (int group = 0; group < 4; group++) begin
+        floor_generate[group] <= carry_out(floor_shifted >> (8 * group), floor_inverted >> (8 * group), 8);
+        floor_propagate[group] <= &(floor_shifted[8*group +: 8] ^ floor_inverted[8*group +: 8]);
+      end
     end
   end
 
-  assign multiple[0] = '0;
-  assign multiple[1] = divisor;
-  assign multiple[2] = divisor << 1;
-  assign multiple[3] = divisor_3;
-  assign multiple[4] = divisor << 2;
-  assign multiple[5] = divisor_5;
-  assign multiple[6] = divisor_3 << 1;
-  assign multiple[7] = divisor_7;
+  always_comb begin
+    reached = 1'b1;
+    for (int group = 0; group < 4; group++) begin
+      reached = floor_generate[group] || (floor_propagate[group] && reached);
+    end
+  end
 
-  // Radix-8 steps, x and y side by side
-  logic [SUM_BITS-1:0]      remainder [2];
-  logic [QUOTIENT_BITS-1:0] dividend [2];
-  logic [QUOTIENT_BITS-4:0] quotient [2];
-  logic [SUM_BITS-1:0]      next_remainder [2];
-  logic [2:0]               digit [2];
-  logic [7:0]               origin [2];
+  always_ff @(posedge clk) begin
+    if (phase[0]) begin
+      under <= total_zero || !reached;
+    end
+  end
+
+  // Normalized operands. With d = S << shift and D = d << 12 the first digit is always 1,
+  // so the divider starts from R1 = 2*R0 - D. For y, 16*Sy = 4080*S - 16*rows gives
+  // R1 = D - 32*d - 32*(rows << shift), and its two borrows fit in bit 1 of D.
+  logic [SUM_BITS-1:0] divisor_next;
+  remainder_t          divisor_word;
+  pair_t               start [2];
+
+  assign divisor_next = total << shift;
+  assign divisor_word = remainder_t'({divisor_next, 12'b0});
+
+  assign start[0] = carry_save(remainder_t'({word_t'(sum_x.sum) << shift, 5'b0}),
+                               remainder_t'({carry_word(sum_x.carries) << shift, 5'b0}),
+                               ~divisor_word, 1'b1);
+  assign start[1] = carry_save(divisor_word | remainder_t'(2),
+                               ~remainder_t'({divisor_next, 5'b0}),
+                               ~remainder_t'({word_t'(sum_rows.sum) << shift, 5'b0}), 1'b0);
+
+  // SRT steps, x and y side by side
+  logic [SUM_BITS-1:0] divisor;
+  remainder_t          divisor_steps;
+  pair_t               remainder [2];
+  quotient_t           quotient [2];
+  logic [5:0]          sign_generate [2];
+  logic [5:1]          sign_propagate [2];
+  logic                sign_top [2];
+
+  always_ff @(posedge clk) begin
+    if (frame_end) begin
+      divisor <= divisor_next;
+    end
+  end
+
+  assign divisor_steps = remainder_t'({divisor, 12'b0});
 
   for (genvar axis = 0; axis < 2; axis++) begin : g_axis
-    logic [PARTIAL_BITS-1:0] partial;
-    word_t                   difference [8];
-    logic [7:1]              reached;
+    step_t     first;
+    step_t     second;
+    quotient_t first_quotient;
+    quotient_t second_quotient;
 
-    assign partial = {remainder[axis], dividend[axis][QUOTIENT_BITS-1 -: 3]};
-    assign difference[0] = word_t'(partial);
+    // The second estimate is formed for each first digit while that digit is chosen
+    logic [4:0] estimate_plus;
+    logic [4:0] estimate_zero;
+    logic [4:0] estimate_minus;
+    logic [4:0] second_estimate;
 
-    for (genvar k = 1; k < 8; k++) begin : g_multiple
-      assign difference[k] = brent_kung_add(word_t'(partial), ~word_t'(multiple[k]), 1'b1);
-      assign reached[k] = !difference[k][WORD_BITS-1];
-    end
+    assign estimate_plus = estimate_after(remainder[axis], ~divisor_steps, 1'b1);
+    assign estimate_zero = estimate_after(remainder[axis], '0, 1'b0);
+    assign estimate_minus = estimate_after(remainder[axis], divisor_steps, 1'b0);
+    assign first = srt_step(remainder[axis], divisor_steps, estimate_of(remainder[axis]));
+    assign second_estimate = first.plus ? estimate_plus : (first.minus ? estimate_minus : estimate_zero);
+    assign second = srt_step(first.rows, divisor_steps, second_estimate);
+    assign first_quotient = convert(quotient[axis], first.plus, first.minus);
+    assign second_quotient = convert(first_quotient, second.plus, second.minus);
 
-    // The differences are non-negative up to the digit, so the digit is where they turn negative
-    logic [7:0] chosen;
-
-    assign chosen[0] = !reached[1];
-    for (genvar k = 1; k < 7; k++) begin : g_chosen
-      assign chosen[k] = reached[k] && !reached[k + 1];
-    end
-    assign chosen[7] = reached[7];
-
-    assign digit[axis][2] = reached[4];
-    assign digit[axis][1] = (reached[2] && !reached[4]) || reached[6];
-    assign digit[axis][0] = chosen[1] || chosen[3] || chosen[5] || chosen[7];
-
-    always_comb begin
-      next_remainder[axis] = '0;
-      for (int k = 0; k < 8; k++) begin
-        next_remainder[axis] = next_remainder[axis] | ({SUM_BITS{chosen[k]}} & difference[k][SUM_BITS-1:0]);
+    always_ff @(posedge clk) begin
+      if (frame_end) begin
+        remainder[axis] <= start[axis];
+        quotient[axis] <= {QUOTIENT_BITS'(1), QUOTIENT_BITS'(0)};
+      end else if (last_step) begin
+        remainder[axis] <= first.rows;
+        quotient[axis] <= first_quotient;
+      end else if (stepping) begin
+        remainder[axis] <= second.rows;
+        quotient[axis] <= second_quotient;
       end
     end
 
-    // Origin from floor(center / 16), which the first three steps have found
+    // Sign of the last remainder in 8-bit groups over two cycles
+    remainder_t last_sum;
+    remainder_t last_carry;
+
+    assign last_sum = first.rows[0];
+    assign last_carry = first.rows[1];
+
+    always_ff @(posedge clk) begin
+      if (last_step) begin
+        for (int group = 0; group < 6; group++) begin
+          sign_generate[axis][group] <= carry_out(word_t'(last_sum >> (8 * group)), word_t'(last_carry >> (8 * group)), 8);
+        end
+        for (int group = 1; group < 6; group++) begin
+          sign_propagate[axis][group] <= &(last_sum[8*group +: 8] ^ last_carry[8*group +: 8]);
+        end
+        sign_top[axis] <= last_sum[REMAINDER_BITS-1] ^ last_carry[REMAINDER_BITS-1];
+      end
+    end
+  end
+
+  // A negative remainder means the quotient is one too large
+  logic [QUOTIENT_BITS-1:0] result [2];
+  logic [7:0]               origin [2];
+
+  for (genvar axis = 0; axis < 2; axis++) begin : g_decide
+    logic carry_top;
+
+    always_comb begin
+      carry_top = sign_generate[axis][0];
+      for (int group = 1; group < 6; group++) begin
+        carry_top = sign_generate[axis][group] || (sign_propagate[axis][group] && carry_top);
+      end
+    end
+
+    assign result[axis] = (sign_top[axis] ^ carry_top) ? quotient[axis][0] : quotient[axis][1];
+
+    // Origin from floor(center / 16)
     logic [4:0] half;
     logic [7:0] limit;
     logic [8:0] offset;
 
     assign half = 5'(cfg_crop) + 5'd1;
     assign limit = {~cfg_crop, 4'b0};
-    assign offset = {1'b0, quotient[axis][QUOTIENT_BITS-4:1]} - {1'b0, half, 3'b0};
+    assign offset = {1'b0, result[axis][QUOTIENT_BITS-1:4]} - {1'b0, half, 3'b0};
 
     always_comb begin
       if (offset[8]) begin
@@ -362,25 +579,6 @@ module fcp_centroid (
         origin[axis] = limit;
       end else begin
         origin[axis] = offset[7:0];
-      end
-    end
-  end
-
-  // The dividend is 16 * S_axis: its top 34 bits seed the remainder and the 12 below feed the steps
-
-  always_ff @(posedge clk) begin
-    if (frame_end) begin
-      remainder[0] <= sum_x[MOMENT_BITS-1 -: SUM_BITS];
-      remainder[1] <= sum_y[MOMENT_BITS-1 -: SUM_BITS];
-      dividend[0] <= {sum_x[7:0], 4'b0};
-      dividend[1] <= {sum_y[7:0], 4'b0};
-      quotient[0] <= '0;
-      quotient[1] <= '0;
-    end else if (|phase) begin
-      for (int axis = 0; axis < 2; axis++) begin
-        remainder[axis] <= next_remainder[axis];
-        dividend[axis] <= dividend[axis] << 3;
-        quotient[axis] <= {quotient[axis][QUOTIENT_BITS-7:0], digit[axis]};
       end
     end
   end
@@ -396,8 +594,8 @@ module fcp_centroid (
     end else if (deciding) begin
       under_floor <= under;
       if (!under) begin
-        center_x <= {quotient[0], digit[0]};
-        center_y <= {quotient[1], digit[1]};
+        center_x <= result[0];
+        center_y <= result[1];
         tracked_x <= origin[0];
         tracked_y <= origin[1];
       end
