@@ -1,6 +1,6 @@
-===================================
+====================================
 r01: trial placement of the full RTL
-===================================
+====================================
 
 The first run of the whole design, all units at full size with ``REACH`` = 6,
 through synthesis, floorplan, power grid, global placement with the scan flops
@@ -55,9 +55,10 @@ scan flops, port buffers and repair buffers, for 72,867 placed cells.
 Choice of ``REACH``. Trial synthesis of ``fcp_interp`` alone gave 19,990 cells
 at ``REACH`` = 4, 21,506 at 6 and 24,166 at 8 (unit-level runs of the same
 script). The rule of the plan is to come nearest 50,000 placed cells, so
-``REACH`` = 4 is taken. That still leaves about 71,000 placed cells, so the
-planned size is corrected to that figure rather than cutting or padding the
-design.
+``REACH`` = 4 is the value to take. It saves about 1,500 cells and still
+leaves about 71,000 placed cells, so the planned size must be corrected to that
+figure rather than cutting or padding the design. The change of the default is
+not made yet: the bench and the runs after r01 still use ``REACH`` = 6.
 
 Timing
 ======

@@ -1,6 +1,6 @@
-============
+=============
 Table of runs
-============
+=============
 
 Every run is the flow of this repository at the commit named, at 8 threads.
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation,
@@ -31,3 +31,13 @@ clock tree and routing.
      - 72,867
      - 9,482 (plus 14,101 of macros)
      - 55.6%
+   * - r02
+     - detailed placement
+     - +10.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 67,280
+     - 8,970 (plus 14,101 of macros)
+     - 55%

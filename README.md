@@ -8,9 +8,9 @@ pixels, tracks the beam center, crops a window around it, bins it 2 x 2 and send
 arrive on a 16-bit register ring clocked at 200 MHz. Seven SRAM macros hold the
 mask map, four gain-code maps and the binning row.
 
-![placed layout, coloured by unit](runs/r01_place.png)
+![placed layout, coloured by unit](runs/r02_place.png)
 
-Placed layout of run r01 (grey boxes are the SRAM macros; green gain, orange
+Placed layout of run r02 (grey boxes are the SRAM macros; green gain, orange
 interpolation, red centroid, purple crop, brown bin, pink square root, dark grey
 register ring; light grey cells have no unit name in the flat netlist).
 
@@ -18,17 +18,17 @@ register ring; light grey cells have no unit name in the flat netlist).
 
 The design is **not signed off**. The RTL, the bench and the flow through
 placement exist at full size; clock tree, routing, GDS and the full sign-off run
-have not been done yet. The figures below are from run r01 unless stated.
+have not been done yet. The figures below are from run r02 unless stated.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| compute clock | 889 ps at SS, 5% OCV, 27 ps uncertainty | placed WNS -155 ps (r01) | open |
+| compute clock | 889 ps at SS, 5% OCV, 27 ps uncertainty | placed WNS +10.7 ps, ideal clocks (r02) | met at placement; tree and routing not done |
 | frame interval, sustained workload | at most 8,224 cycles | 8,224 (bench `test=workload`) | met on RTL |
 | pixel latency | at most 33 cycles | 25 (bench `test=workload`) | met on RTL |
-| tracked origin after a frame's last beat | at most 30 cycles | RTL assertion in every bench run | met on RTL |
-| placed cells | about 50,000 (plan) | 72,895 plus 4,299 taps (r01) | plan corrected, see runs/ |
-| SLVT share | at most 28% of cells | 9.8% (r01) | met at placement |
-| flop fanout after routing | at most 24 | 20 at placement (r01); not routed | open |
+| tracked origin after a frame's last beat | at most 30 cycles | 23 by design; RTL assertion in every bench run | met on RTL |
+| placed cells | about 50,000 (plan) | 67,280 plus 4,299 taps (r02) | over the plan, see runs/r01 |
+| SLVT share | at most 28% of cells | 5.9% (r02) | met at placement |
+| flop fanout after routing | at most 24 | 18 at placement (r02); not routed | open |
 | static IR drop | at most 3% per rail | not run | open |
 | sign-off | SIGNOFF PASS | not run beyond lock, design, bench and early | open |
 
