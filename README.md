@@ -23,14 +23,14 @@ have not been done yet. The figures below are from run r02 unless stated.
 | target | specification | measured | state |
 |---|---|---|---|
 | compute clock | 889 ps at SS, 5% OCV, 27 ps uncertainty | placed WNS +10.7 ps, ideal clocks (r02) | met at placement; tree and routing not done |
-| frame interval, sustained workload | at most 8,224 cycles | 8,224 (bench `test=workload`) | met on RTL |
-| pixel latency | at most 33 cycles | 25 (bench `test=workload`) | met on RTL |
+| frame interval, sustained workload | at most 8,224 cycles | 8,224 (`signoff run --only bench`, commit 4705bec) | met on RTL |
+| pixel latency | at most 33 cycles | 25 (same run); 24 for aligned windows | met on RTL |
 | tracked origin after a frame's last beat | at most 30 cycles | 23 by design; RTL assertion in every bench run | met on RTL |
 | placed cells | about 50,000 (plan) | 67,280 plus 4,299 taps (r02) | over the plan, see runs/r01 |
 | SLVT share | at most 28% of cells | 5.9% (r02) | met at placement |
 | flop fanout after routing | at most 24 | 18 at placement (r02); not routed | open |
 | static IR drop | at most 3% per rail | not run | open |
-| sign-off | SIGNOFF PASS | not run beyond lock, design, bench and early | open |
+| sign-off | SIGNOFF PASS | lock, design and bench pass; mutants 25 of 30 (bar 26); early passes on the placed design; nothing else run | open |
 
 ## Layout of the repository
 
@@ -65,3 +65,16 @@ through global placement with its design, floorplan and negative checks,
 run. `make report` continues to detailed placement and writes the timing, area,
 fanout and Vt reports to `build/flow/reports/`. The thread count is pinned by
 `NUM_THREADS` (8).
+
+CI takes about an hour, more than the 20 minutes aimed at: Verilator needs
+about 16 minutes to compile the bench, once for the bench check and once for
+the mutants.
+
+## Open items
+
+- Mutants: 25 of 30 caught against a bar of 26 (listed in `signoff/pending`).
+- `REACH` is still 6. The size rule of the plan points to 4 (see `runs/r01_trial_placement.rst`).
+- The placed design is 67,280 cells, well over the planned 50,000; the plan's size is to be corrected.
+- No clock tree, routing, GDS, hand-off views or full sign-off run yet; no hold, fast-corner, IR-drop or DRC figure exists.
+- Scan flops are swapped in at placement, but no chain is stitched and no shift simulation exists yet.
+- Coverage is not measured yet.
