@@ -53,9 +53,7 @@
       "tb/fcp_bench_pkg.sv",
       "tb/fcp_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [

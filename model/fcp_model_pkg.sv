@@ -6,8 +6,8 @@ package fcp_model_pkg;
   localparam int PIXELS = SIDE * SIDE;
   localparam int ROW_BEATS = 32;
   localparam int FRAME_BEATS = 8192;
-  localparam int PIXEL_MAX = 262143;
-  localparam int COUNTER_MAX = 16'hFFFF;
+  localparam longint PIXEL_MAX = 262143;
+  localparam int COUNTER_MAX = 65535;
 
   // One output beat, with the input beats that decide its latency. first_source is the beat that
   // completes the earliest bin of the output beat, last_source the beat that completes the latest.
@@ -20,6 +20,18 @@ package fcp_model_pkg;
     int        first_source;
     int        last_source;
   } out_beat_t;
+
+  // Cases counted while conditioning a frame, to show that a test reached them
+  typedef enum int {
+    CASE_SATURATED,
+    CASE_GAIN_TIE,
+    CASE_BOTH,
+    CASE_LEFT,
+    CASE_RIGHT,
+    CASE_NEITHER,
+    CASE_DIVISION_TIE,
+    CASE_COUNT
+  } pixel_case_t;
 
   typedef struct {
     bit        under;
@@ -93,6 +105,13 @@ package fcp_model_pkg;
     int limit;
     limit = SIDE - crop_width(code);
     return origin > limit ? limit : origin;
+  endfunction
+
+  // Origin that a frame copies at its start, clamped with its own crop size
+  function automatic bit [15:0] frame_origin(bit track, bit [15:0] manual, bit [15:0] tracked, int code);
+    bit [15:0] origin;
+    origin = track ? tracked : manual;
+    return {8'(clamp_origin(int'(origin[15:8]), code)), 8'(clamp_origin(int'(origin[7:0]), code))};
   endfunction
 
   function automatic decision_t decide(longint total, longint total_x, longint total_y, longint floor_count);
@@ -197,8 +216,8 @@ package fcp_model_pkg;
     bit         dropped;
     bit [17:0]  pixel [];
     bit         measured [];
-    bit         conditioned;
     bit         unknown_factor;
+    int         cases [CASE_COUNT];
     longint     total;
     longint     total_x;
     longint     total_y;
@@ -209,7 +228,6 @@ package fcp_model_pkg;
       beats = 0;
       complete = 1'b0;
       dropped = 1'b0;
-      conditioned = 1'b0;
       unknown_factor = 1'b0;
     endfunction
 
@@ -233,6 +251,9 @@ package fcp_model_pkg;
       pixel = new[PIXELS];
       measured = new[PIXELS];
       unknown_factor = 1'b0;
+      foreach (cases[i]) begin
+        cases[i] = 0;
+      end
       total = 0;
       total_x = 0;
       total_y = 0;
@@ -251,6 +272,12 @@ package fcp_model_pkg;
           end
           corrected[column] = correct_gain(count[SIDE * row + column], maps.pixel_factor(row, column));
           row_masked[column] = maps.masked(row, column);
+          if (corrected[column] == PIXEL_MAX) begin
+            cases[CASE_SATURATED]++;
+          end
+          if ((int'(count[SIDE * row + column]) * maps.pixel_factor(row, column)) % 512 == 256) begin
+            cases[CASE_GAIN_TIE]++;
+          end
         end
 
         // Interpolation
@@ -276,12 +303,19 @@ package fcp_model_pkg;
               longint unsigned numerator;
               numerator = longint'(corrected[left]) * (right - column) + longint'(corrected[right]) * (column - left);
               value = int'(divide_rne(numerator, right - left));
+              cases[CASE_BOTH]++;
+              if (2 * (numerator % (right - left)) == right - left) begin
+                cases[CASE_DIVISION_TIE]++;
+              end
             end else if (left >= 0) begin
               value = corrected[left];
+              cases[CASE_LEFT]++;
             end else if (right >= 0) begin
               value = corrected[right];
+              cases[CASE_RIGHT]++;
             end else begin
               value = 0;
+              cases[CASE_NEITHER]++;
             end
           end
           pixel[SIDE * row + column] = value[17:0];
@@ -291,7 +325,6 @@ package fcp_model_pkg;
           total_y += longint'(value) * row;
         end
       end
-      conditioned = 1'b1;
     endfunction
 
     // Crop, 2 x 2 bins and the output beats that lie wholly in the accepted beats
@@ -340,6 +373,27 @@ package fcp_model_pkg;
       end
     endfunction
   endclass
+
+  // State carried by the frame-end decision from one frame to the next
+  typedef struct {
+    bit [15:0] tracked;
+    bit [23:0] center;
+    bit        under;
+    longint    frames;
+  } track_state_t;
+
+  // Decision at the end of a complete frame, with the crop code in the registers at that cycle
+  function automatic track_state_t end_frame(track_state_t state, fcp_frame frame, longint floor_count, int code);
+    decision_t decision;
+    decision = decide(frame.total, frame.total_x, frame.total_y, floor_count);
+    state.frames++;
+    state.under = decision.under;
+    if (!decision.under) begin
+      state.center = {12'(decision.center_y), 12'(decision.center_x)};
+      state.tracked = {8'(track_origin(decision.center_y, code)), 8'(track_origin(decision.center_x, code))};
+    end
+    return state;
+  endfunction
 
   // Framing rules of the input stream, one call per clk cycle of an active compute domain
   class fcp_framer;

@@ -8,53 +8,6 @@ module fcp_tb;
   import fcp_model_pkg::*;
   import fcp_bench_pkg::*;
 
-  localparam bit [4:0] NODE_ID = 5'd1;
-  localparam int       RING_LIMIT = 4;
-  localparam int       PASS_DELAY = 3;
-  localparam int       COPY_CYCLES = 3;
-  localparam int       DECISION_CYCLES = 30;
-  localparam int       DRAIN_CYCLES = 120;
-  localparam int       LATENCY_LIMIT = 33;
-  localparam int       ERROR_LIMIT = 8;
-  localparam longint   NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
-
-  // Register addresses
-  localparam bit [7:0] CTRL = 8'h00;
-  localparam bit [7:0] STATUS = 8'h01;
-  localparam bit [7:0] CROP = 8'h02;
-  localparam bit [7:0] ORIGIN = 8'h03;
-  localparam bit [7:0] FLOOR_HI = 8'h04;
-  localparam bit [7:0] FLOOR_LO = 8'h05;
-  localparam bit [7:0] TRACKED = 8'h06;
-  localparam bit [7:0] APPLIED = 8'h07;
-  localparam bit [7:0] CENTER_X = 8'h08;
-  localparam bit [7:0] CENTER_Y = 8'h09;
-  localparam bit [7:0] FRAMES_LO = 8'h0A;
-  localparam bit [7:0] FRAMES_HI = 8'h0B;
-  localparam bit [7:0] FRAME_ERRORS = 8'h0C;
-  localparam bit [7:0] STRAY_BEATS = 8'h0D;
-  localparam bit [7:0] INFO = 8'h0E;
-  localparam bit [7:0] MAP_DATA = 8'h10;
-  localparam bit [7:0] MAP_SELECT = 8'h20;
-  localparam bit [7:0] MAP_ROW = 8'h21;
-  localparam bit [7:0] MAP_CMD = 8'h22;
-  localparam bit [7:0] GAIN = 8'h40;
-
-  typedef bit [15:0] counts_t [];
-  typedef bit [255:0] map_t [SIDE];
-
-  typedef struct {
-    bit         valid;
-    bit         user;
-    bit         last;
-    bit [127:0] data;
-  } in_word_t;
-
-  typedef struct {
-    longint assert_clk;
-    longint release_clk;
-  } reset_span_t;
-
   // Pins
   logic         clk = 1'b0;
   logic         ring_clk = 1'b0;
@@ -108,85 +61,51 @@ module fcp_tb;
   real   clk_period = 0.889;
   real   ring_period = 5.0;
   real   ring_phase = 1.3;
-  int    reach = 6;
   bit    clk_hold = 1'b0;
-  bit    verbose = 1'b0;
-
-  // Reporting
-  int    error_count = 0;
-  string error_messages [$];
   bit    run_over = 1'b0;
+  bit    traffic_stop = 1'b0;
 
-  function automatic void fail(string message);
-    error_count++;
-    $display("[%0t] ERROR %s", $realtime, message);
-    if (error_messages.size() < 50) begin
-      error_messages.push_back(message);
+  fcp_bench bench = new();
+
+  // Clock edges
+  always @(posedge clk) begin
+    bench.compute_edge(rst_n, s_axis_tvalid, s_axis_tuser, s_axis_tlast, s_axis_tdata);
+  end
+
+  always @(posedge ring_clk) begin
+    bench.ring_edge(ring_rst_n);
+  end
+
+  always @(negedge clk) begin
+    in_word_t word;
+    word = bench.next_word();
+    s_axis_tvalid <= word.valid;
+    s_axis_tuser <= word.user;
+    s_axis_tlast <= word.last;
+    s_axis_tdata <= word.data;
+  end
+
+  always @(negedge clk) begin
+    bench.output_edge(m_axis_tvalid, m_axis_tdata, m_axis_tuser, m_axis_tlast);
+  end
+
+  always @(negedge ring_clk) begin
+    ring_slot slot;
+    slot = bench.ring_negedge(ring_out_valid, ring_out_first, ring_out_data, ring_rst_n);
+    ring_in_valid <= slot.valid;
+    ring_in_first <= slot.first;
+    ring_in_data <= slot.data;
+  end
+
+  // End of a run, from one place
+  always @(negedge clk) begin
+    if (!run_over && (bench.finish_requested || bench.error_count >= ERROR_LIMIT)) begin
+      if (!bench.finish_requested) begin
+        $display("[%0t] stopping after %0d errors", $realtime, bench.error_count);
+      end
+      finish_run();
     end
-  endfunction
-
-  // Cycle counters and reset views
-  longint      cycle = 0;
-  longint      ring_cycle = 0;
-  int          compute_high = 0;
-  int          compute_low = 0;
-  int          ring_high = 0;
-  longint      compute_release_edge = -1;
-  longint      ring_release_edge = -1;
-  realtime     ring_rise_time = 0;
-  reset_span_t compute_resets [$];
-  longint      ring_suppress_from = 0;
-  longint      ring_suppress_to = NEVER;
-  bit          output_checks = 1'b0;
-
-  // Model state
-  fcp_maps      maps = new();
-  fcp_framer    framer = new();
-  frame_record  records [int];
-  frame_record  ended_queue [$];
-  frame_record  expected_queue [$];
-  frame_record  active_record = null;
-  longint       last_frame_end = -1000000;
-  bit           drain_waiting = 1'b0;
-  longint       drain_from = 0;
-
-  // Register shadows written only through the ring
-  bit [15:0]    shadow [256];
-  bit [15:0]    shadow_alternative [256];
-  bit           shadow_uncertain [256];
-  bit [31:0]    floor_in_force = '0;
-  bit [15:0]    floor_held = '0;
-  bit           floor_high_written = 1'b0;
-  bit           select_written = 1'b0;
-  bit           row_written = 1'b0;
-  bit [15:0]    data_written = '0;
-  bit [15:0]    staging [16];
-  bit           staging_known [16];
-
-  // Register histories in clk cycles
-  value_history ctrl_history = new("CTRL", 0);
-  value_history crop_history = new("CROP", 15);
-  value_history origin_history = new("ORIGIN", 0);
-  value_history floor_history = new("floor", 0);
-  value_history tracked_history = new("TRACKED", 0);
-  value_history applied_history = new("APPLIED", 0);
-  value_history center_history = new("center", 0);
-  value_history frames_history = new("frame count", 0);
-  value_history errors_history = new("FRAME_ERRORS", 0);
-  value_history stray_history = new("STRAY_BEATS", 0);
-  value_history under_history = new("under_floor", 0);
-  value_history in_frame_history = new("in_frame", 0);
-  value_history drained_history = new("drained", 1);
-  longint       center_y_shadow [$];
-  longint       frames_high_shadow [$];
-  ring_request  deferred_reads [$];
-
-  // Output figures
-  longint       pipeline_latency = -1;
-  longint       longest_latency = 0;
-  longint       output_starts [int];
-  int           frames_matched = 0;
-  int           beats_matched = 0;
+  end
 
   // Clocks
   task automatic run_clocks();
@@ -210,1371 +129,23 @@ module fcp_tb;
     join_none
   endtask
 
-  // Compute edge: reset view and model feed
-  always @(posedge clk) begin
-    longint pin_cycle;
-    pin_cycle = cycle;
-    cycle = cycle + 1;
-    if (!rst_n) begin
-      if (compute_high > 0) begin
-        compute_reset_seen();
-      end
-      compute_high = 0;
-      if (compute_low < 1000) begin
-        compute_low++;
-      end
-    end else begin
-      compute_low = 0;
-      if (compute_high < 1000) begin
-        compute_high++;
-      end
-      if (compute_high == 1) begin
-        compute_release_edge = cycle;
-        if (compute_resets.size() > 0) begin
-          compute_resets[$].release_clk = cycle;
-        end
-      end
-      if (compute_high >= 3) begin
-        feed_framer(pin_cycle, s_axis_tvalid, s_axis_tuser, s_axis_tlast, s_axis_tdata);
-        if (compute_high == 3) begin
-          output_checks = 1'b1;
-        end
-      end
-    end
-  end
-
-  // Ring edge: reset view
-  always @(posedge ring_clk) begin
-    ring_cycle = ring_cycle + 1;
-    ring_rise_time = $realtime;
-    if (!ring_rst_n) begin
-      ring_high = 0;
-    end else begin
-      if (ring_high < 1000) begin
-        ring_high++;
-      end
-      if (ring_high == 1) begin
-        ring_release_edge = ring_cycle;
-        ring_suppress_to = ring_cycle + PASS_DELAY;
-      end
-    end
-  end
-
-  function automatic bit compute_reset_overlaps(longint first, longint last);
-    foreach (compute_resets[i]) begin
-      if (compute_resets[i].assert_clk <= last && compute_resets[i].release_clk + 2 >= first) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
-  function automatic bit near_compute_reset(longint at, longint lead, longint after);
-    foreach (compute_resets[i]) begin
-      if (at >= compute_resets[i].assert_clk - lead && at <= compute_resets[i].release_clk + after) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
-  // Settings writes still open
-  function automatic bit setting_open(bit [7:0] address, longint horizon);
-    foreach (active_requests[i]) begin
-      ring_request request;
-      request = active_requests[i];
-      if (request.done || !request.write || request.node != NODE_ID || request.address != address) begin
-        continue;
-      end
-      if ((request.in_flight || request.accepted) && request.send_clk <= horizon) begin
-        return 1'b1;
-      end
-      if (request.window_clk >= 0 && request.window_clk <= horizon) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
-  function automatic bit settings_open(longint horizon);
-    return setting_open(CTRL, horizon) || setting_open(CROP, horizon) || setting_open(ORIGIN, horizon)
-      || setting_open(FLOOR_LO, horizon);
-  endfunction
-
-  function automatic bit enable_at(longint at);
-    longint values [$];
-    bit     enable;
-    ctrl_history.possible(at, at + 2, values);
-    foreach (active_requests[i]) begin
-      ring_request request;
-      request = active_requests[i];
-      if (!request.done && request.write && request.node == NODE_ID && request.address == CTRL
-          && (request.in_flight || request.accepted || request.window_clk >= 0) && request.send_clk <= at + 2) begin
-        values.push_back(request.data & 3);
-      end
-    end
-    enable = values[0][0];
-    foreach (values[i]) begin
-      if (values[i][0] != enable) begin
-        fail($sformatf("bench: CTRL.enable is not settled at the start of frame in cycle %0d", at));
-        return values[$][0];
-      end
-    end
-    return enable;
-  endfunction
-
-  function automatic void feed_framer(longint at, bit valid, bit user, bit last, bit [127:0] data);
-    fcp_frame previous;
-    int       previous_beats;
-    int       strays;
-    int       aborts;
-    bit       was_in_frame;
-    bit       enable;
-
-    previous = framer.current;
-    previous_beats = previous != null ? previous.beats : 0;
-    strays = framer.stray_beats;
-    aborts = framer.frame_errors;
-    was_in_frame = framer.in_frame;
-    enable = 1'b0;
-    if (valid && (user || !framer.in_frame)) begin
-      enable = enable_at(at);
-    end
-    framer.sample(valid, user, last, data, enable);
-
-    if (previous != null && previous.beats > previous_beats) begin
-      records[previous.number].cycles.push_back(at);
-    end
-    while (framer.started.size() > 0) begin
-      fcp_frame    frame;
-      frame_record record;
-      frame = framer.started.pop_front();
-      record = new(frame, at);
-      records[frame.number] = record;
-      if (frame.beats > 0) begin
-        record.cycles.push_back(at);
-      end
-      active_record = record;
-    end
-    while (framer.finished.size() > 0) begin
-      fcp_frame frame;
-      frame = framer.finished.pop_front();
-      end_record(records[frame.number], at);
-    end
-    if (framer.in_frame != was_in_frame) begin
-      in_frame_history.set(at, at + COPY_CYCLES, framer.in_frame);
-    end
-    if (strays != framer.stray_beats) begin
-      stray_history.set(at, at + COPY_CYCLES, framer.stray_beats);
-    end
-    if (aborts != framer.frame_errors) begin
-      errors_history.set(at, at + COPY_CYCLES, framer.frame_errors);
-    end
-    if (drain_waiting && !framer.in_frame) begin
-      drained_history.set(drain_from, at + DRAIN_CYCLES, 1);
-      drain_waiting = 1'b0;
-    end
-  endfunction
-
-  function automatic void end_record(frame_record record, longint at);
-    record.ended = 1'b1;
-    record.end_cycle = record.cycles.size() > 0 ? record.cycles[$] : at;
-    last_frame_end = at;
-    record.frame.condition(maps, reach);
-    if (record.frame.unknown_factor) begin
-      fail($sformatf("bench: frame %0d uses gain codes that were never loaded", record.frame.number));
-    end
-    if (record.frame.dropped) begin
-      record.prefix_ok = 1'b1;
-    end
-    ended_queue.push_back(record);
-    if (active_record == record) begin
-      active_record = null;
-    end
-  endfunction
-
-  // Compute reset as seen at the first clk edge that samples rst_n low
-  function automatic void compute_reset_seen();
-    longint at;
-    at = cycle;
-    if (framer.in_frame) begin
-      fcp_frame frame;
-      frame = framer.current;
-      framer.drop();
-      void'(framer.finished.pop_front());
-      end_record(records[frame.number], at);
-    end else begin
-      framer.drop();
-    end
-    foreach (records[number]) begin
-      frame_record record;
-      record = records[number];
-      if (!record.ended || record.end_cycle >= at - 80) begin
-        record.prefix_ok = 1'b1;
-      end
-      if (!record.decided) begin
-        record.cancelled = 1'b1;
-      end
-    end
-    maps.reset_tables();
-    reset_shadows(at);
-    deferred_reads.push_back(null);
-    drain_waiting = 1'b0;
-  endfunction
-
-  function automatic void reset_shadows(longint at);
-    clear_shadows();
-    ctrl_history.set(at, at + COPY_CYCLES, 0);
-    crop_history.set(at, at + COPY_CYCLES, 15);
-    origin_history.set(at, at + COPY_CYCLES, 0);
-    floor_history.set(at, at + COPY_CYCLES, 0);
-    tracked_history.set(at, at + COPY_CYCLES, 0);
-    applied_history.set(at, at + COPY_CYCLES, 0);
-    center_history.set(at, at + COPY_CYCLES, 0);
-    frames_history.set(at, at + COPY_CYCLES, 0);
-    errors_history.set(at, at + COPY_CYCLES, 0);
-    stray_history.set(at, at + COPY_CYCLES, 0);
-    under_history.set(at, at + COPY_CYCLES, 0);
-    in_frame_history.set(at, at + COPY_CYCLES, 0);
-    drained_history.set(at, at + COPY_CYCLES, 1);
-  endfunction
-
-  function automatic void clear_shadows();
-    for (int i = 0; i < 256; i++) begin
-      shadow[i] = '0;
-      shadow_uncertain[i] = 1'b0;
-    end
-    shadow[CROP] = 16'h000F;
-    for (int i = 0; i < 64; i++) begin
-      shadow[GAIN + i] = 16'h0800;
-    end
-    for (int i = 0; i < 16; i++) begin
-      staging[i] = '0;
-      staging_known[i] = 1'b1;
-    end
-    floor_in_force = '0;
-    floor_held = '0;
-    floor_high_written = 1'b0;
-    select_written = 1'b0;
-    row_written = 1'b0;
-    data_written = '0;
-  endfunction
-
-  // Frame resolution: expected output, then the frame-end decision
-  function automatic void resolve_frames();
-    while (ended_queue.size() > 0) begin
-      frame_record record;
-      record = ended_queue[0];
-      if (!record.expected_ready) begin
-        if (settings_open(record.start_cycle + COPY_CYCLES)) begin
-          break;
-        end
-        build_expected(record);
-      end
-      if (record.frame.complete && !record.frame.dropped && !record.decided && !record.cancelled) begin
-        if (cycle <= record.end_cycle + DECISION_CYCLES + 2 || settings_open(record.end_cycle + DECISION_CYCLES + 1)) begin
-          break;
-        end
-        decide_record(record);
-      end
-      void'(ended_queue.pop_front());
-    end
-  endfunction
-
-  function automatic void build_expected(frame_record record);
-    longint first;
-    longint last;
-    longint controls [$];
-    longint codes [$];
-    longint origins [$];
-    longint applied [$];
-    bit     tracking [2];
-
-    first = record.start_cycle;
-    last = first + COPY_CYCLES;
-    ctrl_history.possible(first, last, controls);
-    crop_history.possible(first, last, codes);
-    floor_history.possible(first, last, record.floors);
-    tracking[0] = 1'b0;
-    tracking[1] = 1'b0;
-    foreach (controls[i]) begin
-      tracking[controls[i][1]] = 1'b1;
-    end
-    if (tracking[1]) begin
-      longint values [$];
-      tracked_history.possible(first, last, values);
-      foreach (values[i]) begin
-        value_history::add_unique(origins, values[i]);
-      end
-    end
-    if (tracking[0]) begin
-      longint values [$];
-      origin_history.possible(first, last, values);
-      foreach (values[i]) begin
-        value_history::add_unique(origins, values[i]);
-      end
-    end
-
-    foreach (codes[c]) begin
-      foreach (origins[o]) begin
-        int             code;
-        int             origin_x;
-        int             origin_y;
-        bit             known;
-        frame_candidate candidate;
-        code = int'(codes[c]);
-        origin_x = clamp_origin(int'(origins[o][7:0]), code);
-        origin_y = clamp_origin(int'(origins[o][15:8]), code);
-        known = 1'b0;
-        foreach (record.candidates[k]) begin
-          if (record.candidates[k].code == code && record.candidates[k].origin_x == origin_x
-              && record.candidates[k].origin_y == origin_y) begin
-            known = 1'b1;
-          end
-        end
-        if (known) begin
-          continue;
-        end
-        candidate = new();
-        candidate.code = code;
-        candidate.origin_x = origin_x;
-        candidate.origin_y = origin_y;
-        record.frame.output_beats(code, origin_x, origin_y, candidate.beats);
-        record.candidates.push_back(candidate);
-        value_history::add_unique(applied, longint'({origin_y[7:0], origin_x[7:0]}));
-      end
-    end
-    if (!record.frame.dropped && !record.cancelled) begin
-      applied_history.set_any(first, last, applied);
-    end
-    record.expected_ready = 1'b1;
-    expected_queue.push_back(record);
-    if (verbose) begin
-      foreach (record.candidates[k]) begin
-        $display("[%0t] frame %0d: %0d beats, %s, W %0d at (%0d, %0d), %0d output beats", $realtime,
-                 record.frame.number, record.frame.beats, record.frame.complete ? "complete" : "cut",
-                 crop_width(record.candidates[k].code), record.candidates[k].origin_x, record.candidates[k].origin_y,
-                 record.candidates[k].beats.size());
-      end
-    end
-  endfunction
-
-  function automatic void decide_record(frame_record record);
-    longint    first;
-    longint    last;
-    longint    codes [$];
-    longint    previous_tracked [$];
-    longint    previous_center [$];
-    longint    previous_count [$];
-    longint    tracked [$];
-    longint    centers [$];
-    longint    unders [$];
-    longint    counts [$];
-
-    first = record.end_cycle + 1;
-    last = record.end_cycle + DECISION_CYCLES;
-    crop_history.possible(record.end_cycle, last + 1, codes);
-    tracked_history.possible(record.end_cycle, record.end_cycle, previous_tracked);
-    center_history.possible(record.end_cycle, record.end_cycle, previous_center);
-    frames_history.possible(record.end_cycle, record.end_cycle, previous_count);
-    foreach (record.floors[f]) begin
-      decision_t decision;
-      decision = decide(record.frame.total, record.frame.total_x, record.frame.total_y, record.floors[f]);
-      value_history::add_unique(unders, decision.under);
-      if (decision.under) begin
-        foreach (previous_tracked[i]) begin
-          value_history::add_unique(tracked, previous_tracked[i]);
-        end
-        foreach (previous_center[i]) begin
-          value_history::add_unique(centers, previous_center[i]);
-        end
-      end else begin
-        value_history::add_unique(centers, (longint'(decision.center_y) << 12) | decision.center_x);
-        foreach (codes[c]) begin
-          int origin_x;
-          int origin_y;
-          origin_x = track_origin(decision.center_x, int'(codes[c]));
-          origin_y = track_origin(decision.center_y, int'(codes[c]));
-          value_history::add_unique(tracked, (longint'(origin_y) << 8) | origin_x);
-        end
-      end
-    end
-    foreach (previous_count[i]) begin
-      value_history::add_unique(counts, previous_count[i] + 1);
-    end
-    tracked_history.set_any(first, last, tracked);
-    center_history.set_any(first, last, centers);
-    under_history.set_any(first, last, unders);
-    frames_history.set_any(first, last, counts);
-    record.decided = 1'b1;
-  endfunction
-
-  // Input stream
-  in_word_t stream_queue [$];
-
-  always @(negedge clk) begin
-    if (stream_queue.size() > 0) begin
-      in_word_t word;
-      word = stream_queue.pop_front();
-      s_axis_tvalid <= word.valid;
-      s_axis_tuser <= word.user;
-      s_axis_tlast <= word.last;
-      s_axis_tdata <= word.data;
-    end else begin
-      s_axis_tvalid <= 1'b0;
-      s_axis_tuser <= 1'($urandom);
-      s_axis_tlast <= 1'($urandom);
-      s_axis_tdata <= {$urandom, $urandom, $urandom, $urandom};
-    end
-  end
-
-  function automatic bit [127:0] beat_data(const ref counts_t counts, input int position);
-    bit [127:0] data;
-    for (int lane = 0; lane < 8; lane++) begin
-      data[16 * lane +: 16] = counts[8 * position + lane];
-    end
-    return data;
-  endfunction
-
-  function automatic void push_beat(bit valid, bit user, bit last, bit [127:0] data);
-    in_word_t word;
-    word.valid = valid;
-    word.user = user;
-    word.last = last;
-    word.data = data;
-    stream_queue.push_back(word);
-  endfunction
-
-  function automatic void push_idle(int cycles);
-    repeat (cycles) begin
-      push_beat(1'b0, 1'($urandom), 1'($urandom), {$urandom, $urandom, $urandom, $urandom});
-    end
-  endfunction
-
-  // Beats 0 to beats-1 of a well-formed frame
-  function automatic void push_frame(counts_t counts, int beats = FRAME_BEATS);
-    for (int position = 0; position < beats; position++) begin
-      push_beat(1'b1, position == 0, position % ROW_BEATS == ROW_BEATS - 1, beat_data(counts, position));
-    end
-  endfunction
-
-  // Output monitor
-  seen_beat_t seen_queue [$];
-  bit [63:0]  previous_data = '0;
-  bit [12:0]  previous_user = '0;
-  bit         previous_last = 1'b0;
-  bit         previous_valid = 1'b0;
-
-  always @(negedge clk) begin
-    if (output_checks) begin
-      bit quiet;
-      quiet = near_compute_reset(cycle, 0, 6);
-      if (m_axis_tvalid) begin
-        seen_beat_t beat;
-        beat.data = m_axis_tdata;
-        beat.user = m_axis_tuser;
-        beat.last = m_axis_tlast;
-        beat.cycle = cycle;
-        if (compute_low > 3) begin
-          fail($sformatf("m_axis_tvalid high in cycle %0d while the compute domain is in reset", cycle));
-        end
-        seen_queue.push_back(beat);
-      end else if (!quiet && (m_axis_tdata != previous_data || m_axis_tuser != previous_user
-                              || m_axis_tlast != previous_last)) begin
-        fail($sformatf("m_axis outputs changed in cycle %0d while m_axis_tvalid was low", cycle));
-      end
-    end
-    previous_data = m_axis_tdata;
-    previous_user = m_axis_tuser;
-    previous_last = m_axis_tlast;
-    previous_valid = m_axis_tvalid;
-    resolve_frames();
-    match_output();
-    check_deferred_reads();
-  end
-
-  // Scoreboard
-  int  match_position = 0;
-  bit  match_started = 1'b0;
-  bit  candidate_alive [8];
-  bit  resynchronizing = 1'b0;
-
-  function automatic string beat_text(bit [63:0] data, bit [12:0] user, bit last);
-    return $sformatf("data %04h %04h %04h %04h user %04h last %0d", data[15:0], data[31:16], data[47:32],
-                     data[63:48], user, last);
-  endfunction
-
-  function automatic void match_output();
-    forever begin
-      seen_beat_t  beat;
-      frame_record record;
-      bit          any_alive;
-      bit          any_match;
-
-      if (expected_queue.size() > 0 && !match_started) begin
-        record = expected_queue[0];
-        any_alive = 1'b0;
-        foreach (record.candidates[k]) begin
-          candidate_alive[k] = record.candidates[k].beats.size() > 0;
-          any_alive |= candidate_alive[k];
-        end
-        if (!any_alive) begin
-          void'(expected_queue.pop_front());
-          continue;
-        end
-      end
-      if (seen_queue.size() == 0) begin
-        return;
-      end
-      beat = seen_queue[0];
-      if (resynchronizing) begin
-        if (!beat.user[12]) begin
-          void'(seen_queue.pop_front());
-          continue;
-        end
-        resynchronizing = 1'b0;
-      end
-      if (expected_queue.size() == 0) begin
-        if (ended_queue.size() > 0 || active_record != null) begin
-          return;
-        end
-        fail($sformatf("output beat in cycle %0d belongs to no frame: %s", beat.cycle,
-                       beat_text(beat.data, beat.user, beat.last)));
-        void'(seen_queue.pop_front());
-        resynchronizing = 1'b1;
-        continue;
-      end
-      record = expected_queue[0];
-      if (!match_started) begin
-        match_started = 1'b1;
-        match_position = 0;
-      end
-
-      any_match = 1'b0;
-      foreach (record.candidates[k]) begin
-        if (candidate_alive[k]) begin
-          out_beat_t expected;
-          if (match_position >= record.candidates[k].beats.size()) begin
-            candidate_alive[k] = 1'b0;
-            continue;
-          end
-          expected = record.candidates[k].beats[match_position];
-          if (expected.data == beat.data && expected.user == beat.user && expected.last == beat.last) begin
-            any_match = 1'b1;
-          end else begin
-            candidate_alive[k] = 1'b0;
-          end
-        end
-      end
-
-      if (!any_match) begin
-        bit empty_allowed;
-        empty_allowed = 1'b0;
-        foreach (record.candidates[k]) begin
-          empty_allowed |= record.candidates[k].beats.size() == 0;
-        end
-        if (record.prefix_ok || (empty_allowed && match_position == 0)) begin
-          void'(expected_queue.pop_front());
-          match_started = 1'b0;
-          continue;
-        end
-        report_mismatch(record, beat);
-        void'(expected_queue.pop_front());
-        match_started = 1'b0;
-        resynchronizing = !beat.user[12];
-        if (beat.user[12] && match_position == 0) begin
-          void'(seen_queue.pop_front());
-          resynchronizing = 1'b1;
-        end
-        continue;
-      end
-
-      // Latency of the beat
-      foreach (record.candidates[k]) begin
-        if (candidate_alive[k]) begin
-          out_beat_t expected;
-          longint    latency;
-          longint    longest;
-          expected = record.candidates[k].beats[match_position];
-          latency = beat.cycle - record.cycles[expected.last_source];
-          longest = beat.cycle - record.cycles[expected.first_source];
-          if (pipeline_latency < 0) begin
-            pipeline_latency = latency;
-            $display("[%0t] pipeline latency %0d cycles from the last input beat of an output beat", $realtime,
-                     latency);
-          end else if (latency != pipeline_latency) begin
-            fail($sformatf("frame %0d output beat (row %0d, beat %0d) left %0d cycles after its last input beat, not %0d",
-                           record.frame.number, expected.binned_row, expected.index, latency, pipeline_latency));
-          end
-          if (longest > longest_latency) begin
-            longest_latency = longest;
-          end
-          if (longest > LATENCY_LIMIT) begin
-            fail($sformatf("bin latency %0d cycles over the limit of %0d", longest, LATENCY_LIMIT));
-          end
-          if (match_position == 0) begin
-            output_starts[record.frame.number] = beat.cycle;
-          end
-          break;
-        end
-      end
-
-      void'(seen_queue.pop_front());
-      beats_matched++;
-      match_position++;
-      foreach (record.candidates[k]) begin
-        if (candidate_alive[k] && match_position == record.candidates[k].beats.size()) begin
-          void'(expected_queue.pop_front());
-          match_started = 1'b0;
-          frames_matched++;
-          break;
-        end
-      end
-    end
-  endfunction
-
-  function automatic void report_mismatch(frame_record record, seen_beat_t beat);
-    frame_candidate candidate;
-    candidate = record.candidates[0];
-    if (match_position < candidate.beats.size()) begin
-      out_beat_t expected;
-      expected = candidate.beats[match_position];
-      fail($sformatf("frame %0d (W %0d, origin %0d,%0d) output beat %0d (row %0d, beat %0d) in cycle %0d: expected %s, got %s",
-                     record.frame.number, crop_width(candidate.code), candidate.origin_x, candidate.origin_y,
-                     match_position, expected.binned_row, expected.index, beat.cycle,
-                     beat_text(expected.data, expected.user, expected.last), beat_text(beat.data, beat.user, beat.last)));
-    end else begin
-      fail($sformatf("frame %0d: extra output beat %0d in cycle %0d: %s", record.frame.number, match_position,
-                     beat.cycle, beat_text(beat.data, beat.user, beat.last)));
-    end
-    if (record.candidates.size() > 1) begin
-      $display("  %0d candidate windows were possible for this frame", record.candidates.size());
-    end
-  endfunction
-
-  // History settled up to this cycle
-  function automatic longint settled_until();
-    longint settled;
-    settled = cycle - 4;
-    if (active_record != null && active_record.start_cycle < settled) begin
-      settled = active_record.start_cycle;
-    end
-    foreach (ended_queue[i]) begin
-      if (ended_queue[i].start_cycle < settled) begin
-        settled = ended_queue[i].start_cycle;
-      end
-    end
-    if (drain_waiting && drain_from < settled) begin
-      settled = drain_from;
-    end
-    return settled;
-  endfunction
-
-  function automatic void check_deferred_reads();
-    longint settled;
-    settled = settled_until();
-    while (deferred_reads.size() > 0) begin
-      ring_request request;
-      request = deferred_reads[0];
-      if (request == null) begin
-        center_y_shadow.delete();
-        center_y_shadow.push_back(0);
-        frames_high_shadow.delete();
-        frames_high_shadow.push_back(0);
-        void'(deferred_reads.pop_front());
-        continue;
-      end
-      if (request.response_clk + 2 >= settled) begin
-        return;
-      end
-      check_status_read(request);
-      void'(deferred_reads.pop_front());
-    end
-  endfunction
-
-  function automatic void check_history(value_history history, ring_request request, longint value);
-    if (!history.allows(request.window_clk, request.response_clk, value)) begin
-      fail($sformatf("%s read 0x%0h, expected one of%s (cycles %0d to %0d)", history.name, value,
-                     history.describe(request.window_clk, request.response_clk), request.window_clk,
-                     request.response_clk));
-    end
-  endfunction
-
-  function automatic void check_status_read(ring_request request);
-    longint    first;
-    longint    last;
-    bit [15:0] value;
-    first = request.window_clk;
-    last = request.response_clk;
-    value = request.value;
-    case (request.address)
-      STATUS: begin
-        if (value[15:3] != 0) begin
-          fail($sformatf("STATUS read 0x%04h has bits set above bit 2", value));
-        end
-        check_history(drained_history, request, value[0]);
-        check_history(in_frame_history, request, value[1]);
-        check_history(under_history, request, value[2]);
-      end
-      TRACKED: check_history(tracked_history, request, value);
-      APPLIED: check_history(applied_history, request, value);
-      FRAME_ERRORS: check_history(errors_history, request, value);
-      STRAY_BEATS: check_history(stray_history, request, value);
-      CENTER_X: begin
-        longint values [$];
-        center_history.possible(first, last, values);
-        center_y_shadow.delete();
-        foreach (values[i]) begin
-          if (values[i] == UNKNOWN || values[i][11:0] == value) begin
-            value_history::add_unique(center_y_shadow, values[i] == UNKNOWN ? UNKNOWN : values[i][23:12]);
-          end
-        end
-        if (center_y_shadow.size() == 0) begin
-          fail($sformatf("CENTER_X read 0x%04h, expected one of%s", value, center_history.describe(first, last)));
-          center_y_shadow.push_back(UNKNOWN);
-        end
-      end
-      CENTER_Y: begin
-        bit found;
-        found = 1'b0;
-        foreach (center_y_shadow[i]) begin
-          found |= center_y_shadow[i] == UNKNOWN || center_y_shadow[i] == value;
-        end
-        if (!found) begin
-          fail($sformatf("CENTER_Y read 0x%04h does not belong with the last CENTER_X read (0x%0h)", value,
-                         center_y_shadow[0]));
-        end
-      end
-      FRAMES_LO: begin
-        longint values [$];
-        frames_history.possible(first, last, values);
-        frames_high_shadow.delete();
-        foreach (values[i]) begin
-          if (values[i] == UNKNOWN || values[i][15:0] == value) begin
-            value_history::add_unique(frames_high_shadow, values[i] == UNKNOWN ? UNKNOWN : values[i][31:16]);
-          end
-        end
-        if (frames_high_shadow.size() == 0) begin
-          fail($sformatf("FRAMES_LO read 0x%04h, expected one of%s", value, frames_history.describe(first, last)));
-          frames_high_shadow.push_back(UNKNOWN);
-        end
-      end
-      FRAMES_HI: begin
-        bit found;
-        found = 1'b0;
-        foreach (frames_high_shadow[i]) begin
-          found |= frames_high_shadow[i] == UNKNOWN || frames_high_shadow[i] == value;
-        end
-        if (!found) begin
-          fail($sformatf("FRAMES_HI read 0x%04h does not belong with the last FRAMES_LO read", value));
-        end
-      end
-      default: ;
-    endcase
-  endfunction
-
-  // Ring master
-  ring_request active_requests [$];
-  ring_request outstanding [$];
-  ring_slot    raw_queue [$];
-  ring_slot    sent [longint];
-  ring_request data_owed = null;
-  ring_request response_request = null;
-  bit          response_open = 1'b0;
-  bit          response_error = 1'b0;
-  int          request_sequence = 0;
-  int          master_limit = RING_LIMIT;
-  int          ring_gap_percent = 0;
-  int          refusals_at_limit = 0;
-  int          refusals_seen = 0;
-  int          responses_seen = 0;
-
-  function automatic ring_request ring_issue(bit write, bit [7:0] address, bit [15:0] data);
-    ring_request request;
-    request = new(write, address, data);
-    request.number = request_sequence++;
-    request.pending = 1'b1;
-    active_requests.push_back(request);
-    return request;
-  endfunction
-
-  // Drop requests not yet sent
-  function automatic void cancel_pending();
-    foreach (active_requests[i]) begin
-      if (active_requests[i].pending) begin
-        active_requests[i].pending = 1'b0;
-        active_requests[i].refused = 1'b1;
-        active_requests[i].done = 1'b1;
-      end
-    end
-  endfunction
-
-  function automatic int open_requests();
-    int count;
-    count = outstanding.size();
-    foreach (active_requests[i]) begin
-      if (active_requests[i].in_flight) begin
-        count++;
-      end
-    end
-    return count;
-  endfunction
-
-  function automatic ring_request pick_request();
-    bit earlier_open;
-    earlier_open = 1'b0;
-    foreach (active_requests[i]) begin
-      ring_request request;
-      request = active_requests[i];
-      if (request.done) begin
-        continue;
-      end
-      if (!request.pending) begin
-        if (request.barrier) begin
-          return null;
-        end
-        earlier_open = 1'b1;
-        continue;
-      end
-      if (request.barrier && earlier_open) begin
-        return null;
-      end
-      return request;
-    end
-    return null;
-  endfunction
-
-  always @(negedge ring_clk) begin
-    ring_observe();
-    for (int i = 7; i > 0; i--) begin
-      outstanding_recent[i] = outstanding_recent[i - 1];
-    end
-    outstanding_recent[0] = outstanding.size();
-    ring_drive();
-    while (active_requests.size() > 0 && active_requests[0].done) begin
-      void'(active_requests.pop_front());
-    end
-  end
-
-  function automatic void ring_drive();
-    ring_slot slot;
-    slot = null;
-    if (data_owed != null) begin
-      slot = new(1'b1, 1'b0, data_owed.data, SLOT_DATA, data_owed);
-      data_owed = null;
-    end else if (raw_queue.size() > 0) begin
-      slot = raw_queue.pop_front();
-      if (slot.kind == SLOT_HEADER) begin
-        slot.request.send_clk = cycle;
-        slot.request.send_time = $realtime;
-        slot.request.in_flight = 1'b1;
-        slot.request.pending = 1'b0;
-        slot.request.attempts++;
-      end
-    end else if (ring_rst_n && ring_high >= 2 && open_requests() < master_limit
-                 && ($urandom_range(99) >= ring_gap_percent)) begin
-      ring_request request;
-      request = pick_request();
-      if (request != null) begin
-        slot = new(1'b1, 1'b1, request.header(), SLOT_HEADER, request);
-        request.pending = 1'b0;
-        request.in_flight = 1'b1;
-        request.send_clk = cycle;
-        request.send_time = $realtime;
-        request.attempts++;
-        data_owed = request;
-      end
-    end
-    if (slot == null) begin
-      slot = new(1'b0, 1'b0, 16'h0000, SLOT_IDLE, null);
-    end
-    if ((!ring_rst_n || ring_high < 2) && slot.valid) begin
-      if (slot.request != null && slot.kind == SLOT_HEADER) begin
-        request_lost(slot.request);
-      end
-      slot.kind = SLOT_LOST;
-    end
-    sent[ring_cycle] = slot;
-    ring_in_valid <= slot.valid;
-    ring_in_first <= slot.first;
-    ring_in_data <= slot.data;
-  endfunction
-
-  function automatic void request_lost(ring_request request);
-    request.in_flight = 1'b0;
-    request.accepted = 1'b0;
-    request.losses++;
-    if (request.window_clk < 0) begin
-      request.window_clk = request.send_clk;
-    end
-    if (request.write && request.node == NODE_ID) begin
-      shadow_uncertain[request.address] = 1'b1;
-      shadow_alternative[request.address] = request.data;
-    end
-    if (request.retry) begin
-      request.pending = 1'b1;
-    end else begin
-      request.lost = 1'b1;
-      request.done = 1'b1;
-    end
-  endfunction
-
-  // Outstanding counts of the last few ring cycles, since the node decides two cycles before the master sees it
-  int outstanding_recent [8];
-
-  function automatic int recent_most();
-    int most;
-    most = outstanding.size();
-    foreach (outstanding_recent[i]) begin
-      if (outstanding_recent[i] > most) begin
-        most = outstanding_recent[i];
-      end
-    end
-    return most;
-  endfunction
-
-  function automatic int recent_least();
-    int least;
-    least = outstanding.size();
-    foreach (outstanding_recent[i]) begin
-      if (outstanding_recent[i] < least) begin
-        least = outstanding_recent[i];
-      end
-    end
-    return least;
-  endfunction
-
-  function automatic bit link_settling();
-    return near_compute_reset(cycle, 40, 160) || ring_high < 20;
-  endfunction
-
-  function automatic void request_refused(ring_request request);
-    request.in_flight = 1'b0;
-    request.refusals++;
-    refusals_seen++;
-    if (recent_most() >= RING_LIMIT) begin
-      refusals_at_limit++;
-    end else if (!link_settling()) begin
-      fail($sformatf("%s refused with at most %0d requests outstanding and both domains out of reset",
-                     request.describe(), recent_most()));
-    end
-    if (request.must_refuse || !request.retry) begin
-      request.refused = 1'b1;
-      request.done = 1'b1;
-    end else begin
-      request.pending = 1'b1;
-    end
-  endfunction
-
-  function automatic void request_accepted(ring_request request);
-    if (verbose) begin
-      $display("[%0t] ring %0d: accepted %s, %0d outstanding", $realtime, ring_cycle, request.describe(),
-               outstanding.size());
-    end
-    request.in_flight = 1'b0;
-    request.accepted = 1'b1;
-    request.accept_clk = request.send_clk;
-    if (request.window_clk < 0) begin
-      request.window_clk = request.send_clk;
-    end
-    if (request.must_refuse) begin
-      fail($sformatf("%s was accepted although it had to be refused", request.describe()));
-    end
-    if (recent_least() >= RING_LIMIT) begin
-      fail($sformatf("%s accepted with %0d requests outstanding", request.describe(), recent_least()));
-    end
-    outstanding.push_back(request);
-  endfunction
-
-  function automatic bit response_header(bit valid, bit first, bit [15:0] data);
-    return valid && first && data[14] && data[12:8] == NODE_ID;
-  endfunction
-
-  function automatic void ring_observe();
-    longint   at;
-    ring_slot slot;
-    bit       free;
-    bit       same;
-
-    at = ring_cycle;
-    if (at >= ring_suppress_from && at <= ring_suppress_to) begin
-      if (at >= ring_suppress_from + 4 && ring_out_valid) begin
-        fail($sformatf("ring_out valid in ring cycle %0d while the ring domain is in reset", at));
-      end
-      response_open = 1'b0;
-      sent.delete(at - PASS_DELAY);
-      return;
-    end
-    if (sent.exists(at - PASS_DELAY)) begin
-      slot = sent[at - PASS_DELAY];
-      sent.delete(at - PASS_DELAY);
-    end else begin
-      slot = new(1'b0, 1'b0, 16'h0000, SLOT_IDLE, null);
-    end
-    same = ring_out_valid == slot.valid && ring_out_first == slot.first && ring_out_data == slot.data;
-    free = 1'b1;
-
-    case (slot.kind)
-      SLOT_PASS: begin
-        free = 1'b0;
-        if (!same) begin
-          fail($sformatf("ring word %0d/%0d/%04h sent in ring cycle %0d was not passed unchanged (got %0d/%0d/%04h)",
-                         slot.valid, slot.first, slot.data, at - PASS_DELAY, ring_out_valid, ring_out_first,
-                         ring_out_data));
-        end
-      end
-      SLOT_HEADER: begin
-        if (same) begin
-          free = 1'b0;
-          if (sent.exists(at - PASS_DELAY + 1)) begin
-            sent[at - PASS_DELAY + 1].header_refused = 1'b1;
-          end
-          request_refused(slot.request);
-        end else begin
-          request_accepted(slot.request);
-        end
-      end
-      SLOT_DATA: begin
-        if (slot.header_refused) begin
-          free = 1'b0;
-          if (!same) begin
-            fail($sformatf("data word of refused %s was not passed unchanged", slot.request.describe()));
-          end
-        end else if (same && !response_open) begin
-          fail($sformatf("data word of accepted %s was passed on", slot.request.describe()));
-        end
-      end
-      default: ;
-    endcase
-
-    if (!free) begin
-      if (response_open) begin
-        fail($sformatf("response header in ring cycle %0d not followed by its data word", at - 1));
-        response_open = 1'b0;
-      end
-      return;
-    end
-
-    if (response_open) begin
-      response_open = 1'b0;
-      if (!ring_out_valid || ring_out_first) begin
-        fail($sformatf("response header in ring cycle %0d not followed by its data word", at - 1));
-        return;
-      end
-      response_data_seen(ring_out_data);
-    end else if (ring_out_valid) begin
-      if (response_header(ring_out_valid, ring_out_first, ring_out_data)) begin
-        response_header_seen(ring_out_data);
-      end else begin
-        fail($sformatf("unexpected ring word %0d/%04h in ring cycle %0d", ring_out_first, ring_out_data, at));
-      end
-    end else if (ring_out_first || ring_out_data != 0) begin
-      fail($sformatf("idle ring word in ring cycle %0d carries first %0d data %04h", at, ring_out_first, ring_out_data));
-    end
-  endfunction
-
-  function automatic void response_header_seen(bit [15:0] header);
-    ring_request request;
-    if (verbose) begin
-      $display("[%0t] ring %0d: response %04h", $realtime, ring_cycle, header);
-    end
-    if (outstanding.size() == 0) begin
-      fail($sformatf("response %04h in ring cycle %0d with no request outstanding", header, ring_cycle));
-      response_request = null;
-      response_open = 1'b1;
-      return;
-    end
-    request = outstanding.pop_front();
-    if (header[13] != request.write || header[7:0] != request.address) begin
-      fail($sformatf("response %04h does not match the oldest outstanding %s", header, request.describe()));
-    end
-    response_request = request;
-    response_error = header[15];
-    response_open = 1'b1;
-  endfunction
-
-  function automatic void response_data_seen(bit [15:0] data);
-    ring_request request;
-    request = response_request;
-    response_request = null;
-    if (request == null) begin
-      return;
-    end
-    responses_seen++;
-    request.accepted = 1'b0;
-    request.error = response_error;
-    request.value = data;
-    request.response_clk = cycle;
-    request.done = 1'b1;
-    complete_request(request);
-  endfunction
-
-  // Ring reset asserted by the bench: every request without a response is lost.
-  function automatic void ring_reset_asserted();
-    ring_suppress_from = ring_cycle;
-    ring_suppress_to = NEVER;
-    foreach (active_requests[i]) begin
-      if (!active_requests[i].done && (active_requests[i].in_flight || active_requests[i].accepted)) begin
-        request_lost(active_requests[i]);
-      end
-    end
-    outstanding.delete();
-    data_owed = null;
-    response_open = 1'b0;
-    response_request = null;
-  endfunction
-
-  function automatic void compute_reset_asserted();
-    reset_span_t span;
-    span.assert_clk = cycle;
-    span.release_clk = NEVER;
-    compute_resets.push_back(span);
-  endfunction
-
-  // Expected error bit: 0, 1 or -1 when either is allowed
-  function automatic int expected_error(ring_request request);
-    bit [7:0]  address;
-    bit [15:0] data;
-    bit        listed;
-    bit        read_only;
-    int        drained;
-    longint    values [$];
-
-    address = request.address;
-    data = request.data;
-    listed = address <= INFO || (address >= MAP_DATA && address <= MAP_CMD) || (address >= GAIN && address <= 8'h7F);
-    if (!listed) begin
-      return 1;
-    end
-    read_only = address == STATUS || (address >= TRACKED && address <= INFO);
-    if (request.write && read_only) begin
-      return 1;
-    end
-    if (!request.write && address == MAP_CMD) begin
-      return 1;
-    end
-    if (request.write && address == MAP_SELECT && data[2:0] > 4) begin
-      return 1;
-    end
-    if (request.write && address == MAP_CMD) begin
-      if (data != 1 && data != 2) begin
-        return 1;
-      end
-      if (data == 1 && !(select_written && row_written && &data_written)) begin
-        return 1;
-      end
-      if (data == 2 && !(select_written && row_written)) begin
-        return 1;
-      end
-    end
-    if (request.write && address == FLOOR_LO && !floor_high_written) begin
-      return 1;
-    end
-    if ((address >= MAP_DATA && address <= MAP_CMD) || (request.write && address >= GAIN)) begin
-      drained_history.possible(request.window_clk, request.response_clk, values);
-      drained = int'(values[0]);
-      foreach (values[i]) begin
-        if (values[i] != drained) begin
-          return -1;
-        end
-      end
-      return drained ? 0 : 1;
-    end
-    return 0;
-  endfunction
-
-  function automatic void complete_request(ring_request request);
-    bit affected;
-    int expected;
-
-    affected = compute_reset_overlaps(request.accept_clk, request.response_clk);
-    expected = request.expect_error;
-    if (expected < 0 && !affected && request.losses == 0) begin
-      expected = expected_error(request);
-    end else if (expected >= 0 && affected && expected == 0) begin
-      expected = -1;
-    end
-    if (expected >= 0 && request.error != expected) begin
-      fail($sformatf("%s answered with error %0d, expected %0d", request.describe(), request.error, expected));
-    end
-    if (request.error && request.value != 0) begin
-      fail($sformatf("error response to %s carries data %04h", request.describe(), request.value));
-    end
-    if (!request.error && request.write && request.value != request.data) begin
-      fail($sformatf("response to %s carries %04h, not the written data", request.describe(), request.value));
-    end
-    if (affected) begin
-      if (request.address == CENTER_X || request.address == FRAMES_LO) begin
-        deferred_reads.push_back(null);
-      end
-      return;
-    end
-    if (request.error) begin
-      if (request.losses > 0 && request.write && request.address == MAP_CMD) begin
-        apply_write(request);
-      end
-      return;
-    end
-    if (request.write) begin
-      apply_write(request);
-    end else if (request.check_value) begin
-      check_read(request);
-    end
-  endfunction
-
-  function automatic void apply_write(ring_request request);
-    bit [15:0] data;
-    longint    first;
-    longint    last;
-    data = request.data;
-    first = request.window_clk;
-    last = request.response_clk;
-    shadow_uncertain[request.address] = 1'b0;
-    case (request.address)
-      CTRL: begin
-        bit was_enabled;
-        was_enabled = shadow[CTRL][0];
-        shadow[CTRL] = data & 16'h0003;
-        ctrl_history.set(first, last, data & 3);
-        if (data[0]) begin
-          drained_history.set(first, last, 0);
-          drain_waiting = 1'b0;
-        end else if (was_enabled) begin
-          if (framer.in_frame) begin
-            drain_waiting = 1'b1;
-            drain_from = first;
-          end else begin
-            longint settled;
-            settled = last_frame_end + DRAIN_CYCLES;
-            if (settled < last) begin
-              settled = last;
-            end
-            drained_history.set(first, settled, 1);
-          end
-        end
-      end
-      CROP: begin
-        shadow[CROP] = data & 16'h000F;
-        crop_history.set(first, last, data & 16'h000F);
-      end
-      ORIGIN: begin
-        shadow[ORIGIN] = data;
-        origin_history.set(first, last, data);
-      end
-      FLOOR_HI: begin
-        floor_held = data;
-        floor_high_written = 1'b1;
-      end
-      FLOOR_LO: begin
-        floor_in_force = {floor_held, data};
-        floor_high_written = 1'b0;
-        floor_history.set(first, last, floor_in_force);
-      end
-      MAP_SELECT: begin
-        shadow[MAP_SELECT] = data & 16'h0007;
-        select_written = 1'b1;
-      end
-      MAP_ROW: begin
-        shadow[MAP_ROW] = data & 16'h00FF;
-        row_written = 1'b1;
-      end
-      MAP_CMD: begin
-        int select;
-        int row;
-        select = shadow[MAP_SELECT];
-        row = shadow[MAP_ROW];
-        if (data == 1) begin
-          bit [255:0] value;
-          bit         known;
-          known = 1'b1;
-          for (int i = 0; i < 16; i++) begin
-            value[16 * i +: 16] = staging[i];
-            known &= staging_known[i];
-          end
-          maps.write_row(select, row, value);
-          if (!known) begin
-            if (select == 0) begin
-              maps.mask_known[row] = 1'b0;
-            end else begin
-              maps.gain_known[select - 1][row] = 1'b0;
-            end
-          end
-        end else begin
-          bit [255:0] value;
-          value = maps.read_row(select, row);
-          for (int i = 0; i < 16; i++) begin
-            staging[i] = value[16 * i +: 16];
-            staging_known[i] = maps.row_known(select, row);
-          end
-        end
-        select_written = 1'b0;
-        row_written = 1'b0;
-        data_written = '0;
-      end
-      default: begin
-        if (request.address >= MAP_DATA && request.address < MAP_SELECT) begin
-          staging[request.address - MAP_DATA] = data;
-          staging_known[request.address - MAP_DATA] = 1'b1;
-          data_written[request.address - MAP_DATA] = 1'b1;
-        end else if (request.address >= GAIN && request.address <= 8'h7F) begin
-          shadow[request.address] = data & 16'h0FFF;
-          maps.factor[(request.address - GAIN) / 16][(request.address - GAIN) % 16] = data[11:0];
-        end
-      end
-    endcase
-  endfunction
-
-  function automatic void check_read(ring_request request);
-    bit [15:0] expected;
-    bit        known;
-    known = 1'b1;
-    case (request.address)
-      CTRL, CROP, ORIGIN, MAP_SELECT, MAP_ROW: expected = shadow[request.address];
-      FLOOR_HI: expected = floor_in_force[31:16];
-      FLOOR_LO: expected = floor_in_force[15:0];
-      INFO: expected = {7'd0, NODE_ID, 4'(reach)};
-      STATUS, TRACKED, APPLIED, CENTER_X, CENTER_Y, FRAMES_LO, FRAMES_HI, FRAME_ERRORS, STRAY_BEATS: begin
-        deferred_reads.push_back(request);
-        return;
-      end
-      default: begin
-        if (request.address >= MAP_DATA && request.address < MAP_SELECT) begin
-          expected = staging[request.address - MAP_DATA];
-          known = staging_known[request.address - MAP_DATA];
-        end else begin
-          expected = shadow[request.address];
-        end
-      end
-    endcase
-    if (known && request.value != expected
-        && !(shadow_uncertain[request.address] && request.value == shadow_alternative[request.address])) begin
-      fail($sformatf("%s returned %04h, expected %04h", request.describe(), request.value, expected));
-    end
-  endfunction
-
   // Ring tasks for the tests
   task automatic ring_wait(ring_request request);
-    longint start;
-    start = ring_cycle;
     while (!request.done) begin
       @(negedge ring_clk);
-      if (ring_cycle - start > 40000) begin
-        fail($sformatf("%s still open after 40000 ring cycles", request.describe()));
-        finish_run();
-      end
     end
   endtask
 
   task automatic ring_write(bit [7:0] address, bit [15:0] data, int expect_error = 0);
     ring_request request;
-    request = ring_issue(1'b1, address, data);
+    request = bench.ring_issue(1'b1, address, data);
     request.expect_error = expect_error;
     ring_wait(request);
   endtask
 
   task automatic ring_write_barrier(bit [7:0] address, bit [15:0] data, int expect_error = 0);
     ring_request request;
-    request = ring_issue(1'b1, address, data);
+    request = bench.ring_issue(1'b1, address, data);
     request.expect_error = expect_error;
     request.barrier = 1'b1;
     ring_wait(request);
@@ -1582,61 +153,17 @@ module fcp_tb;
 
   task automatic ring_read(bit [7:0] address, output bit [15:0] value, input int expect_error = 0);
     ring_request request;
-    request = ring_issue(1'b0, address, 16'h0000);
+    request = bench.ring_issue(1'b0, address, 16'h0000);
     request.expect_error = expect_error;
     ring_wait(request);
     value = request.value;
   endtask
 
-  task automatic ring_check(bit [7:0] address);
-    bit [15:0] value;
-    ring_read(address, value);
-  endtask
-
   task automatic ring_quiet();
-    longint start;
-    start = ring_cycle;
-    forever begin
-      bit open;
-      open = 1'b0;
-      foreach (active_requests[i]) begin
-        open |= !active_requests[i].done;
-      end
-      if (!open && raw_queue.size() == 0 && data_owed == null) begin
-        break;
-      end
+    while (bench.ring_open()) begin
       @(negedge ring_clk);
-      if (ring_cycle - start > 400000) begin
-        fail("ring requests still open after 400000 ring cycles");
-        finish_run();
-      end
     end
   endtask
-
-  // Raw words, queued as given
-  function automatic void raw_word(bit valid, bit first, bit [15:0] data, slot_kind_t kind = SLOT_PASS,
-                                   ring_request request = null);
-    ring_slot slot;
-    slot = new(valid, first, data, kind, request);
-    raw_queue.push_back(slot);
-  endfunction
-
-  function automatic void raw_packet(bit [15:0] header, bit [15:0] data);
-    raw_word(1'b1, 1'b1, header);
-    raw_word(1'b1, 1'b0, data);
-  endfunction
-
-  // A request for this node sent once, exactly where the raw queue puts it
-  function automatic ring_request raw_request(bit write, bit [7:0] address, bit [15:0] data);
-    ring_request request;
-    request = new(write, address, data);
-    request.number = request_sequence++;
-    request.retry = 1'b0;
-    active_requests.push_back(request);
-    raw_word(1'b1, 1'b1, request.header(), SLOT_HEADER, request);
-    raw_word(1'b1, 1'b0, data, SLOT_DATA, request);
-    return request;
-  endfunction
 
   // Waiting
   task automatic wait_cycles(int count);
@@ -1648,49 +175,32 @@ module fcp_tb;
   endtask
 
   task automatic wait_stream();
-    while (stream_queue.size() > 0) begin
+    while (bench.stream_queue.size() > 0) begin
       @(negedge clk);
     end
   endtask
 
   task automatic wait_until_cycle(longint target);
-    while (cycle < target) begin
+    while (bench.cycle < target) begin
       @(negedge clk);
     end
   endtask
-
-  // With the pipeline empty, a frame that may end early or produce nothing is done
-  function automatic void flush_expected();
-    while (expected_queue.size() > 0) begin
-      frame_record record;
-      bit          may_be_empty;
-      record = expected_queue[0];
-      may_be_empty = 1'b0;
-      foreach (record.candidates[k]) begin
-        may_be_empty |= record.candidates[k].beats.size() == 0;
-      end
-      if (!(record.prefix_ok || (may_be_empty && !match_started))) begin
-        return;
-      end
-      void'(expected_queue.pop_front());
-      match_started = 1'b0;
-    end
-  endfunction
 
   // Stream and pipeline empty, every frame resolved and checked
   task automatic wait_settled();
     longint start;
     wait_stream();
     wait_cycles(DECISION_CYCLES + LATENCY_LIMIT + 20);
-    start = cycle;
-    while (ended_queue.size() > 0 || active_record != null || expected_queue.size() > 0 || seen_queue.size() > 0) begin
+    start = bench.cycle;
+    while (bench.ended_queue.size() > 0 || bench.active_record != null || bench.expected_queue.size() > 0
+           || bench.seen_queue.size() > 0) begin
       @(negedge clk);
-      if (ended_queue.size() == 0 && active_record == null && seen_queue.size() == 0) begin
-        flush_expected();
+      if (bench.ended_queue.size() == 0 && bench.active_record == null && bench.seen_queue.size() == 0) begin
+        bench.flush_expected();
       end
-      if (cycle - start > 20000) begin
-        fail($sformatf("frames still unresolved after the stream ended (%0d expected frames left, %0d beats seen)",
-                       expected_queue.size(), seen_queue.size()));
+      if (bench.cycle - start > 20000) begin
+        bench.fail($sformatf("frames unresolved after the stream ended (%0d expected frames left, %0d beats seen)",
+                             bench.expected_queue.size(), bench.seen_queue.size()));
         break;
       end
     end
@@ -1699,14 +209,14 @@ module fcp_tb;
   // Resets
   task automatic hold_compute_reset(realtime length);
     rst_n = 1'b0;
-    compute_reset_asserted();
+    bench.compute_reset_asserted();
     #(length);
     rst_n = 1'b1;
   endtask
 
   task automatic hold_ring_reset(realtime length);
     ring_rst_n = 1'b0;
-    ring_reset_asserted();
+    bench.ring_reset_asserted();
     #(length);
     ring_rst_n = 1'b1;
   endtask
@@ -1731,23 +241,22 @@ module fcp_tb;
 
   // Both domains usable again: ring words enter and requests are accepted
   task automatic wait_recovered();
-    while (!(rst_n && ring_rst_n && compute_high > 4 && ring_high > 4)) begin
+    while (!(rst_n && ring_rst_n && bench.compute_high > 4 && bench.ring_high > 4)) begin
       @(negedge clk);
     end
     wait_ring_cycles(12);
   endtask
 
-  // End of a run
   task automatic finish_run();
     run_over = 1'b1;
     $finish;
-    foreach (error_messages[i]) begin
-      $error("%s", error_messages[i]);
+    foreach (bench.error_messages[i]) begin
+      $error("%s", bench.error_messages[i]);
     end
-    if (error_count == 0) begin
+    if (bench.error_count == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("%0d errors", error_count);
+      $display("%0d errors", bench.error_count);
       $display("BENCH FAIL");
     end
   endtask
@@ -1756,31 +265,1276 @@ module fcp_tb;
     wait_settled();
     ring_quiet();
     wait_cycles(40);
-    check_deferred_reads();
-    if (deferred_reads.size() > 0) begin
-      foreach (deferred_reads[i]) begin
-        if (deferred_reads[i] != null) begin
-          fail($sformatf("bench: %s could not be checked", deferred_reads[i].describe()));
+    bench.check_deferred_reads();
+    if (bench.deferred_reads.size() > 0) begin
+      foreach (bench.deferred_reads[i]) begin
+        if (bench.deferred_reads[i] != null) begin
+          bench.fail($sformatf("bench: %s could not be checked", bench.deferred_reads[i].describe()));
           break;
         end
       end
     end
-    if (outstanding.size() > 0) begin
-      fail($sformatf("%0d ring requests never answered", outstanding.size()));
+    if (bench.outstanding.size() > 0) begin
+      bench.fail($sformatf("%0d ring requests never answered", bench.outstanding.size()));
     end
     $display("[%0t] %0d frames and %0d output beats matched, %0d ring responses, %0d refusals (%0d at the limit)",
-             $realtime, frames_matched, beats_matched, responses_seen, refusals_seen, refusals_at_limit);
-    finish_run();
+             $realtime, bench.frames_matched, bench.beats_matched, bench.responses_seen, bench.refusals_seen,
+             bench.refusals_at_limit);
+    bench.finish_requested = 1'b1;
   endtask
 
-  // Stop a run that has gone wrong
-  always @(negedge clk) begin
-    if (error_count >= ERROR_LIMIT && !run_over) begin
-      $display("[%0t] stopping after %0d errors", $realtime, error_count);
-      finish_run();
+  // Decision results read well after each frame end, while the next frame streams
+  task automatic read_decisions(longint last_beats [$]);
+    foreach (last_beats[k]) begin
+      wait_until_cycle(last_beats[k] + 100);
+      bench.ring_check(CENTER_X);
+      bench.ring_check(CENTER_Y);
+      bench.ring_check(TRACKED);
+      bench.ring_check(FRAMES_LO);
     end
+  endtask
+
+  // Map row read back through the staging row
+  task automatic check_map_row(int select, int row);
+    bit [15:0] value;
+    ring_write(MAP_SELECT, 16'(select));
+    ring_write(MAP_ROW, 16'(row));
+    ring_write_barrier(MAP_CMD, 16'd2);
+    for (int i = 0; i < 16; i++) begin
+      ring_read(MAP_DATA + 8'(i), value);
+    end
+  endtask
+
+  task automatic set_tables(bit [11:0] factors [4][16]);
+    bench.issue_tables(factors);
+    ring_quiet();
+  endtask
+
+  task automatic set_uniform_tables(bit [11:0] tile_factor [4]);
+    bench.issue_uniform_tables(tile_factor);
+    ring_quiet();
+  endtask
+
+  task automatic write_floor(bit [31:0] value);
+    ring_write(FLOOR_HI, value[31:16]);
+    ring_write_barrier(FLOOR_LO, value[15:0]);
+  endtask
+
+  // STATUS polled from the end of the stream until drained is set
+  task automatic wait_drained();
+    ring_request request;
+    longint      start;
+    wait_stream();
+    start = bench.cycle;
+    do begin
+      request = bench.ring_issue(1'b0, STATUS, 16'h0000);
+      request.expect_error = 0;
+      ring_wait(request);
+      if (bench.cycle - start > 4000) begin
+        bench.fail("STATUS.drained still 0 long after the stream ended");
+        break;
+      end
+    end while (!request.value[0]);
+    $display("[%0t] drained seen %0d cycles after the last beat", $realtime,
+             request.response_clk - bench.last_frame_end);
+    wait_settled();
+  endtask
+
+  // Reset release and the first register reads
+  task automatic start_run(realtime compute_length = 41.3, realtime ring_length = 43.7);
+    bit [15:0] info;
+    ring_request request;
+    fork
+      begin
+        #(compute_length);
+        rst_n = 1'b1;
+      end
+      begin
+        #(ring_length);
+        ring_rst_n = 1'b1;
+      end
+    join
+    wait_recovered();
+    request = bench.ring_issue(1'b0, INFO, 16'h0000);
+    request.check_value = 1'b0;
+    request.expect_error = 0;
+    ring_wait(request);
+    info = request.value;
+    if (info[8:4] != NODE_ID || info[3:0] < 4 || info[3:0] > 8 || info[15:9] != 0) begin
+      bench.fail($sformatf("INFO reads %04h: node %0d, reach %0d", info, info[8:4], info[3:0]));
+    end else begin
+      bench.reach = info[3:0];
+    end
+    bench.ring_check(INFO);
+    $display("[%0t] %s: REACH %0d, clk %.3f ns, ring_clk %.1f ns", $realtime, test_name, bench.reach, clk_period,
+             ring_period);
+  endtask
+
+  task automatic every_register_default();
+    bit [15:0] value;
+    for (int address = 0; address < 8'h80; address++) begin
+      if (address == 8'h0F || (address > MAP_ROW && address < GAIN)) begin
+        continue;
+      end
+      ring_read(8'(address), value);
+      if (value != bench.register_default(8'(address))) begin
+        bench.fail($sformatf("register 0x%02h reads %04h after a reset, default %04h", address, value,
+                       bench.register_default(8'(address))));
+      end
+    end
+  endtask
+
+  // Sustained back-to-back frames with tracking; throughput, latency and power activity
+  task automatic test_workload();
+    map_t      mask;
+    map_t      codes;
+    bit [11:0] factors [4][16];
+    counts_t   frames [7];
+    int        spots [7][2];
+    int        first;
+    longint    start;
+    longint    longest_interval;
+    longint    last_beats [$];
+
+    start_run();
+    bench.gap_mask(mask, 5);
+    bench.start_map_load(0, mask);
+    ring_quiet();
+    for (int tile = 0; tile < 4; tile++) begin
+      bench.random_codes(codes);
+      bench.start_map_load(tile + 1, codes);
+      ring_quiet();
+    end
+    for (int tile = 0; tile < 4; tile++) begin
+      for (int entry = 0; entry < 16; entry++) begin
+        factors[tile][entry] = 12'(12'h700 + $urandom_range(12'h200));
+      end
+    end
+    set_tables(factors);
+
+    // Spots whose origins at W = 112 are not multiples of 8, with rows falling from frame to frame
+    spots = '{'{181, 200}, '{181, 200}, '{75, 150}, '{130, 100}, '{128, 128}, '{96, 160}, '{140, 60}};
+    for (int k = 0; k < 7; k++) begin
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        fcp_frame frame;
+        int       origin_x;
+        int       origin_y;
+        frames[k] = bench.spot_frame(spots[k][0], spots[k][1], 3000, 6, 1, 3);
+        if (k > 3) begin
+          break;
+        end
+        frame = bench.model_frame(frames[k]);
+        origin_x = track_origin(bench.frame_center(frame, 0), 6);
+        origin_y = track_origin(bench.frame_center(frame, 1), 6);
+        if (origin_x % 8 != 0 && origin_y % 8 != 0) begin
+          $display("[%0t] workload frame %0d spot (%0d, %0d), next origin (%0d, %0d)", $realtime, k, spots[k][0],
+                   spots[k][1], origin_x, origin_y);
+          break;
+        end
+        spots[k][0]++;
+        spots[k][1]++;
+      end
+    end
+
+    ring_write(CTRL, 16'h0003);
+    first = bench.framer.frames_started;
+    start = bench.stream_cycle_after(0);
+    for (int k = 0; k < 7; k++) begin
+      last_beats.push_back(bench.stream_cycle_after(FRAME_BEATS - 1));
+      bench.push_frame(frames[k]);
+      bench.push_idle(32);
+    end
+
+    // W = 112 from frame 1, W = 256 from frame 5
+    wait_until_cycle(start + 3000);
+    ring_write(CROP, 16'h0006);
+    bench.ring_check(STATUS);
+    wait_until_cycle(start + 8224 + 3000);
+    bench.ring_check(APPLIED);
+    wait_until_cycle(start + 4 * 8224 + 3000);
+    ring_write(CROP, 16'h000F);
+    bench.ring_check(GAIN + 8'h17);
+    read_decisions(last_beats);
+    wait_settled();
+    bench.read_status_registers();
+
+    longest_interval = 0;
+    for (int k = first + 1; k < first + 6; k++) begin
+      if (!bench.output_starts.exists(k) || !bench.output_starts.exists(k + 1)) begin
+        bench.fail($sformatf("workload frame %0d or %0d produced no output", k, k + 1));
+      end else if (bench.output_starts[k + 1] - bench.output_starts[k] > longest_interval) begin
+        longest_interval = bench.output_starts[k + 1] - bench.output_starts[k];
+      end
+    end
+    $display("FIGURE frame_cycles %0d", longest_interval);
+    $display("FIGURE latency_cycles %0d", bench.longest_latency);
+    finish_test();
+  endtask
+
+  task automatic test_arithmetic();
+    map_t      mask;
+    map_t      codes;
+    bit [11:0] factors [4][16];
+    bit [11:0] special [16];
+    counts_t   faint;
+    counts_t   bright;
+    counts_t   extremes;
+    counts_t   shifted;
+    counts_t   full;
+    longint    last_beats [$];
+
+    start_run();
+    bench.edge_mask(mask);
+    bench.start_map_load(0, mask);
+    ring_quiet();
+
+    // Rows 0-63 use code 6 (0x200, one quarter count per count), rows 64-95 code 8 (0xFFF), the rest random
+    for (int tile = 0; tile < 4; tile++) begin
+      bench.random_codes(codes);
+      for (int row = 0; row < 96; row++) begin
+        for (int j = 0; j < 64; j++) begin
+          codes[row][4 * j +: 4] = row < 64 ? 4'd6 : 4'd8;
+        end
+      end
+      bench.start_map_load(tile + 1, codes);
+      ring_quiet();
+    end
+    special = '{12'h000, 12'h001, 12'h080, 12'h100, 12'h180, 12'h7FF, 12'h200, 12'h800, 12'hFFF, 12'h801, 12'hC01,
+                12'h555, 12'h3FF, 12'h0, 12'h0, 12'h2AB};
+    for (int tile = 0; tile < 4; tile++) begin
+      for (int entry = 0; entry < 16; entry++) begin
+        factors[tile][entry] = special[entry];
+      end
+      factors[tile][13] = 12'($urandom);
+      factors[tile][14] = 12'($urandom);
+      if (tile > 0) begin
+        factors[tile][0] = 12'($urandom_range(12'h0FF));
+        factors[tile][11] = 12'(12'h500 + 12'(tile));
+      end
+    end
+    set_tables(factors);
+    bench.ring_check(GAIN + 8'h28);
+
+    // Small counts keep every quarter count visible in the output
+    faint = bench.random_frame(15);
+
+    // Large counts, saturation with the biggest factors
+    bright = bench.random_frame(65535);
+
+    // Zero bins, one-quarter-count bins, the largest sums and the saturation threshold
+    extremes = bench.blank_frame();
+    for (int row = 0; row < SIDE; row++) begin
+      for (int column = 0; column < SIDE; column++) begin
+        int value;
+        value = 0;
+        if (row >= 32 && row < 64 && row % 2 == 0 && column % 2 == 0) begin
+          value = 1;
+        end else if (row >= 64 && row < 80) begin
+          value = 65535;
+        end else if (row >= 80 && row < 96) begin
+          value = 32760 + (column % 32);
+        end else if (row >= 96) begin
+          value = (row * 7 + column * 13) % 9 + ((column % 5 == 0) ? 32768 : 0);
+        end
+        extremes[SIDE * row + column] = 16'(value);
+      end
+    end
+
+    shifted = bench.random_frame(40);
+
+    // Every count at its largest, for the top bits of the frame sums
+    full = bench.random_frame(0);
+    foreach (full[i]) begin
+      full[i] = 16'hFFFF;
+    end
+
+    ring_write(CTRL, 16'h0001);
+    last_beats.push_back(bench.stream_cycle_after(FRAME_BEATS - 1));
+    bench.push_frame(faint);
+    bench.push_idle(40);
+    last_beats.push_back(bench.stream_cycle_after(FRAME_BEATS - 1));
+    bench.push_frame(bright);
+    bench.push_idle(40);
+    last_beats.push_back(bench.stream_cycle_after(FRAME_BEATS - 1));
+    bench.push_frame(extremes);
+    bench.push_idle(40);
+    last_beats.push_back(bench.stream_cycle_after(FRAME_BEATS - 1));
+    bench.push_frame(full);
+    bench.push_idle(40);
+    read_decisions(last_beats);
+    wait_settled();
+
+    // Another bin pairing: W = 240 at origin (1, 1)
+    ring_write(CROP, 16'h000E);
+    ring_write(ORIGIN, 16'h0101);
+    bench.push_frame(shifted);
+    bench.push_idle(40);
+    wait_settled();
+    bench.read_status_registers();
+
+    // Every arithmetic case was reached
+    for (int i = 0; i < CASE_COUNT; i++) begin
+      if (bench.cases_seen[i] == 0) begin
+        pixel_case_t name;
+        name = pixel_case_t'(i);
+        bench.fail($sformatf("bench: %s never reached", name.name()));
+      end
+    end
+    if (!bench.values_seen.exists(39) || !bench.values_seen.exists(51) || !bench.values_seen.exists(32768)) begin
+      bench.fail("bench: square roots of n = 0, 1 and the largest sum not all seen");
+    end
+    finish_test();
+  endtask
+
+  // Crop alignment 0 to 7, frame edges, window at the bottom right, full width
+  task automatic test_crop();
+    map_t      mask;
+    bit [11:0] tile_factor [4];
+    counts_t   counts;
+    int        windows [12][3];
+
+    start_run();
+    bench.gap_mask(mask, 8);
+    bench.start_map_load(0, mask);
+    ring_quiet();
+    tile_factor = '{12'h800, 12'h7C3, 12'h839, 12'h6FF};
+    set_uniform_tables(tile_factor);
+    ring_write(CTRL, 16'h0001);
+
+    // W = 256 with distinct values in columns 0-7 and 248-255 of every row
+    counts = bench.random_frame(200);
+    for (int row = 0; row < SIDE; row++) begin
+      for (int k = 0; k < 8; k++) begin
+        counts[SIDE * row + k] = 16'(1 + 3 * k + (row % 5));
+        counts[SIDE * row + 248 + k] = 16'(40 + 5 * k + (row % 3));
+      end
+    end
+    bench.push_frame(counts);
+    bench.push_idle(40);
+    wait_settled();
+
+    // code, origin x, origin y; a window that ends early in the frame is followed by a gap
+    windows = '{'{0, 255, 255}, '{3, 192, 192}, '{14, 16, 16}, '{12, 30, 3}, '{1, 0, 1}, '{2, 9, 4}, '{4, 18, 7},
+                '{5, 35, 2}, '{7, 60, 5}, '{9, 13, 0}, '{3, 191, 12}, '{1, 224, 9}};
+    foreach (windows[i]) begin
+      int code;
+      int bottom;
+      int beats;
+      code = windows[i][0];
+      ring_write(CROP, 16'(code));
+      ring_write(ORIGIN, {8'(windows[i][2]), 8'(windows[i][1])});
+      counts = bench.random_frame(60 + 30 * i);
+      bottom = clamp_origin(windows[i][2], code) + crop_width(code);
+      beats = i > 3 ? ROW_BEATS * bottom : FRAME_BEATS;
+      bench.push_frame(counts, beats);
+      bench.push_idle(40);
+      wait_settled();
+      if (i % 4 == 0) begin
+        bench.ring_check(APPLIED);
+        bench.ring_check(FRAME_ERRORS);
+      end
+    end
+    bench.read_status_registers();
+    finish_test();
+  endtask
+
+  // CENTER_X read shortly before a frame-end decision and CENTER_Y after it
+  task automatic read_center_across(longint last_beat, longint offset);
+    ring_request request;
+    wait_until_cycle(last_beat + offset);
+    request = bench.ring_issue(1'b0, CENTER_X, 16'h0000);
+    request = bench.ring_issue(1'b0, CENTER_Y, 16'h0000);
+    ring_wait(request);
+  endtask
+
+  // Floor, zero sum, beam near the edge with W written around the decision, floor halves and center halves
+  task automatic test_centroid();
+    map_t      mask;
+    bit [11:0] tile_factor [4];
+    counts_t   counts;
+    fcp_frame  frame;
+    longint    round_trip;
+    longint    effect;
+    longint    last_beat;
+    bit [31:0] floor_old;
+    bit [31:0] floor_new;
+    longint    level;
+    int        codes [4];
+    ring_request request;
+
+    start_run();
+    bench.gap_mask(mask, 4);
+    bench.start_map_load(0, mask);
+    ring_quiet();
+    tile_factor = '{12'h800, 12'h800, 12'h800, 12'h800};
+    set_uniform_tables(tile_factor);
+    ring_write(CTRL, 16'h0003);
+
+    // Write latency, to place later requests around the frame-end decision
+    request = bench.ring_issue(1'b1, ORIGIN, 16'h0000);
+    ring_wait(request);
+    round_trip = request.response_clk - request.send_clk;
+    effect = round_trip * 2 / 5;
+    $display("[%0t] ring write round trip %0d cycles, effect taken as %0d cycles after the header", $realtime,
+             round_trip, effect);
+
+    // Floor equal to the sum passes
+    counts = bench.spot_frame(100, 90, 2000, 8, 2, 2);
+    frame = bench.model_frame(counts);
+    write_floor(32'(frame.total >> 2));
+    last_beat = bench.stream_cycle_after(FRAME_BEATS - 1);
+    bench.push_frame(counts);
+    bench.push_idle(40);
+    read_center_across(last_beat, 12 - effect);
+    wait_settled();
+    bench.read_status_registers();
+
+    // Floor one above the sum fails
+    counts = bench.spot_frame(160, 170, 2000, 8, 2, 2);
+    frame = bench.model_frame(counts);
+    write_floor(32'((frame.total >> 2) + 1));
+    bench.push_frame(counts);
+    bench.push_idle(40);
+    wait_settled();
+    bench.read_status_registers();
+
+    // Zero sum with a zero floor fails
+    write_floor(32'd0);
+    bench.push_frame(bench.blank_frame());
+    bench.push_idle(40);
+    wait_settled();
+    bench.read_status_registers();
+
+    // Passing again clears under_floor
+    last_beat = bench.stream_cycle_after(FRAME_BEATS - 1);
+    bench.push_frame(bench.spot_frame(60, 200, 2000, 8, 2, 2));
+    bench.push_idle(40);
+    read_center_across(last_beat, 16 - effect);
+    wait_settled();
+    bench.read_status_registers();
+
+    // Beam near the edge, W switched between small and large, written 20 to 34 cycles after each last beat
+    codes = '{15, 0, 7, 3};
+    ring_write(CROP, 16'd0);
+    for (int k = 0; k < 8; k++) begin
+      counts = bench.spot_frame(k % 2 ? 245 : 250, k % 2 ? 252 : 247, 3000, 5, 1, 2);
+      last_beat = bench.stream_cycle_after(FRAME_BEATS - 1);
+      bench.push_frame(counts);
+      bench.push_idle(32);
+      if (k == 3) begin
+        wait_until_cycle(last_beat - 4000);
+        write_floor(32'hFFFF_0000);
+      end
+      if (k == 4) begin
+        wait_until_cycle(last_beat - 4000);
+        write_floor(32'h0000_0000);
+      end
+      wait_until_cycle(last_beat + 20 + 2 * k - effect);
+      request = bench.ring_issue(1'b1, CROP, 16'(codes[k % 4]));
+      request.expect_error = 0;
+    end
+    wait_settled();
+    bench.read_status_registers();
+
+    // Floor halves around a start of frame: either floor fails, a mixed one would pass
+    counts = bench.spot_frame(110, 140, 2500, 7, 4, 4);
+    frame = bench.model_frame(counts);
+    level = frame.total >> 2;
+    if (level[31:16] < 2 || level[15:0] > 16'hFF00) begin
+      bench.fail($sformatf("bench: frame sum %0d does not suit the floor test", frame.total));
+    end
+    floor_old = 32'((level >> 16) + 1) << 16;
+    write_floor(floor_old);
+    ring_write(FLOOR_HI, level[31:16]);
+    last_beat = bench.stream_cycle_after(FRAME_BEATS - 1);
+    bench.push_frame(bench.spot_frame(30, 30, 2500, 7, 12, 4));
+    bench.push_idle(32);
+    bench.push_frame(counts);
+    bench.push_idle(32);
+    bench.push_frame(counts);
+    bench.push_idle(40);
+    read_center_across(last_beat, 20 - effect);
+    for (int k = 0; k < 2; k++) begin
+      floor_new = 32'(level) + 32'(16 * (k + 1));
+      if (k == 1) begin
+        wait_until_cycle(last_beat - 3000);
+        write_floor(floor_old);
+        ring_write(FLOOR_HI, floor_new[31:16]);
+      end
+      wait_until_cycle(last_beat + 31 + 3 * k - effect);
+      request = bench.ring_issue(1'b1, FLOOR_LO, floor_new[15:0]);
+      request.barrier = 1'b1;
+      ring_wait(request);
+      last_beat += FRAME_BEATS + 32;
+    end
+    wait_settled();
+    bench.ring_check(FLOOR_HI);
+    bench.ring_check(FLOOR_LO);
+    bench.read_status_registers();
+    finish_test();
+  endtask
+
+  // Ring protocol, error responses, map access rules
+  task automatic test_ring();
+    map_t        mask;
+    bit [11:0]   tile_factor [4];
+    bit [15:0]   value;
+    bit [255:0]  row_value;
+    ring_request request;
+    int          refusals;
+    int          order [16];
+    bit [7:0]    unlisted [6];
+    bit [7:0]    read_only [10];
+
+    start_run();
+
+    // Words that are not requests for this node pass unchanged
+    bench.raw_packet({3'b000, 5'd0, 8'h00}, 16'h1234);
+    bench.raw_packet({3'b001, 5'd2, 8'h03}, 16'h5678);
+    bench.raw_packet({3'b000, 5'd31, 8'h0E}, 16'h9ABC);
+    bench.raw_packet({3'b010, 5'd1, 8'h00}, 16'h0001);
+    bench.raw_packet({3'b110, 5'd5, 8'h06}, 16'h0000);
+    bench.raw_packet({3'b100, 5'd1, 8'h02}, 16'h0003);
+    bench.raw_packet({3'b101, 5'd1, 8'h03}, 16'hFFFF);
+    bench.raw_word(1'b1, 1'b1, {3'b001, 5'd1, 8'h03});
+    bench.raw_word(1'b0, 1'b0, 16'h0000, SLOT_IDLE);
+    bench.raw_word(1'b1, 1'b0, 16'hBEEF);
+    bench.raw_word(1'b1, 1'b0, 16'hCAFE);
+    bench.raw_word(1'b1, 1'b1, {3'b000, 5'd1, 8'h00});
+    request = bench.raw_request(1'b0, CROP, 16'h0000);
+    request.expect_error = 0;
+    bench.raw_packet({3'b001, 5'd9, 8'h40}, 16'h0F0F);
+    ring_quiet();
+
+    // Writes to one register in flight together land in order
+    for (int i = 0; i < 6; i++) begin
+      request = bench.ring_issue(1'b1, ORIGIN, 16'(16'h1111 * (i + 1)));
+      request = bench.ring_issue(1'b0, ORIGIN, 16'h0000);
+    end
+    ring_quiet();
+
+    // Every read/write register, in one burst
+    ring_write(CTRL, 16'hFFFC);
+    ring_write(CROP, 16'h0A53);
+    ring_write(ORIGIN, 16'hA5C3);
+    ring_write(FLOOR_HI, 16'h1234);
+    ring_write(FLOOR_HI, 16'h4321);
+    ring_write_barrier(FLOOR_LO, 16'h8765);
+    for (int address = 0; address <= INFO; address++) begin
+      request = bench.ring_issue(1'b0, 8'(address), 16'h0000);
+    end
+    for (int entry = 0; entry < 64; entry++) begin
+      request = bench.ring_issue(1'b1, GAIN + 8'(entry), 16'($urandom));
+    end
+    for (int entry = 0; entry < 64; entry++) begin
+      request = bench.ring_issue(1'b0, GAIN + 8'(entry), 16'h0000);
+    end
+    ring_quiet();
+
+    // Error responses
+    unlisted = '{8'h0F, 8'h23, 8'h30, 8'h3F, 8'h80, 8'hFF};
+    foreach (unlisted[i]) begin
+      request = bench.ring_issue(1'b0, unlisted[i], 16'h0000);
+      request.expect_error = 1;
+      request = bench.ring_issue(1'b1, unlisted[i], 16'h5555);
+      request.expect_error = 1;
+    end
+    read_only = '{STATUS, TRACKED, APPLIED, CENTER_X, CENTER_Y, FRAMES_LO, FRAMES_HI, FRAME_ERRORS, STRAY_BEATS, INFO};
+    foreach (read_only[i]) begin
+      request = bench.ring_issue(1'b1, read_only[i], 16'h00FF);
+      request.expect_error = 1;
+    end
+    request = bench.ring_issue(1'b0, MAP_CMD, 16'h0000);
+    request.expect_error = 1;
+    for (int select = 5; select < 8; select++) begin
+      request = bench.ring_issue(1'b1, MAP_SELECT, 16'(select));
+      request.expect_error = 1;
+    end
+    ring_quiet();
+    ring_write(MAP_SELECT, 16'd2);
+    ring_write(MAP_ROW, 16'd9);
+    foreach (order[i]) begin
+      request = bench.ring_issue(1'b1, MAP_CMD, i < 4 ? 16'(i * 3) : 16'hFFFF - 16'(i));
+      request.barrier = 1'b1;
+      request.expect_error = 1;
+      if (i == 5) begin
+        break;
+      end
+    end
+    ring_write_barrier(FLOOR_LO, 16'h0001, 1);
+    bench.ring_check(FLOOR_LO);
+    bench.ring_check(FLOOR_HI);
+
+    // MAP_CMD with missing earlier writes
+    ring_write_barrier(MAP_CMD, 16'd1, 1);
+    ring_write(MAP_SELECT, 16'd0);
+    ring_write(MAP_ROW, 16'd3);
+    ring_write_barrier(MAP_CMD, 16'd1, 1);
+    for (int i = 0; i < 15; i++) begin
+      ring_write(MAP_DATA + 8'(i), 16'(i));
+    end
+    ring_write_barrier(MAP_CMD, 16'd1, 1);
+    ring_write(MAP_DATA + 8'd15, 16'hF00F);
+    ring_write(MAP_SELECT, 16'd0);
+    ring_write(MAP_ROW, 16'd3);
+    ring_write_barrier(MAP_CMD, 16'd1, 0);
+    ring_write_barrier(MAP_CMD, 16'd1, 1);
+    ring_write_barrier(MAP_CMD, 16'd2, 1);
+    ring_write(MAP_ROW, 16'd3);
+    ring_write_barrier(MAP_CMD, 16'd2, 1);
+    ring_write(MAP_SELECT, 16'd0);
+    ring_write_barrier(MAP_CMD, 16'd2, 0);
+    for (int i = 0; i < 16; i++) begin
+      bench.ring_check(MAP_DATA + 8'(i));
+    end
+
+    // Mask map and a uniform gain, then streaming
+    bench.gap_mask(mask, 6);
+    bench.start_map_load(0, mask);
+    ring_quiet();
+    tile_factor = '{12'h800, 12'h811, 12'h7EE, 12'h800};
+    set_uniform_tables(tile_factor);
+    ring_write(CROP, 16'h0007);
+    ring_write(ORIGIN, 16'h3321);
+    ring_write(CTRL, 16'h0001);
+    bench.push_frame(bench.random_frame(500));
+    bench.push_idle(40);
+    bench.push_frame(bench.random_frame(500));
+    bench.push_idle(40);
+
+    // Map access and table writes while streaming are refused, table reads are served
+    wait_cycles(500);
+    request = bench.ring_issue(1'b1, MAP_DATA + 8'd3, 16'h1111);
+    request.expect_error = 1;
+    request = bench.ring_issue(1'b0, MAP_DATA + 8'd3, 16'h0000);
+    request.expect_error = 1;
+    request = bench.ring_issue(1'b1, MAP_SELECT, 16'd1);
+    request.expect_error = 1;
+    request = bench.ring_issue(1'b0, MAP_ROW, 16'd0);
+    request.expect_error = 1;
+    request = bench.ring_issue(1'b1, MAP_CMD, 16'd2);
+    request.barrier = 1'b1;
+    request.expect_error = 1;
+    request = bench.ring_issue(1'b1, GAIN + 8'd5, 16'h0123);
+    request.expect_error = 1;
+    request = bench.ring_issue(1'b0, GAIN + 8'd17, 16'h0000);
+    request.expect_error = 0;
+    ring_quiet();
+
+    // Back-to-back reads, then only passing traffic
+    for (int i = 0; i < 7; i++) begin
+      request = bench.raw_request(1'b0, i % 2 ? CTRL : ORIGIN, 16'h0000);
+      request.expect_error = 0;
+    end
+    for (int i = 0; i < 16; i++) begin
+      bench.raw_packet({3'b000, 5'd3, 8'(i)}, 16'(i));
+    end
+    ring_quiet();
+
+    // Refusal at four outstanding. With clk stopped the first four stay in the request FIFO. Once clk runs
+    // again they are carried out, but passing traffic leaves no free slot for their responses, so a later
+    // request still finds four outstanding with the FIFO empty.
+    wait_cycles(10);
+    clk_hold = 1'b1;
+    wait_ring_cycles(2);
+    for (int i = 0; i < 7; i++) begin
+      request = bench.raw_request(1'b0, GAIN + 8'(i), 16'h0000);
+      request.expect_error = 0;
+      request.must_refuse = i >= 4;
+    end
+    for (int i = 0; i < 20; i++) begin
+      bench.raw_packet({3'b000, 5'd4, 8'(i)}, 16'(i));
+    end
+    request = bench.raw_request(1'b0, CTRL, 16'h0000);
+    request.must_refuse = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      bench.raw_packet({3'b000, 5'd5, 8'(i)}, 16'(i));
+    end
+    wait_ring_cycles(20);
+    clk_hold = 1'b0;
+    ring_quiet();
+    if (bench.refusals_at_limit < 4) begin
+      bench.fail($sformatf("only %0d requests refused at four outstanding", bench.refusals_at_limit));
+    end
+
+    // Disable in mid-frame: the frame completes and drains, then maps can be loaded
+    wait_settled();
+    bench.push_frame(bench.random_frame(500));
+    bench.push_idle(40);
+    wait_cycles(3000);
+    ring_write(CTRL, 16'h0000);
+    request = bench.ring_issue(1'b1, MAP_DATA + 8'd5, 16'hABCD);
+    request.expect_error = 1;
+    ring_wait(request);
+    wait_drained();
+
+    // Map window words out of order, word 5 refused with an error first; with clk stopped the words after
+    // the fourth are refused and repeated after later ones were taken
+    ring_write(MAP_SELECT, 16'd0);
+    ring_write(MAP_ROW, 16'd17);
+    row_value = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    for (int i = 0; i < 16; i++) begin
+      order[i] = i;
+    end
+    order.shuffle();
+    // Refused words come back at once, so the master leaves idle slots for the responses.
+    refusals = bench.refusals_seen;
+    clk_hold = 1'b1;
+    bench.master_limit = 6;
+    bench.ring_gap_percent = 30;
+    foreach (order[i]) begin
+      request = bench.ring_issue(1'b1, MAP_DATA + 8'(order[i]), row_value[16 * order[i] +: 16]);
+      request.expect_error = 0;
+    end
+    wait_ring_cycles(24);
+    clk_hold = 1'b0;
+    ring_quiet();
+    bench.master_limit = RING_LIMIT;
+    bench.ring_gap_percent = 0;
+    if (bench.refusals_seen == refusals) begin
+      bench.fail("no map window write was refused");
+    end
+    ring_write_barrier(MAP_CMD, 16'd1);
+    check_map_row(0, 17);
+    mask[17] = row_value;
+    for (int row = 30; row < 34; row++) begin
+      mask[row] = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      mask[row][0] = 1'b0;
+    end
+    for (int row = 30; row < 34; row++) begin
+      ring_write(MAP_SELECT, 16'd0);
+      ring_write(MAP_ROW, 16'(row));
+      for (int i = 15; i >= 0; i--) begin
+        ring_write(MAP_DATA + 8'(i), mask[row][16 * i +: 16]);
+      end
+      ring_write_barrier(MAP_CMD, 16'd1);
+      check_map_row(0, row);
+    end
+    ring_write(GAIN + 8'd5, 16'h0800);
+
+    // The new rows are used by the next frame
+    ring_write(CROP, 16'h000F);
+    ring_write(CTRL, 16'h0001);
+    request = bench.ring_issue(1'b1, MAP_ROW, 16'd0);
+    request.expect_error = 1;
+    ring_wait(request);
+    bench.push_frame(bench.random_frame(300));
+    bench.push_idle(40);
+    wait_settled();
+    bench.read_status_registers();
+    finish_test();
+  endtask
+
+  // Malformed input streams
+  task automatic test_framing();
+    map_t      mask;
+    bit [11:0] tile_factor [4];
+    counts_t   counts;
+
+    start_run();
+    bench.gap_mask(mask, 5);
+    for (int row = 40; row < 52; row++) begin
+      for (int column = 5; column < 10; column++) begin
+        mask[row][column] = 1'b1;
+      end
+      mask[row][10] = 1'b0;
+    end
+    bench.start_map_load(0, mask);
+    ring_quiet();
+    tile_factor = '{12'h800, 12'h800, 12'h901, 12'h800};
+    set_uniform_tables(tile_factor);
+    ring_write(CROP, 16'h0003);
+    ring_write(ORIGIN, 16'h2800);
+    ring_write(CTRL, 16'h0001);
+
+    // Stray beats while idle
+    for (int i = 0; i < 5; i++) begin
+      bench.push_beat(1'b1, 1'b0, i == 3, {$urandom, $urandom, $urandom, $urandom});
+    end
+    bench.push_idle(40);
+
+    // A complete frame
+    bench.push_frame(bench.spot_frame(120, 90, 900, 9, 3, 5));
+    bench.push_idle(40);
+
+    // Gap at q = 100, in mid-row
+    bench.push_frame(bench.random_frame(300), 100);
+    bench.push_idle(40);
+
+    // Missing tlast at the end of row 3: the beat is dropped and the rest are stray beats
+    counts = bench.random_frame(300);
+    for (int position = 0; position < 200; position++) begin
+      bench.push_beat(1'b1, position == 0, position % 32 == 31 && position != 127, bench.beat_data(counts, position));
+    end
+    bench.push_idle(40);
+
+    // Early tlast at beat 10 of row 5
+    for (int position = 0; position < 180; position++) begin
+      bench.push_beat(1'b1, position == 0, position % 32 == 31 || position == 170, bench.beat_data(counts, position));
+    end
+    bench.push_idle(40);
+
+    // tuser at q = 2000 starts a new frame, which completes
+    bench.push_frame(bench.random_frame(300), 2000);
+    bench.push_frame(bench.spot_frame(40, 200, 900, 9, 3, 5));
+    bench.push_idle(40);
+    wait_settled();
+    bench.read_status_registers();
+
+    // Gaps at a row boundary and inside row 41, cutting the search right of the last beat
+    bench.push_frame(bench.random_frame(300), 32 * 45);
+    bench.push_idle(40);
+    bench.push_frame(bench.random_frame(300), 32 * 41 + 1);
+    bench.push_idle(40);
+    bench.push_frame(bench.random_frame(300), 32 * 43 + 2);
+    bench.push_idle(1);
+
+    // tlast on a start of frame, then the rest of that frame as stray beats
+    counts = bench.random_frame(300);
+    for (int position = 0; position < 64; position++) begin
+      bench.push_beat(1'b1, position == 0, position == 0 || position % 32 == 31, bench.beat_data(counts, position));
+    end
+    bench.push_idle(40);
+    wait_settled();
+    bench.read_status_registers();
+
+    // Frames 5 idle cycles apart and back to back, then stray beats right after the last beat
+    ring_write(CTRL, 16'h0003);
+    bench.push_frame(bench.spot_frame(200, 60, 900, 9, 3, 5));
+    bench.push_idle(5);
+    bench.push_frame(bench.spot_frame(60, 60, 900, 9, 3, 5));
+    bench.push_frame(bench.spot_frame(100, 160, 900, 9, 3, 5));
+    for (int i = 0; i < 3; i++) begin
+      bench.push_beat(1'b1, 1'b0, 1'b0, {$urandom, $urandom, $urandom, $urandom});
+    end
+    bench.push_idle(40);
+    wait_settled();
+    bench.read_status_registers();
+
+    // While disabled every beat is ignored
+    ring_write(CTRL, 16'h0002);
+    wait_cycles(200);
+    bench.push_frame(bench.random_frame(100), 300);
+    bench.push_idle(10);
+    for (int i = 0; i < 7; i++) begin
+      bench.push_beat(1'b1, 1'b0, 1'b0, {$urandom, $urandom, $urandom, $urandom});
+    end
+    bench.push_idle(40);
+    wait_settled();
+    bench.read_status_registers();
+
+    // Disabled in mid-frame, then a start of frame inside it
+    ring_write(CTRL, 16'h0003);
+    bench.push_frame(bench.random_frame(100), 3000);
+    bench.push_frame(bench.random_frame(100), 500);
+    bench.push_idle(40);
+    wait_cycles(1500);
+    ring_write(CTRL, 16'h0002);
+    wait_settled();
+    bench.read_status_registers();
+
+    finish_test();
+  endtask
+
+  // Wait until the raw request's header is on ring_in, then return the time its header is sampled
+  task automatic header_sample_time(ring_request request, output realtime at);
+    while (request.attempts == 0) begin
+      @(negedge ring_clk);
+    end
+    at = request.send_time + ring_period / 2.0;
+  endtask
+
+  task automatic delay_until(realtime at);
+    if (at > $realtime) begin
+      #(at - $realtime);
+    end
+  endtask
+
+  // Compute reset alone: in mid-frame, around reads, around map commands and after them
+  task automatic test_reset_compute();
+    map_t        mask;
+    bit [11:0]   tile_factor [4];
+    bit [255:0]  pattern;
+    longint      start;
+    longint      span;
+    int          steps;
+    realtime     sampled;
+    ring_request request;
+    ring_request check;
+
+    start_run();
+    bench.gap_mask(mask, 5);
+    bench.start_map_load(0, mask);
+    ring_quiet();
+    tile_factor = '{12'h7F0, 12'h801, 12'h812, 12'h7E5};
+    set_uniform_tables(tile_factor);
+
+    // Every register away from its default
+    ring_write(CROP, 16'h0005);
+    ring_write(ORIGIN, 16'h2211);
+    write_floor(32'h0000_0010);
+    ring_write(MAP_SELECT, 16'd3);
+    ring_write(MAP_ROW, 16'd7);
+    for (int i = 0; i < 16; i++) begin
+      ring_write(MAP_DATA + 8'(i), 16'(16'h1111 * i + 1));
+    end
+    ring_write(CTRL, 16'h0003);
+    bench.push_frame(bench.spot_frame(90, 140, 1500, 8, 2, 3));
+    bench.push_idle(32);
+    bench.push_frame(bench.spot_frame(150, 60, 1500, 8, 2, 3));
+    bench.push_idle(40);
+    for (int i = 0; i < 3; i++) begin
+      bench.push_beat(1'b1, 1'b0, 1'b0, {$urandom, $urandom, $urandom, $urandom});
+    end
+    bench.push_frame(bench.random_frame(200), 700);
+    bench.push_idle(40);
+    wait_settled();
+    bench.read_status_registers();
+    bench.ring_check(FLOOR_LO);
+
+    // Reset at the minimum length in mid-frame
+    start = bench.stream_cycle_after(0);
+    bench.push_frame(bench.spot_frame(60, 80, 1500, 8, 2, 3));
+    bench.push_idle(40);
+    wait_until_cycle(start + 3000);
+    hold_compute_reset(40.0);
+    wait_recovered();
+    every_register_default();
+    wait_settled();
+    bench.read_status_registers();
+
+    // The pipeline works again from clean state
+    ring_write(CROP, 16'h0004);
+    ring_write(CTRL, 16'h0003);
+    bench.push_frame(bench.spot_frame(170, 120, 1500, 8, 2, 3));
+    bench.push_idle(40);
+    wait_settled();
+    bench.read_status_registers();
+    ring_write(CTRL, 16'h0000);
+    wait_drained();
+
+    // rst_n asserted in each ring cycle between a read's acceptance and its response
+    request = bench.raw_request(1'b0, CTRL, 16'h0000);
+    ring_wait(request);
+    span = request.response_clk - request.send_clk;
+    steps = int'(real'(span) * clk_period / ring_period) + 3;
+    $display("[%0t] read answered %0d cycles after its header, %0d ring cycles swept", $realtime, span, steps);
+    for (int k = 0; k < steps; k++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        request = bench.raw_request(1'b0, k % 2 ? CROP : CTRL, 16'h0000);
+        header_sample_time(request, sampled);
+        delay_until(sampled + k * ring_period + (phase ? 3.1 : 0.4));
+        hold_compute_reset(40.0);
+        wait_recovered();
+        ring_wait(request);
+        bench.ring_check(INFO);
+        ring_quiet();
+      end
+    end
+
+    // A map command accepted just before rst_n falls is answered
+    for (int k = 0; k < 6; k++) begin
+      ring_write(MAP_SELECT, 16'd4);
+      ring_write(MAP_ROW, 16'(100 + k));
+      for (int i = 0; i < 16; i++) begin
+        ring_write(MAP_DATA + 8'(i), 16'($urandom));
+      end
+      request = bench.raw_request(1'b1, MAP_CMD, 16'd1);
+      header_sample_time(request, sampled);
+      delay_until(sampled + k * 0.7 * ring_period + 1.3);
+      hold_compute_reset(40.0);
+      wait_recovered();
+      ring_wait(request);
+      bench.maps.gain_known[3][100 + k] = 1'b0;
+      $display("[%0t] map command with reset after %0.1f ns: %s", $realtime, k * 0.7 * ring_period + 1.3,
+               request.refused ? "refused" : request.error ? "error" : "carried out");
+    end
+
+    // Map load streamed across the end of a reset: the command fails unless every earlier word landed
+    pattern = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    ring_write(MAP_SELECT, 16'd4);
+    ring_write(MAP_ROW, 16'd50);
+    for (int i = 0; i < 16; i++) begin
+      ring_write(MAP_DATA + 8'(i), pattern[16 * i +: 16]);
+    end
+    ring_write_barrier(MAP_CMD, 16'd1);
+    for (int k = -4; k < 9; k++) begin
+      rst_n = 1'b0;
+      bench.compute_reset_asserted();
+      #(40.0);
+      wait_ring_cycles(1);
+      if (k < 0) begin
+        rst_n = 1'b1;
+        delay_until($realtime - 4 * k * ring_period + 0.3 * k);
+      end
+      request = bench.raw_request(1'b1, MAP_SELECT, 16'd4);
+      request = bench.raw_request(1'b1, MAP_ROW, 16'd50);
+      for (int i = 0; i < 16; i++) begin
+        request = bench.raw_request(1'b1, MAP_DATA + 8'(i), 16'(16'hA000 + 16'(16 * k + i)));
+      end
+      request = bench.raw_request(1'b1, MAP_CMD, 16'd1);
+      if (k >= 0) begin
+        delay_until($realtime + 4 * k * ring_period + 0.3 * k);
+        rst_n = 1'b1;
+      end
+      wait_recovered();
+      ring_quiet();
+      $display("[%0t] map command after a reset released %0d ring cycles into the stream: %s", $realtime, 4 * k,
+               request.refused ? "refused" : request.error ? "error" : "carried out");
+      check_map_row(4, 50);
+    end
+
+    // Floor halves across the end of a reset
+    for (int k = 0; k < 12; k++) begin
+      rst_n = 1'b0;
+      bench.compute_reset_asserted();
+      #(40.0);
+      wait_ring_cycles(1);
+      rst_n = 1'b1;
+      delay_until($realtime + k * 0.45 * ring_period + 0.3);
+      request = bench.raw_request(1'b1, FLOOR_HI, 16'(16'h0100 + k));
+      check = bench.raw_request(1'b1, FLOOR_LO, 16'(16'h0200 + k));
+      wait_recovered();
+      ring_quiet();
+      bench.ring_check(FLOOR_HI);
+      bench.ring_check(FLOOR_LO);
+      ring_quiet();
+      $display("[%0t] floor halves across a reset: high %s, low %s", $realtime,
+               request.refused ? "refused" : request.error ? "error" : "taken",
+               check.refused ? "refused" : check.error ? "error" : "taken");
+    end
+    finish_test();
+  endtask
+
+  // Random ring traffic until the stream is done
+  task automatic ring_traffic(int gap_percent, bit retry);
+    bit [7:0] reads [8];
+    reads = '{CTRL, CROP, ORIGIN, INFO, GAIN + 8'd3, GAIN + 8'd44, FLOOR_LO, FLOOR_HI};
+    bench.ring_gap_percent = gap_percent;
+    traffic_stop = 1'b0;
+    while (bench.stream_queue.size() > 0 && !traffic_stop) begin
+      ring_request request;
+      if (bench.active_requests.size() < 12) begin
+        case ($urandom_range(3))
+          0: request = bench.ring_issue(1'b1, ORIGIN, 16'($urandom));
+          1: request = bench.ring_issue(1'b0, reads[$urandom_range(7)], 16'h0000);
+          2: request = bench.ring_issue(1'b1, GAIN + 8'($urandom_range(63)), 16'($urandom));
+          default: request = bench.ring_issue(1'b0, GAIN + 8'($urandom_range(63)), 16'h0000);
+        endcase
+        request.retry = retry;
+      end
+      wait_ring_cycles(1 + $urandom_range(3));
+    end
+    bench.ring_gap_percent = 0;
+  endtask
+
+  // Ring reset release: a word sampled at R0 + 1 is lost, one at R0 + 2 is passed
+  task automatic ring_release_probe(realtime length);
+    ring_rst_n = 1'b0;
+    bench.ring_reset_asserted();
+    bench.release_probe = 1'b1;
+    #(length);
+    ring_rst_n = 1'b1;
+    wait_ring_cycles(40);
+    ring_quiet();
+  endtask
+
+  // Ring reset alone: frames carry on, lost requests are repeated
+  task automatic test_reset_ring();
+    map_t      mask;
+    bit [11:0] tile_factor [4];
+
+    start_run();
+    bench.gap_mask(mask, 5);
+    bench.start_map_load(0, mask);
+    ring_quiet();
+    tile_factor = '{12'h800, 12'h7F7, 12'h808, 12'h800};
+    set_uniform_tables(tile_factor);
+    ring_write(CROP, 16'h0006);
+    ring_write(CTRL, 16'h0003);
+    for (int k = 0; k < 3; k++) begin
+      bench.push_frame(bench.spot_frame(60 + 40 * k, 190 - 35 * k, 1800, 7, 2, 3));
+      bench.push_idle(32);
+    end
+    fork
+      ring_traffic(20, 1'b1);
+      for (int k = 0; k < 8; k++) begin
+        wait_cycles(1500 + $urandom_range(1500));
+        hold_ring_reset(40.0 + $urandom_range(40));
+      end
+    join
+    wait_settled();
+    ring_quiet();
+    bench.ring_check(CTRL);
+    bench.ring_check(CROP);
+    bench.ring_check(ORIGIN);
+    bench.ring_check(FLOOR_LO);
+    bench.read_status_registers();
+
+    // Release at several phases of both clocks
+    for (int k = 0; k < 8; k++) begin
+      ring_release_probe(40.0 + 0.61 * k);
+    end
+
+    // Frames during a long ring reset
+    ring_write(CROP, 16'h000F);
+    bench.push_frame(bench.spot_frame(128, 128, 1800, 7, 2, 3));
+    bench.push_idle(40);
+    wait_cycles(2000);
+    hold_ring_reset(2000.0);
+    wait_recovered();
+    wait_settled();
+    bench.read_status_registers();
+    finish_test();
+  endtask
+
+  // Both resets together: at the minimum length, from arbitrary states, across ring transfers
+  task automatic test_reset_both();
+    map_t        mask;
+    bit [11:0]   tile_factor [4];
+    realtime     sampled;
+    ring_request request;
+
+    start_run(40.0, 40.0);
+    bench.gap_mask(mask, 5);
+    bench.start_map_load(0, mask);
+    ring_quiet();
+    tile_factor = '{12'h800, 12'h800, 12'h800, 12'h800};
+
+    for (int k = 0; k < 3; k++) begin
+      ring_write(CROP, 16'(4 + 3 * k));
+      ring_write(ORIGIN, 16'($urandom));
+      ring_write(CTRL, 16'(1 + 2 * (k % 2)));
+      bench.push_frame(bench.spot_frame(50 + 50 * k, 200 - 40 * k, 1500, 8, 2, 3));
+      bench.push_idle(40);
+      fork
+        ring_traffic(10, 1'b0);
+        begin
+          wait_cycles(500 + $urandom_range(7000));
+          traffic_stop = 1'b1;
+          bench.cancel_pending();
+          hold_both_resets(40.0, real'($urandom_range(6000)) / 1000.0 - 3.0);
+        end
+      join
+      wait_recovered();
+      every_register_default();
+      wait_settled();
+      bench.read_status_registers();
+    end
+
+    // Both resets in each ring cycle of a write's transfer
+    for (int k = 0; k < 12; k++) begin
+      request = bench.ring_issue(1'b1, ORIGIN, 16'($urandom));
+      header_sample_time(request, sampled);
+      delay_until(sampled + k * ring_period + 0.9);
+      hold_both_resets(40.0, 0.0);
+      wait_recovered();
+      ring_wait(request);
+      bench.ring_check(ORIGIN);
+      bench.ring_check(STATUS);
+      ring_quiet();
+    end
+
+    // The pipeline after all of it
+    ring_write(CROP, 16'h000B);
+    ring_write(CTRL, 16'h0003);
+    bench.push_frame(bench.spot_frame(140, 110, 1500, 8, 2, 3));
+    bench.push_idle(40);
+    wait_settled();
+    bench.read_status_registers();
+    finish_test();
+  endtask
+
+  // Reset release at several phases, and rst_n falling just before the ring edge that decides a header
+  task automatic test_reset_release();
+    map_t        mask;
+    realtime     sampled;
+    ring_request request;
+    realtime     lead_times [6];
+
+    start_run(40.0 + 0.173 * (seed % 7), 40.0 + 0.419 * (seed % 5));
+    bench.gap_mask(mask, 5);
+    bench.start_map_load(0, mask);
+    ring_quiet();
+
+    // Compute release: beats at E0 + 1 and E0 + 2, and a read retried across the release
+    for (int k = 0; k < 8; k++) begin
+      rst_n = 1'b0;
+      bench.compute_reset_asserted();
+      request = bench.ring_issue(1'b0, k % 2 ? CROP : STATUS, 16'h0000);
+      bench.release_beat(1'b1, 1'b1, 1'b0, {$urandom, $urandom, $urandom, $urandom});
+      bench.release_beat(1'b1, 1'b1, 1'b0, {$urandom, $urandom, $urandom, $urandom});
+      bench.release_beat(1'b1, 1'b0, 1'b0, {$urandom, $urandom, $urandom, $urandom});
+      #(40.0 + 0.137 * k);
+      rst_n = 1'b1;
+      wait_recovered();
+      ring_wait(request);
+      bench.ring_check(STRAY_BEATS);
+      bench.ring_check(FRAME_ERRORS);
+      ring_quiet();
+    end
+
+    // Ring release at several phases
+    for (int k = 0; k < 8; k++) begin
+      ring_release_probe(40.0 + 0.53 * k);
+    end
+
+    // rst_n falling shortly before the edges that sample a header and its data word
+    lead_times = '{3.0, 1.2, 0.5, 0.2, 0.06, 0.02};
+    for (int edge_index = 0; edge_index < 3; edge_index++) begin
+      foreach (lead_times[i]) begin
+        request = bench.raw_request(1'b0, edge_index == 1 ? CTRL : INFO, 16'h0000);
+        header_sample_time(request, sampled);
+        delay_until(sampled + edge_index * ring_period - lead_times[i]);
+        hold_compute_reset(40.0);
+        wait_recovered();
+        ring_wait(request);
+        bench.ring_check(INFO);
+        ring_quiet();
+      end
+    end
+
+    // Frames still work
+    ring_write(CTRL, 16'h0001);
+    bench.push_frame(bench.random_frame(400));
+    bench.push_idle(40);
+    wait_settled();
+    bench.read_status_registers();
+    finish_test();
+  endtask
+
+  // Run selection
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period));
+    bench.verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    ring_phase = 0.9 + 0.311 * (seed % 11);
+    run_clocks();
+    case (test_name)
+      "workload": test_workload();
+      "arithmetic": test_arithmetic();
+      "crop": test_crop();
+      "centroid": test_centroid();
+      "ring": test_ring();
+      "framing": test_framing();
+      "reset_compute": test_reset_compute();
+      "reset_ring": test_reset_ring();
+      "reset_both": test_reset_both();
+      "reset_release": test_reset_release();
+      default: begin
+        bench.fail($sformatf("unknown test %s", test_name));
+        bench.finish_requested = 1'b1;
+      end
+    endcase
   end
 
-`include "fcp_tests.svh"
+  // Watchdog
+  initial begin
+    #(4000000.0);
+    bench.fail("watchdog: the run did not finish");
+    bench.finish_requested = 1'b1;
+  end
 
 endmodule

@@ -23,14 +23,14 @@ have not been done yet. The figures below are from run r02 unless stated.
 | target | specification | measured | state |
 |---|---|---|---|
 | compute clock | 889 ps at SS, 5% OCV, 27 ps uncertainty | placed WNS +10.7 ps, ideal clocks (r02) | met at placement; tree and routing not done |
-| frame interval, sustained workload | at most 8,224 cycles | 8,224 (`signoff run --only bench`, commit 4705bec) | met on RTL |
+| frame interval, sustained workload | at most 8,224 cycles | 8,224 (`signoff run --only lock,design,bench,mutants` on the final bench) | met on RTL |
 | pixel latency | at most 33 cycles | 25 (same run); 24 for aligned windows | met on RTL |
 | tracked origin after a frame's last beat | at most 30 cycles | 23 by design; RTL assertion in every bench run | met on RTL |
 | placed cells | about 50,000 (plan) | 67,280 plus 4,299 taps (r02) | over the plan, see runs/r01 |
 | SLVT share | at most 28% of cells | 5.9% (r02) | met at placement |
 | flop fanout after routing | at most 24 | 18 at placement (r02); not routed | open |
 | static IR drop | at most 3% per rail | not run | open |
-| sign-off | SIGNOFF PASS | lock, design and bench pass; mutants 25 of 30 (bar 26); early passes on the placed design; nothing else run | open |
+| sign-off | SIGNOFF PASS | lock, design, bench and mutants pass (26 of 30 and 17 of 20 caught); early passes on the placed design; nothing else run | open |
 
 ## Layout of the repository
 
@@ -66,13 +66,14 @@ run. `make report` continues to detailed placement and writes the timing, area,
 fanout and Vt reports to `build/flow/reports/`. The thread count is pinned by
 `NUM_THREADS` (8).
 
-CI takes about an hour, more than the 20 minutes aimed at: Verilator needs
-about 16 minutes to compile the bench, once for the bench check and once for
-the mutants.
+CI takes about 12 minutes: 3.5 for the sign-off function checks (bench and
+mutants), 7 for the flow through global placement with its checks, and the rest
+for the early sign-off and the four-state run. `tb/run.sh` builds and runs the
+bench alone.
 
 ## Open items
 
-- Mutants: 25 of 30 caught against a bar of 26 (listed in `signoff/pending`).
+- Mutant survivors remain in the framer's start-of-frame tag, a bin-ram clock gate, two centroid divider bits, the `FRAMES_HI` shadow, the drain timer constant and the ring's link-ready term; they want sharper tests.
 - `REACH` is still 6. The size rule of the plan points to 4 (see `runs/r01_trial_placement.rst`).
 - The placed design is 67,280 cells, well over the planned 50,000; the plan's size is to be corrected.
 - No clock tree, routing, GDS, hand-off views or full sign-off run yet; no hold, fast-corner, IR-drop or DRC figure exists.
