@@ -104,7 +104,7 @@ The mask map marks pixels with no valid measurement (dead pixels and the gaps
 between tiles). A measured pixel keeps ``p``. A masked pixel at column ``x`` is
 replaced by a value from the nearest measured pixels to its left and right in
 the same row and frame, searched over at most ``REACH`` columns each way
-(``REACH`` is a top-level parameter, 4 to 8, planned 6).
+(``REACH`` is a top-level parameter, 4 to 8, set to 4).
 
 Let ``L`` be the nearest measured column in ``x-REACH .. x-1`` and ``R`` the
 nearest in ``x+1 .. x+REACH``; columns outside 0 to 255 do not exist. With

@@ -8,7 +8,7 @@
 // stages behind a second one that follows their valid bits.
 
 module fcp #(
-  parameter int         REACH = 6,
+  parameter int         REACH = 4,
   parameter logic [4:0] NODE_ID = 5'd1
 ) (
   input  logic         clk,

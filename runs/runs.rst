@@ -41,3 +41,13 @@ clock tree and routing.
      - 67,280
      - 8,970 (plus 14,101 of macros)
      - 55%
+   * - r03
+     - detailed placement
+     - +10.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 65,084
+     - 8,722 with taps (plus 14,101 of macros)
+     - 55%

@@ -985,11 +985,12 @@ package fcp_bench_pkg;
       if (match_position < candidate.beats.size()) begin
         out_beat_t expected;
         expected = candidate.beats[match_position];
-        fail($sformatf({"frame %0d (W %0d at %0d,%0d) output beat %0d (row %0d, beat %0d) in cycle %0d: ",
-                        "expected %s, got %s"}, record.frame.number, crop_width(candidate.code), candidate.origin_x, candidate.origin_y,
-                       match_position, expected.binned_row, expected.index, beat.cycle,
-                       beat_text(expected.data, expected.user, expected.last),
-                       beat_text(beat.data, beat.user, beat.last)));
+        // The message is built in two parts, since a concatenated format is read as a number by Verilator.
+        fail({$sformatf("frame %0d (W %0d at %0d,%0d) output beat %0d (row %0d, beat %0d) in cycle %0d: ",
+                        record.frame.number, crop_width(candidate.code), candidate.origin_x, candidate.origin_y,
+                        match_position, expected.binned_row, expected.index, beat.cycle),
+              $sformatf("expected %s, got %s", beat_text(expected.data, expected.user, expected.last),
+                        beat_text(beat.data, beat.user, beat.last))});
       end else begin
         fail($sformatf("frame %0d: extra output beat %0d in cycle %0d: %s", record.frame.number, match_position,
                        beat.cycle, beat_text(beat.data, beat.user, beat.last)));
@@ -1758,6 +1759,33 @@ package fcp_bench_pkg;
           distance = (column - spot_x) * (column - spot_x) + (row - spot_y) * (row - spot_y);
           value = background + $urandom_range(noise) + (peak * radius_squared) / (radius_squared + 4 * distance);
           counts[SIDE * row + column] = value > 65535 ? 16'hFFFF : 16'(value);
+        end
+      end
+      return counts;
+    endfunction
+
+    // Lit pixels of one count on a dark frame. No masked pixel lies within the reach of one, so none
+    // is interpolated from it and the frame sums hold the lit pixels alone.
+    function counts_t lit_frame(int pixels, int value);
+      counts_t counts;
+      int      placed;
+      counts = blank_frame();
+      placed = 0;
+      while (placed < pixels) begin
+        int row;
+        int column;
+        bit clear;
+        row = $urandom_range(SIDE - 1);
+        column = $urandom_range(SIDE - 1);
+        clear = counts[SIDE * row + column] == 0;
+        for (int x = column - reach; x <= column + reach; x++) begin
+          if (x >= 0 && x < SIDE && maps.masked(row, x)) begin
+            clear = 1'b0;
+          end
+        end
+        if (clear) begin
+          counts[SIDE * row + column] = 16'(value);
+          placed++;
         end
       end
       return counts;

@@ -660,6 +660,8 @@ module fcp_tb;
     bit [31:0] floor_new;
     longint    level;
     int        codes [4];
+    int        lit_values [6];
+    longint    last_beats [$];
     ring_request request;
 
     start_run();
@@ -733,6 +735,23 @@ module fcp_tb;
       request = bench.ring_issue(1'b1, CROP, 16'(codes[k % 4]));
       request.expect_error = 0;
     end
+    wait_settled();
+    bench.read_status_registers();
+
+    // Centers on exact multiples of 1/16 pixel, so the division ends with a zero remainder
+    write_floor(32'd0);
+    lit_values = '{1, 65535, 37, 4095, 300, 12345};
+    for (int k = 0; k < 6; k++) begin
+      counts = bench.lit_frame(1 << (k % 5), lit_values[k]);
+      frame = bench.model_frame(counts);
+      if ((16 * frame.total_x) % frame.total != 0 || (16 * frame.total_y) % frame.total != 0) begin
+        bench.fail($sformatf("bench: lit frame %0d has no exact center", k));
+      end
+      last_beats.push_back(bench.stream_cycle_after(FRAME_BEATS - 1));
+      bench.push_frame(counts);
+      bench.push_idle(32);
+    end
+    read_decisions(last_beats);
     wait_settled();
     bench.read_status_registers();
 
@@ -1094,6 +1113,14 @@ module fcp_tb;
     for (int position = 0; position < 64; position++) begin
       bench.push_beat(1'b1, position == 0, position == 0 || position % 32 == 31, bench.beat_data(counts, position));
     end
+    bench.push_idle(40);
+    wait_settled();
+    bench.read_status_registers();
+
+    // tuser at q = 37 in row 1 starts a new frame whose beat 0 lies in a window at the origin
+    ring_write(ORIGIN, 16'h0000);
+    bench.push_frame(bench.random_frame(300), 37);
+    bench.push_frame(bench.random_frame(300));
     bench.push_idle(40);
     wait_settled();
     bench.read_status_registers();
@@ -1486,6 +1513,27 @@ module fcp_tb;
         request = bench.raw_request(1'b0, edge_index == 1 ? CTRL : INFO, 16'h0000);
         header_sample_time(request, sampled);
         delay_until(sampled + edge_index * ring_period - lead_times[i]);
+        hold_compute_reset(40.0);
+        wait_recovered();
+        ring_wait(request);
+        bench.ring_check(INFO);
+        ring_quiet();
+      end
+    end
+
+    // Headers sampled at the third and fifth ring_clk edges after rst_n falls are refused. The header
+    // goes out behind idle words, so rst_n can fall before the first of those edges.
+    lead_times = '{3.9, 2.5, 1.5, 0.9, 0.4, 0.05};
+    for (int edge_index = 3; edge_index <= 5; edge_index += 2) begin
+      foreach (lead_times[i]) begin
+        @(posedge ring_clk);
+        #(1.0);
+        for (int k = 0; k < edge_index - 1; k++) begin
+          bench.raw_word(1'b0, 1'b0, 16'h0000, SLOT_IDLE);
+        end
+        request = bench.raw_request(1'b0, INFO, 16'h0000);
+        request.must_refuse = 1'b1;
+        #(ring_period - 1.0 - lead_times[i]);
         hold_compute_reset(40.0);
         wait_recovered();
         ring_wait(request);
