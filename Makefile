@@ -16,6 +16,8 @@ SDC_FUNC := constraints/fcp_func.sdc
 SDC_SHIFT := constraints/fcp_shift.sdc
 SETTINGS := flow/settings.tcl
 LIBRARIES := flow/libraries.tcl
+CORNERS := flow/corners.tcl
+SETTINGS_ROUTE := flow/settings_route.tcl
 
 export FLOW_HOME NUM_THREADS
 export FLOW_DIR := $(BUILD)
@@ -34,7 +36,7 @@ define run_logged
 endef
 
 .PHONY: all synth floorplan global place report flow-ci check-design check-floorplan \
-  check-negative cts route final clean-flow FORCE
+  check-negative scan cts grt route final gds clean-flow FORCE
 
 all: report
 
@@ -43,11 +45,19 @@ floorplan: $(BUILD)/3_pdn.odb
 global: $(BUILD)/4_1_global.odb
 place: $(BUILD)/4_place.odb
 report: $(REPORTS)/4_place_timing.txt
+scan: $(BUILD)/4_scan.odb
+cts: $(BUILD)/5_cts.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 
 # Content keys
 # A stage is redone when the content of its inputs changes, not their dates: each key holds
 # the hashes of the stage's inputs and of the key before it, and is rewritten only when that
-# text changes. The build folder outlives checkouts, whose files all carry new dates.
+# text changes. The build folder outlives checkouts, whose files all carry new dates. The
+# floorplan hashes the netlist itself, so an RTL edit that synthesis ignores (an assertion,
+# a comment) stops there.
 define content_key
 $(KEYS)/$(1).key: FORCE
 	@mkdir -p $(KEYS)
@@ -56,23 +66,35 @@ $(KEYS)/$(1).key: FORCE
 endef
 
 $(eval $(call content_key,synth,flow/synth.tcl $(RTL_FILES)))
-$(eval $(call content_key,floorplan,flow/floorplan.tcl $(SETTINGS) $(LIBRARIES) $(SDC_FUNC) $(KEYS)/synth.key))
+$(eval $(call content_key,floorplan,flow/floorplan.tcl $(SETTINGS) $(LIBRARIES) $(SDC_FUNC) $(BUILD)/1_synth.v))
 $(eval $(call content_key,pdn,flow/pdn.tcl $(SETTINGS) $(KEYS)/floorplan.key))
 $(eval $(call content_key,global,flow/global_place.tcl $(SETTINGS) $(LIBRARIES) $(KEYS)/pdn.key))
 $(eval $(call content_key,place,flow/place.tcl $(SETTINGS) $(LIBRARIES) $(KEYS)/global.key))
 $(eval $(call content_key,report,flow/report.tcl $(SETTINGS) $(LIBRARIES) $(KEYS)/place.key))
+$(eval $(call content_key,scan,flow/scan_chains.tcl $(SETTINGS) $(LIBRARIES) $(KEYS)/place.key))
+$(eval $(call content_key,cts,flow/cts.tcl $(SETTINGS) $(SETTINGS_ROUTE) $(CORNERS) $(KEYS)/scan.key))
+$(eval $(call content_key,grt,flow/global_route.tcl $(SETTINGS) $(SETTINGS_ROUTE) $(CORNERS) $(KEYS)/cts.key))
+$(eval $(call content_key,route,flow/detail_route.tcl $(SETTINGS) $(SETTINGS_ROUTE) $(KEYS)/grt.key))
+$(eval $(call content_key,final,flow/final.tcl $(SETTINGS) $(SETTINGS_ROUTE) $(KEYS)/route.key))
+$(eval $(call content_key,gds,flow/gds.sh $(KEYS)/final.key))
 
-$(KEYS)/floorplan.key: $(KEYS)/synth.key
+$(KEYS)/floorplan.key: $(BUILD)/1_synth.v
 $(KEYS)/pdn.key: $(KEYS)/floorplan.key
 $(KEYS)/global.key: $(KEYS)/pdn.key
 $(KEYS)/place.key: $(KEYS)/global.key
 $(KEYS)/report.key: $(KEYS)/place.key
+$(KEYS)/scan.key: $(KEYS)/place.key
+$(KEYS)/cts.key: $(KEYS)/scan.key
+$(KEYS)/grt.key: $(KEYS)/cts.key
+$(KEYS)/route.key: $(KEYS)/grt.key
+$(KEYS)/final.key: $(KEYS)/route.key
+$(KEYS)/gds.key: $(KEYS)/final.key
 
 # Stages
 $(BUILD)/1_synth.v: $(KEYS)/synth.key
 	$(call run_logged,1_synth,RTL_FILES="$(RTL_FILES)" $(YOSYS) -c flow/synth.tcl,Yosys synthesis)
 
-$(BUILD)/2_floorplan.odb: $(KEYS)/floorplan.key $(BUILD)/1_synth.v
+$(BUILD)/2_floorplan.odb: $(KEYS)/floorplan.key
 	$(call run_logged,2_floorplan,SDC_FILE=$(SDC_FUNC) $(OPENROAD_RUN) flow/floorplan.tcl,floorplan)
 
 $(BUILD)/3_pdn.odb: $(KEYS)/pdn.key $(BUILD)/2_floorplan.odb
@@ -88,15 +110,30 @@ $(REPORTS)/4_place_timing.txt: $(KEYS)/report.key $(BUILD)/4_place.odb
 	$(call run_logged,4_place_report,REPORT_STAGE=4_place $(OPENROAD_RUN) flow/report.tcl,placement report)
 	@tail -n 1 $(LOGS)/4_place_report.log
 
-# Later stages
-cts route final:
-	@echo "$@ is not part of this flow yet"; exit 1
+$(BUILD)/4_scan.odb: $(KEYS)/scan.key $(BUILD)/4_place.odb
+	$(call run_logged,4_scan,$(OPENROAD_RUN) flow/scan_chains.tcl,scan chains)
+
+$(BUILD)/5_cts.odb: $(KEYS)/cts.key $(BUILD)/4_scan.odb
+	$(call run_logged,5_cts,$(OPENROAD_RUN) flow/cts.tcl,clock trees and repair)
+
+$(BUILD)/5_1_grt.odb: $(KEYS)/grt.key $(BUILD)/5_cts.odb
+	$(call run_logged,5_1_grt,$(OPENROAD_RUN) flow/global_route.tcl,global routing and repair)
+
+$(BUILD)/5_2_route.odb: $(KEYS)/route.key $(BUILD)/5_1_grt.odb
+	$(call run_logged,5_2_route,$(OPENROAD_RUN) flow/detail_route.tcl,detailed routing)
+
+$(BUILD)/6_final.odb: $(KEYS)/final.key $(BUILD)/5_2_route.odb
+	$(call run_logged,6_final,FINAL_SOURCE=5_2_route $(OPENROAD_RUN) flow/final.tcl,fill and final views)
+
+$(BUILD)/6_final.gds: $(KEYS)/gds.key $(BUILD)/6_final.odb
+	$(call run_logged,6_gds,flow/gds.sh,GDS stream)
+	@grep -q "No orphan cells" $(LOGS)/6_gds.log
 
 # Checks
 # check-design holds a checkpoint to its constraints in both modes, to legal macros and to
 # connected supplies. check-floorplan holds it and the settings to the floorplan and scan
-# targets. Both run on the global placement in CI.
-CHECK_DB ?= $(BUILD)/4_1_global.odb
+# targets. Both run on the stitched placement in CI.
+CHECK_DB ?= $(BUILD)/4_scan.odb
 CHECK_SETTINGS ?= $(SETTINGS)
 
 check-design: $(CHECK_DB)
@@ -111,9 +148,9 @@ check-floorplan: $(CHECK_DB)
 
 # Negative cases
 # Each check must fail on a broken input: a constraint naming a register that does not
-# exist, a macro moved off its place with an unconnected supply pin, and settings that put
-# signals on M8. The broken copies live in the scratch folder.
-check-negative: $(BUILD)/4_1_global.odb
+# exist, a macro moved off its place with an unconnected supply pin, settings that put
+# signals on M8, and a scan chain cut in two. The broken copies live in the scratch folder.
+check-negative: $(BUILD)/4_scan.odb
 	@mkdir -p $(SCRATCH) $(LOGS)
 	@sed 's/u_request_fifo.storage/u_request_fifo.no_such_storage/' $(SDC_FUNC) > $(SCRATCH)/broken.sdc
 	@sed 's/^set signal_layers .*/set signal_layers {M2 M8}/' $(SETTINGS) > $(SCRATCH)/broken_settings.tcl
@@ -130,29 +167,33 @@ check-negative: $(BUILD)/4_1_global.odb
 	@! CHECK_DB=$(SCRATCH)/broken.odb CHECK_SETTINGS=$(SETTINGS) $(OPENROAD_RUN) flow/check_floorplan.tcl \
 	  > $(LOGS)/negative_floorplan.log 2>&1 || { echo "check_floorplan passed a moved macro"; exit 1; }
 	@grep -q "FAIL macros" $(LOGS)/negative_floorplan.log
+	@CHECK_DB=$(BUILD)/4_scan.odb SCRATCH_DB=$(SCRATCH)/broken_chains.odb $(OPENROAD_RUN) flow/break_chains.tcl > $(LOGS)/break_chains.log 2>&1
+	@! CHECK_DB=$(SCRATCH)/broken_chains.odb CHECK_SETTINGS=$(SETTINGS) $(OPENROAD_RUN) flow/check_floorplan.tcl \
+	  > $(LOGS)/negative_chains.log 2>&1 || { echo "check_floorplan passed a broken scan chain"; exit 1; }
+	@grep -q "FAIL scan" $(LOGS)/negative_chains.log
 	@echo "check-negative: every check failed on its broken input"
 
-# CI: synthesis, floorplan, power grid and global placement, then the checks
-flow-ci: $(BUILD)/4_1_global.odb
+# CI: synthesis through scan stitching, then the checks
+flow-ci: $(BUILD)/4_scan.odb
 	$(MAKE) --no-print-directory check-design check-floorplan check-negative
 
 clean-flow:
 	rm -rf $(BUILD)
 
 # Project checks
-# The sign-off command judges lock, design and bench (with mutants once the bench passes);
-# the flow runs through global placement; signoff --early holds the placed design's
-# constraints; the four-state run checks the reset of every control output.
+# The sign-off command judges lock, design, bench, mutants and coverage; the flow runs
+# through scan stitching; signoff --early holds the placed design's constraints; the
+# four-state run checks the reset of every control output.
 SIGNOFF_OUT := build/signoff
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci function early fourstate test
 
 function:
 	signoff run signoff/fcp.toml --only $(SIGNOFF_FUNCTION) --out $(SIGNOFF_OUT)/function
 
-early: $(BUILD)/4_1_global.odb
-	signoff run signoff/fcp.toml --early $(BUILD)/4_1_global.odb --out $(SIGNOFF_OUT)/early
+early: $(BUILD)/4_scan.odb
+	signoff run signoff/fcp.toml --early $(BUILD)/4_scan.odb --out $(SIGNOFF_OUT)/early
 
 fourstate:
 	./checks/fourstate.sh
@@ -161,3 +202,16 @@ fourstate:
 ci: function flow-ci early fourstate
 
 test: ci
+
+# Sign-off
+# The whole flow to GDS, every check of the sign-off command, then the project's own
+# scripts on the final database. The command's verdict stands as it is: OPEN passes only
+# when every miss is listed in signoff/pending, and so does an own script.
+.PHONY: signoff own-checks
+
+signoff: $(BUILD)/6_final.gds
+	signoff run signoff/fcp.toml --out $(SIGNOFF_OUT)/full
+	./checks/own.sh $(SIGNOFF_OUT)/full/report.json
+
+own-checks: $(BUILD)/6_final.gds
+	./checks/own.sh $(SIGNOFF_OUT)/full/report.json

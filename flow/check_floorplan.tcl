@@ -329,31 +329,196 @@ lappend notes "scan: $scan_flops of $flops flops are scan flops"
 if {[llength $kept_flops]} {
   lappend failures "scan: [llength $kept_flops] flops are not scan flops, first [lindex $kept_flops 0]"
 }
-set stitched 0
-foreach bterm [$block getBTerms] {
-  if {![string match scan_in* [$bterm getName]]} {
-    continue
-  }
-  set nets [list [$bterm getNet]]
+
+# Loads of a chain net
+# The net is followed through buffers, inverters and delay cells, which repair may have
+# added, to the scan flops whose SI it drives, the scan_out ports and the synchronizer
+# first stages whose D it drives.
+proc scan_loads {net} {
+  global sync_first_stage
+  set loads {flops {} ports {} synchronizers {}}
+  set seen {}
+  set nets [list $net]
   while {[llength $nets]} {
     set nets [lassign $nets net]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [dict exists $seen $net]} {
       continue
     }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        dict lappend loads ports [$bterm getName]
+      }
+    }
     foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SI"} {
-        incr stitched
-      } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]] && $pin eq "A"} {
-        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      if {$pin eq "SI" && [string match SDFH* $master]} {
+        dict lappend loads flops $inst
+      } elseif {$pin eq "D" && [string match $sync_first_stage [$inst getName]]} {
+        dict lappend loads synchronizers $inst
+      } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
       }
     }
   }
+  return $loads
 }
+
+# Clock source of a net
+# The net is followed back through buffers, inverters, delay cells and clock gates (GCLK to
+# CLK). The result is the clock port, or else the place where the trace stops.
+proc clock_source {net} {
+  global clock_sources
+  set trail {}
+  set source ""
+  while {$source eq ""} {
+    if {$net eq "NULL"} {
+      set source "an open clock input"
+      break
+    }
+    if {[info exists clock_sources($net)]} {
+      set source $clock_sources($net)
+      break
+    }
+    if {$net in $trail} {
+      set source "a loop through net [$net getName]"
+      break
+    }
+    lappend trail $net
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set source [$bterm getName]
+      }
+    }
+    if {$source ne ""} {
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      set source "undriven net [$net getName]"
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$driver getMTerm] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $master] && $pin eq "GCLK"} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set source "$pin of [$inst getName] ($master)"
+    }
+  }
+  foreach step $trail {
+    set clock_sources($step) $source
+  }
+  return $source
+}
+
+# Chain starts
+set chain_count 16
+set starts {}
+set stitched 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL"} {
+    lappend failures "scan: port scan_in\[$chain\] is missing"
+    lappend starts [dict create flops {} ports {} synchronizers {}]
+    continue
+  }
+  set loads [scan_loads [$port getNet]]
+  lappend starts $loads
+  if {[llength [dict get $loads flops]]} {
+    incr stitched
+  }
+}
+
+# Chain trace
+# Each chain runs from its scan_in port through its flops, SI to QN, to its own scan_out
+# port. Chain 15 is the ring domain's and the others are on clk.
+set chain_of [dict create]
+set lengths {}
 if {$stitched == 0} {
   lappend notes "scan: no scan_in reaches an SI pin, so the chains are not stitched yet and their order, length and clock domains were not checked"
 } else {
-  lappend failures "scan: $stitched chains are stitched, and the chain check is not written yet"
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set clock [expr {$chain == $chain_count - 1 ? "ring_clk" : "clk"}]
+    set loads [lindex $starts $chain]
+    set last ""
+    set length 0
+    set strays {}
+    while {1} {
+      set after [expr {$last eq "" ? "scan_in\[$chain\]" : [$last getName]}]
+      set next [dict get $loads flops]
+      set ports [dict get $loads ports]
+      if {[llength $next] > 1} {
+        lappend failures "scan: chain $chain branches after $after to [llength $next] SI pins"
+        break
+      }
+      if {[llength $next] == 1 && [llength $ports]} {
+        lappend failures "scan: chain $chain reaches [lindex $ports 0] after $after and goes on"
+        break
+      }
+      if {[llength $next] == 0} {
+        if {[llength $ports] == 0} {
+          lappend failures "scan: chain $chain stops after $length flops at $after, which reaches no SI pin and no scan_out"
+        } elseif {$ports ne [list "scan_out\[$chain\]"]} {
+          lappend failures "scan: chain $chain ends at [join $ports {, }]"
+        } elseif {[llength [dict get $loads synchronizers]]} {
+          lappend failures "scan: chain $chain ends on $after, which drives [[lindex [dict get $loads synchronizers] 0] getName]"
+        }
+        break
+      }
+      set inst [lindex $next 0]
+      if {[dict exists $chain_of $inst]} {
+        set other [dict get $chain_of $inst]
+        if {$other == $chain} {
+          lappend failures "scan: chain $chain loops back from $after to [$inst getName]"
+        } else {
+          lappend failures "scan: chain $chain joins chain $other at [$inst getName]"
+        }
+        break
+      }
+      dict set chain_of $inst $chain
+      incr length
+      set source [clock_source [[$inst findITerm CLK] getNet]]
+      if {$source ne $clock} {
+        lappend strays [list $inst $source]
+      }
+      set last $inst
+      set loads [scan_loads [[$inst findITerm QN] getNet]]
+    }
+    lappend lengths $length
+    if {[llength $strays]} {
+      lassign [lindex $strays 0] inst source
+      set more [expr {[llength $strays] > 1 ? ", and [expr {[llength $strays] - 1}] more" : ""}]
+      lappend failures "scan: chain $chain on $clock takes [$inst getName], clocked from $source$more"
+    }
+  }
+
+  # Chain lengths and coverage
+  set clock_lengths [lsort -integer [lrange $lengths 0 end-1]]
+  set shortest [lindex $clock_lengths 0]
+  set longest [lindex $clock_lengths end]
+  lappend notes "scan: [dict size $chain_of] scan flops in $chain_count chains, clk chains of $shortest to $longest flops, ring chain of [lindex $lengths end]"
+  if {$longest - $shortest > 1} {
+    lappend failures "scan: clk chains range from $shortest to $longest flops, so they are not balanced"
+  }
+  if {[dict size $chain_of] != $scan_flops} {
+    foreach inst [$block getInsts] {
+      if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $chain_of $inst]} {
+        lappend failures "scan: [expr {$scan_flops - [dict size $chain_of]}] scan flops are in no chain, first [$inst getName]"
+        break
+      }
+    }
+  }
 }
 
 # Verdict
