@@ -55,3 +55,12 @@ input_ns = [0.0, 2.0]
 name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
+
+# scan ports, in both modes: at least the pixel ports' budgets
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.355]
