@@ -36,7 +36,7 @@ define run_logged
 endef
 
 .PHONY: all synth floorplan global place report flow-ci check-design check-floorplan \
-  check-negative scan cts grt route final gds clean-flow FORCE
+  check-negative scan cts grt route eco final gds clean-flow FORCE
 
 all: report
 
@@ -49,6 +49,7 @@ scan: $(BUILD)/4_scan.odb
 cts: $(BUILD)/5_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -75,7 +76,8 @@ $(eval $(call content_key,scan,flow/scan_chains.tcl $(SETTINGS) $(LIBRARIES) $(K
 $(eval $(call content_key,cts,flow/cts.tcl $(SETTINGS) $(SETTINGS_ROUTE) $(CORNERS) $(KEYS)/scan.key))
 $(eval $(call content_key,grt,flow/global_route.tcl $(SETTINGS) $(SETTINGS_ROUTE) $(CORNERS) $(KEYS)/cts.key))
 $(eval $(call content_key,route,flow/detail_route.tcl $(SETTINGS) $(SETTINGS_ROUTE) $(KEYS)/grt.key))
-$(eval $(call content_key,final,flow/final.tcl $(SETTINGS) $(SETTINGS_ROUTE) $(KEYS)/route.key))
+$(eval $(call content_key,eco,flow/eco.tcl $(SETTINGS) $(SETTINGS_ROUTE) flow/settings_eco.tcl $(CORNERS) $(KEYS)/route.key))
+$(eval $(call content_key,final,flow/final.tcl $(SETTINGS) $(SETTINGS_ROUTE) $(KEYS)/eco.key))
 $(eval $(call content_key,gds,flow/gds.sh $(KEYS)/final.key))
 
 $(KEYS)/floorplan.key: $(BUILD)/1_synth.v
@@ -87,7 +89,8 @@ $(KEYS)/scan.key: $(KEYS)/place.key
 $(KEYS)/cts.key: $(KEYS)/scan.key
 $(KEYS)/grt.key: $(KEYS)/cts.key
 $(KEYS)/route.key: $(KEYS)/grt.key
-$(KEYS)/final.key: $(KEYS)/route.key
+$(KEYS)/eco.key: $(KEYS)/route.key
+$(KEYS)/final.key: $(KEYS)/eco.key
 $(KEYS)/gds.key: $(KEYS)/final.key
 
 # Stages
@@ -122,8 +125,11 @@ $(BUILD)/5_1_grt.odb: $(KEYS)/grt.key $(BUILD)/5_cts.odb
 $(BUILD)/5_2_route.odb: $(KEYS)/route.key $(BUILD)/5_1_grt.odb
 	$(call run_logged,5_2_route,$(OPENROAD_RUN) flow/detail_route.tcl,detailed routing)
 
-$(BUILD)/6_final.odb: $(KEYS)/final.key $(BUILD)/5_2_route.odb
-	$(call run_logged,6_final,FINAL_SOURCE=5_2_route $(OPENROAD_RUN) flow/final.tcl,fill and final views)
+$(BUILD)/5_3_eco.odb: $(KEYS)/eco.key $(BUILD)/5_2_route.odb
+	$(call run_logged,5_3_eco,$(OPENROAD_RUN) flow/eco.tcl,ECO on extracted parasitics)
+
+$(BUILD)/6_final.odb: $(KEYS)/final.key $(BUILD)/5_3_eco.odb
+	$(call run_logged,6_final,FINAL_SOURCE=5_3_eco $(OPENROAD_RUN) flow/final.tcl,fill and final views)
 
 $(BUILD)/6_final.gds: $(KEYS)/gds.key $(BUILD)/6_final.odb
 	$(call run_logged,6_gds,flow/gds.sh,GDS stream)

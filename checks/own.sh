@@ -9,6 +9,7 @@ report=${1:-build/signoff/full/report.json}
 logs=build/checks
 mkdir -p "$logs"
 openroad_run=(openroad -no_init -no_splash -threads 2 -exit)
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} FLOW_DIR=$build NUM_THREADS=2
 
 # key, then the command. The floorplan check reads the routed database before fill, which it
 # would count as placed cells.

@@ -6,7 +6,14 @@ set_thread_count $::env(NUM_THREADS)
 
 read_db $flow_dir/$::env(FINAL_SOURCE).odb
 
-filler_placement $fill_cells
+# Each Vt flavour has its own implant layer, so every flavour needs its own fill cells.
+set fillers {}
+foreach cell $fill_cells {
+  foreach vt {L R SL} {
+    lappend fillers [regsub {_L$} $cell _$vt]
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement
 

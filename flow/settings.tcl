@@ -19,6 +19,12 @@ set rail_width 0.018
 set strap_width 1.6
 set strap_pitch_m9 5.4
 set strap_pitch_m8 5.4
+# M8 straps sit on rails of their own supply: VDD rails lie at odd multiples of the 0.27 um
+# row height above the core's lower edge and VSS rails at even ones, so the VSS strap is
+# nine rows above the VDD strap. The offset is to a strap's centre line.
+set mesh_width_m8 0.144
+set mesh_offset_m8 0.27
+set mesh_spacing_m8 [expr {9 * 0.27 - 0.144}]
 set supply_layers {M1 M2 M8 M9}
 
 # Placement and repair

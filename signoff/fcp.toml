@@ -64,3 +64,26 @@ input_ns = [0.0, 0.4]
 [[timing.port]]
 name = "scan_out*"
 output_ns = [0.0, 0.355]
+
+# clock-domain crossings of the register ring's two FIFOs and of the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_request_fifo.read_binary[2]_reg", "u_control.u_request_fifo.read_gray[*]_reg", "u_control.u_request_fifo.write_gray[*]_reg", "u_control.u_response_fifo.read_binary[2]_reg", "u_control.u_response_fifo.read_gray[*]_reg", "u_control.u_response_fifo.write_gray[*]_reg"]
+reason = "Gray-coded FIFO pointers into two-flop synchronizers; synthesis merges each pointer's top Gray bit with the equal top binary bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_request_fifo.storage[*][*]_reg", "u_control.u_response_fifo.storage[*][*]_reg"]
+reason = "FIFO words, read only at entries that the synchronized write pointer shows as written and stable"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous reset pins into their reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_control.ring_fifo_rst_reg", "u_rst_sync.stage2_reg"]
+reason = "each domain's reset state into the other domain's reset synchronizer, which holds both sides of the FIFOs in reset"
