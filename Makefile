@@ -36,7 +36,7 @@ define run_logged
 endef
 
 .PHONY: all synth floorplan global place report flow-ci check-design check-floorplan \
-  check-negative scan cts grt route eco final gds clean-flow FORCE
+  check-negative scan cts grt route eco final gds pictures clean-flow FORCE
 
 all: report
 
@@ -130,6 +130,12 @@ $(BUILD)/5_3_eco.odb: $(KEYS)/eco.key $(BUILD)/5_2_route.odb
 
 $(BUILD)/6_final.odb: $(KEYS)/final.key $(BUILD)/5_3_eco.odb
 	$(call run_logged,6_final,FINAL_SOURCE=5_3_eco $(OPENROAD_RUN) flow/final.tcl,fill and final views)
+
+# Pictures of the layout for the run records: placed cells by unit, routed metals
+pictures: $(BUILD)/6_final.gds
+	PICTURE_DB=$(BUILD)/4_scan.odb PICTURE_TABLE=$(REPORTS)/4_scan_cells.txt $(OPENROAD_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	PICTURE_TABLE=$(REPORTS)/4_scan_cells.txt PICTURE_PNG=$(REPORTS)/4_scan.png $(PYTHON_EXE) flow/picture.py
+	PICTURE_GDS=$(BUILD)/6_final.gds PICTURE_PNG=$(REPORTS)/6_route.png $(PYTHON_EXE) flow/gds_picture.py
 
 $(BUILD)/6_final.gds: $(KEYS)/gds.key $(BUILD)/6_final.odb
 	$(call run_logged,6_gds,flow/gds.sh,GDS stream)

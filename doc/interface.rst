@@ -201,7 +201,10 @@ data word. The data word is the register value for a read, the written data for
 a write, and 0 for an error. Responses are sent in the order of acceptance, each
 in the first two consecutive output slots that are free. A slot is free when it
 would otherwise carry an idle word or a word of a request that this node takes
-off the ring.
+off the ring. A master that fills every slot with requests for other nodes, or
+with requests that this node refuses, leaves no free pair, and responses then
+wait. The master must therefore leave two consecutive idle slots at least once
+for every response that it expects.
 
 Resets. While the compute domain is in reset, requests are passed on. Every
 request outstanding when the ring node learns of a compute reset (within three

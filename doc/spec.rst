@@ -7,7 +7,7 @@ the sensor deserializer, corrects every pixel for gain, fills masked pixels by
 interpolation, measures the beam center, crops a square window around the center
 of the previous frame, bins the window 2 x 2 and sends the variance-stabilized
 bins to the frame compressor. It is one flat hard macro in ASAP7, clocked at
-1.125 GHz, with about 50,000 placed standard cells and seven SRAM macros.
+1.125 GHz, with about 65,000 placed standard cells and seven SRAM macros.
 Settings, gain tables and maps are loaded over a daisy-chained register ring
 that runs on its own 200 MHz clock.
 
@@ -263,9 +263,8 @@ is 1 (see the interface document). ``drained`` is 1 after reset.
 Pipeline and latency
 ====================
 
-The stages below are counted in cycles after the beat is at the pins. Stage
-numbers are the plan; the exact figures are set at RTL freeze and stated in
-this section then.
+The stages below are counted in cycles after the beat is at the pins. The
+figures in this section are those of the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -310,8 +309,11 @@ The pixel latency of a bin is counted from the cycle in which the last input
 beat holding one of its pixels is at the pins to the cycle in which its output
 beat is at the pins. With ``ox mod 8 = 0`` an output beat comes from one input
 beat. Otherwise it takes its first bins from one input beat and the rest from
-the next, and the earlier bins wait one cycle more. The latency must be at most
-33 cycles for both; the plan gives 24 and 25.
+the next, and the earlier bins wait one cycle more. The pixel latency is
+exactly 24 cycles with ``ox mod 8 = 0`` and exactly 24 and 25 cycles for the
+later and earlier bins of a split beat. The limit is 33 cycles for both. The
+bench checks that every output beat leaves the same number of cycles after its
+last input beat, and prints the longest bin latency it saw.
 
 Two reserves apply to stages added for timing closure. Every stage up to the
 end of ``fcp_interp`` delays the frame-end decision as well as the pixels, so at
@@ -321,7 +323,7 @@ The rest of the pixel reserve goes after ``fcp_interp``.
 .. list-table::
    :header-rows: 1
 
-   * - frame-end step (plan)
+   * - frame-end step
      - cycle after the last beat
    * - last conditioned beat leaves ``fcp_interp``
      - 12
@@ -330,7 +332,14 @@ The rest of the pixel reserve goes after ``fcp_interp``.
    * - two 12-bit quotients, two bits a cycle
      - 22
    * - tracked origin written, floor and zero test done
-     - 23 (limit 30)
+     - exactly 23 (limit 30)
+
+The new tracked origin can be read from cycle 23 after the frame's last beat
+was at the pins, and the settings copy reads it one cycle after a first beat is
+at the pins. A next frame whose first beat is at the pins 22 or more cycles
+after the last beat therefore crops around the new origin. The gap between
+frames is at least 33 cycles, so every next frame does. An RTL assertion checks
+the 23 cycles in every simulation.
 
 Memories
 ========
@@ -442,7 +451,7 @@ Clock gating and scan
 
 Clock gates are ``ICGx*_ASAP7_75t_L`` cells behind ``fcp_clock_gate``, with
 ``SE`` tied to ``scan_en``. They gate the register file and the gain tables, the
-map staging register, the centroid divider, the bin and square-root stages when
+map staging register, the bin and square-root stages when
 no valid bin is in them, the whole pipeline once it is drained, and each SRAM
 when it is not accessed. Gate enables follow the stage valid bits, so the last
 binned row of a frame always drains.
@@ -452,14 +461,51 @@ and stitched into one of 16 chains, balanced in length, each inside one clock
 domain. ``scan_in[i]`` and ``scan_out[i]`` are chain ``i``; chain 15 is the ring
 domain's.
 
+Chains are stitched after placement in a stage of their own. The compute-domain
+flops are split into 15 chains whose lengths differ by at most one, and the 239
+ring-domain flops form chain 15. Each chain takes a vertical band of the core
+with an equal share of its domain's flops, chain 0 in the west, and runs up and
+down an even number of narrow strips inside it, so both ends lie near the scan
+ports on the south edge and each SI wire is about as long as the spacing
+between flops. The ``scan_out`` buffer sits next to the last flop of its chain,
+so that flop's functional net gains one input only. ``SDFH`` has only a ``QN``
+output, so every flop inverts, and a chain of odd length delivers its pattern
+inverted at ``scan_out``. No chain ends on a flop that drives a synchronizer's
+first stage.
+
+Two checks hold the chains. The floorplan check follows every chain from its
+``scan_in`` through the netlist to its ``scan_out`` and fails on a flop left
+out, reached twice or clocked from the other domain, and on unbalanced
+lengths. The scan shift check simulates the final gate-level netlist in Icarus
+with ``scan_en`` high, shifts 128 pseudo-random bits into every ``scan_in`` and
+requires each ``scan_out`` to return them after exactly the chain's length,
+with the chain's inversion.
+
 Physical plan
 =============
 
-Sizes. At the first synthesis the standard cells take about 6,400 um2 (50,000
-cells of 0.13 um2 on average) and the macros 14,101 um2 (five of 33.25 x 84.0 um
-and two of 6.08 x 11.2 um). At 53% starting utilization the core is
-``20,500 / 0.53 = 38,700 um2``, which at about 1.6:1 is close to 250 x 155 um.
-The outline is fixed at RTL freeze and given here then.
+Sizes. The plan expected about 50,000 cells. At ``REACH`` = 4 the synthesized
+netlist has 63,607 cells, and the standard cells take 7,929 um2 (about 0.125
+um2 a cell), the gain and interpolation lanes being larger than planned (see
+run r03). The macros take 14,101 um2 (five of 33.25 x 84.0 um and two of 6.08 x
+11.2 um). At 53% starting utilization the core is ``22,030 / 0.53 = 41,570
+um2``, which at about 1.6:1 gives the frozen outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+   * - die
+     - 260.928
+     - 166.32
+   * - core
+     - 256.608
+     - 162.0
+
+The core is inset 2.16 um on every side. Placed with scan flops and repair
+buffers, the design holds 65,084 cells and 4,243 taps (55% of the core).
 
 Floorplan. The five map macros stand in one row along the north edge, flush
 with it, in column order (mask, then tiles 0 to 3). They are paired so that pin
@@ -482,13 +528,17 @@ bus.
 Power. Signals route on M1 to M7. The supply mesh is on M8 (horizontal) and M9
 (vertical), with the block's supply pins on M9, and no supply strap on M3 to M7.
 The rails on M1 and M2 and each SRAM's M4 supply pins reach the M9 straps
-through via stacks. The static drop at the slow corner is at most 3% of the
+through via stacks. The M9 straps are 1.6 um wide, 5.4 um apart for each supply.
+The M8 straps are narrow (0.144 um) and lie right over a rail of their own
+supply, VDD and VSS straps nine rows apart, because every stack from a rail to
+M9 crosses M8, and a wide M8 strap would short the other supply's stacks under
+it. The static drop at the slow corner is at most 3% of the
 supply on each rail. Sign-off adds an assumed 4 mW for each 256 x 256 macro and
 1 mW for each 32 x 46 macro to the power that their typical-only Liberty gives,
 so the mesh is sized for about 7 mW at each map macro and 4 mW at each bin
 macro, with M9 straps over every macro. These power figures are estimates.
 
-Clock tree. The compute tree drives about 7,500 flops through the clock gates.
+Clock tree. The compute tree drives about 6,800 flops through 76 clock gates.
 The SRAM inputs need 50 ps of hold at every corner. Hold slack at an SRAM input
 is the source register's clock latency plus its clock-to-output and wire delay,
 less the SRAM's clock latency and the 50 ps. With about 35 ps of clock-to-output

@@ -214,8 +214,8 @@ module fcp #(
     if (!rst) begin
       assert (!decision_pending || frame_done || (decision_age < 6'd30))
         else $error("tracked origin not decided within 30 cycles of the frame's last beat");
-      assert (!frame_done || (decision_pending && (decision_age <= 6'd30)))
-        else $error("frame-end decision without a complete frame");
+      assert (!frame_done || (decision_pending && (decision_age == 6'd23)))
+        else $error("frame-end decision without a complete frame, or not 23 cycles after its last beat");
     end
   end
 

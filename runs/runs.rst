@@ -4,9 +4,11 @@ Table of runs
 
 Every run is the flow of this repository at the commit named, at 8 threads.
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation,
-10% on the SRAMs, 27 ps of setup uncertainty and ideal clocks; parasitics are
-estimated from placement. Hold, overflow and DRC are not measured before the
-clock tree and routing.
+10% on the SRAMs and 27 ps of setup uncertainty. Up to r03 the clocks are ideal
+and parasitics are estimated from placement, and hold, overflow and DRC are not
+measured. From r04 on the figures are those of ``signoff run`` on the routed
+design (propagated clocks, extracted parasitics, hold at the worst corner, DRC
+markers in the rules that the sign-off judges).
 
 .. list-table::
    :header-rows: 1
@@ -51,3 +53,23 @@ clock tree and routing.
      - 65,084
      - 8,722 with taps (plus 14,101 of macros)
      - 55%
+   * - r04
+     - GDS, full sign-off
+     - -44
+     - -563 (31 endpoints)
+     - -15
+     - 0
+     - 9,943 (and a VDD-VSS short)
+     - 69,031
+     - 9,025
+     - 55.9%
+   * - r05
+     - GDS, full sign-off
+     - -28
+     - -270 (20 endpoints)
+     - -14
+     - 0
+     - 0
+     - 69,002
+     - 9,021
+     - 55.9%
