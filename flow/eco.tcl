@@ -52,23 +52,20 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [llength $changed] new or resized cells"
 
-# Wires of the nets that touch a changed cell are rerouted.
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
+# Rerouting
+# An incremental detailed route of the touched nets alone left the router with millions of
+# markers against the wires that stayed, so every signal wire is removed and the whole block
+# is routed again on its global routes, which the repair has updated.
+global_route -end_incremental
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
   }
-}
-dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
 global_connect
 
 detailed_route \
