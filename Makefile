@@ -36,7 +36,7 @@ define run_logged
 endef
 
 .PHONY: all synth floorplan global place report flow-ci check-design check-floorplan \
-  check-negative scan cts grt route eco final gds pictures clean-flow FORCE
+  check-negative scan cts grt route eco eco_vt final gds pictures clean-flow FORCE
 
 all: report
 
@@ -50,6 +50,7 @@ cts: $(BUILD)/5_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
+eco_vt: $(BUILD)/5_4_vt.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -77,7 +78,8 @@ $(eval $(call content_key,cts,flow/cts.tcl $(SETTINGS) $(SETTINGS_ROUTE) $(CORNE
 $(eval $(call content_key,grt,flow/global_route.tcl $(SETTINGS) $(SETTINGS_ROUTE) $(CORNERS) $(KEYS)/cts.key))
 $(eval $(call content_key,route,flow/detail_route.tcl $(SETTINGS) $(SETTINGS_ROUTE) $(KEYS)/grt.key))
 $(eval $(call content_key,eco,flow/eco.tcl $(SETTINGS) $(SETTINGS_ROUTE) flow/settings_eco.tcl $(CORNERS) $(KEYS)/route.key))
-$(eval $(call content_key,final,flow/final.tcl $(SETTINGS) $(SETTINGS_ROUTE) $(KEYS)/eco.key))
+$(eval $(call content_key,eco_vt,flow/eco_vt.tcl flow/eco_vt_apply.tcl $(SETTINGS) $(SETTINGS_ROUTE) flow/settings_eco.tcl flow/settings_vt.tcl $(CORNERS) $(KEYS)/eco.key))
+$(eval $(call content_key,final,flow/final.tcl $(SETTINGS) $(SETTINGS_ROUTE) $(KEYS)/eco_vt.key))
 $(eval $(call content_key,gds,flow/gds.sh $(KEYS)/final.key))
 
 $(KEYS)/floorplan.key: $(BUILD)/1_synth.v
@@ -90,7 +92,8 @@ $(KEYS)/cts.key: $(KEYS)/scan.key
 $(KEYS)/grt.key: $(KEYS)/cts.key
 $(KEYS)/route.key: $(KEYS)/grt.key
 $(KEYS)/eco.key: $(KEYS)/route.key
-$(KEYS)/final.key: $(KEYS)/eco.key
+$(KEYS)/eco_vt.key: $(KEYS)/eco.key
+$(KEYS)/final.key: $(KEYS)/eco_vt.key
 $(KEYS)/gds.key: $(KEYS)/final.key
 
 # Stages
@@ -128,8 +131,12 @@ $(BUILD)/5_2_route.odb: $(KEYS)/route.key $(BUILD)/5_1_grt.odb
 $(BUILD)/5_3_eco.odb: $(KEYS)/eco.key $(BUILD)/5_2_route.odb
 	$(call run_logged,5_3_eco,$(OPENROAD_RUN) flow/eco.tcl,ECO on extracted parasitics)
 
-$(BUILD)/6_final.odb: $(KEYS)/final.key $(BUILD)/5_3_eco.odb
-	$(call run_logged,6_final,FINAL_SOURCE=5_3_eco $(OPENROAD_RUN) flow/final.tcl,fill and final views)
+$(BUILD)/5_4_vt.odb: $(KEYS)/eco_vt.key $(BUILD)/5_3_eco.odb
+	$(call run_logged,5_4_vt,$(OPENROAD_RUN) flow/eco_vt.tcl,Vt swaps chosen on extracted parasitics)
+	$(call run_logged,5_4_vt_apply,$(OPENROAD_RUN) flow/eco_vt_apply.tcl,Vt swaps applied to the routed cells)
+
+$(BUILD)/6_final.odb: $(KEYS)/final.key $(BUILD)/5_4_vt.odb
+	$(call run_logged,6_final,FINAL_SOURCE=5_4_vt $(OPENROAD_RUN) flow/final.tcl,fill and final views)
 
 # Pictures of the layout for the run records: placed cells by unit, routed metals
 pictures: $(BUILD)/6_final.gds

@@ -73,3 +73,23 @@ markers in the rules that the sign-off judges).
      - 69,002
      - 9,021
      - 55.9%
+   * - r06
+     - GDS, full sign-off, ECO
+     - -33
+     - -52 (4 endpoints)
+     - +4.4
+     - 0
+     - 0
+     - 69,023
+     - 9,023
+     - 55.9%
+   * - r07
+     - GDS, SIGNOFF PASS
+     - +15.1
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 69,023
+     - 9,023
+     - 55.9%
