@@ -51,3 +51,9 @@ TT, clock skew 105 ps, power 29.3 mW, IR drop 0.85%, 69,023 placed cells at
 99.3% of branches, mutants 27 of 30 and 18 of 20. DRC ran on 92 of the die's
 459 windows, as the sign-off command draws them. ``r07_route.png`` shows the
 routed metals.
+
+The project's own scripts (``checks/own.sh``) on the same database all pass:
+flop fanout (worst 18 loads), SLVT share (6.8%), outline and utilization
+(55.9%), the floorplan and chain check, the four-state reset run, the scan
+shift of all 16 chains, the latency figures against the specification, and the
+negative case of each script.
