@@ -62,7 +62,7 @@ Verilator, Icarus Verilog, KLayout, jq and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 -early` on the stitched placement and
-the four-state reset run. CI takes about 12 minutes at 6 threads. `tb/run.sh`
+the four-state reset run. CI takes about 15 minutes at 6 threads. `tb/run.sh`
 builds and runs the bench alone.
 
 `make signoff` builds everything from a clean checkout to GDS (about 100 minutes
