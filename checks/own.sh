@@ -16,7 +16,7 @@ export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} FLOW_DIR=$build NUM_THREADS=2
 checks=(
   "fanout|env CHECK_DB=$database ${openroad_run[*]} checks/fanout.tcl"
   "cell_mix|env CHECK_DB=$database ${openroad_run[*]} checks/cell_mix.tcl"
-  "outline|env CHECK_DB=$database CHECK_SETTINGS=flow/frozen.tcl ${openroad_run[*]} checks/outline.tcl"
+  "outline|env CHECK_DB=$database CHECK_SETTINGS=flow/settings.tcl ${openroad_run[*]} checks/outline.tcl"
   "floorplan|env CHECK_DB=$build/5_2_route.odb CHECK_SETTINGS=flow/settings.tcl ${openroad_run[*]} flow/check_floorplan.tcl"
   "fourstate|./checks/fourstate.sh"
   "scan_shift|./checks/scan_shift.sh $build/6_final.v $build/reports/scan_chains.tsv"

@@ -40,18 +40,18 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# Heights come in steps of 2.16 um, eight rows and a whole number of M4 tracks, so the
-# macros flush with the north edge keep their pins on track.
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [snap_up [expr {sqrt($core_area / $core_aspect)}] 2.16]
-set core_width [snap_up [expr {$core_area / $core_height}] 0.432]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-set core_left $core_margin
-set core_bottom $core_margin
-set core_right [expr {$core_margin + $core_width}]
-set core_top [expr {$core_margin + $core_height}]
-puts [format "Cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+# Die and core are frozen. The core is centred in the die, and its height is a whole number
+# of 2.16 um steps (eight rows and a whole number of M4 tracks), so the macros flush with the
+# north edge keep their pins on track.
+lassign $frozen_die die_width die_height
+lassign $frozen_core core_width core_height
+set core_left [expr {($die_width - $core_width) / 2}]
+set core_bottom [expr {($die_height - $core_height) / 2}]
+set core_right [expr {$core_left + $core_width}]
+set core_top [expr {$core_bottom + $core_height}]
+set starting [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "Cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, starting utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * $starting}]]
 odb::dbDoubleProperty_create $block synth_cell_area $cell_area
 
 initialize_floorplan -site asap7sc7p5t \

@@ -1,9 +1,12 @@
 # Flow settings of fcp, by stage
 
 # Floorplan
+# The outline was frozen with the RTL, from 53% starting utilization at about 1.6:1. The
+# two planning figures stay, so that the floorplan check shows how far the netlist has moved.
+set frozen_die {260.928 166.32}
+set frozen_core {256.608 162.0}
 set core_utilization 0.53
 set core_aspect 1.6
-set core_margin 2.16
 set map_channel 27.0
 set map_back_gap 2.16
 set macro_halo 2.0

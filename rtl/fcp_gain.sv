@@ -86,7 +86,10 @@ module fcp_gain (
     assign factors[i] = factor;
   end
 
-  assign gain_rdata = factors[gain_addr];
+  // Read-back word, sampled every cycle at the register file's address
+  always_ff @(posedge clk) begin
+    gain_rdata <= factors[gain_addr];
+  end
 
   // S3 factor pick
   for (genvar e = 0; e < 16; e++) begin : g_tile_pick

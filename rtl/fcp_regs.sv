@@ -1,7 +1,8 @@
 // Register file of the compute domain. Requests are taken one at a time from the request FIFO and decoded in
-// the next cycle, which judges the error rules, captures the read value and the shadows and registers the write
-// strobes. The writes land one cycle later, when the answer is also pushed to the response FIFO, unless a map
-// read command waits for its row. Settings, the staging row and the counters sit behind separate clock gates.
+// the next cycle, which judges the error rules, samples the read value and the shadows and registers the write
+// strobes. The writes land one cycle later, when the answer is formed, and the answer is pushed to the response
+// FIFO in the cycle after that, unless a map read command waits for its row. Settings, the staging row and the
+// counters sit behind separate clock gates.
 
 module fcp_regs #(
   parameter int         REACH   = 6,
@@ -55,6 +56,9 @@ module fcp_regs #(
   logic [7:0]  command_address;
   logic [15:0] command_data;
   logic        waiting_map;
+  logic        answer_valid;
+  logic        answer_gain;
+  logic [15:0] read_local;
   logic        response_error;
   logic [15:0] response_data;
 
@@ -100,7 +104,7 @@ module fcp_regs #(
   logic        error;
   logic        write_ok;
   logic        map_read_start;
-  logic [15:0] read_value;
+  logic [15:0] local_value;
 
   // Write strobes, one cycle after decode
   logic        execute_valid;
@@ -136,12 +140,14 @@ module fcp_regs #(
     if (rst || link_rst) begin
       busy <= 1'b0;
       command_valid <= 1'b0;
+      answer_valid <= 1'b0;
       waiting_map <= 1'b0;
       response_push <= 1'b0;
     end else begin
       command_valid <= request_pop;
+      answer_valid <= command_valid;
       waiting_map <= (waiting_map && !map_rdata_valid) || map_read_start;
-      response_push <= (command_valid && !map_read_start) || (waiting_map && map_rdata_valid);
+      response_push <= (answer_valid && !waiting_map) || (waiting_map && map_rdata_valid);
       if (request_pop) begin
         busy <= 1'b1;
       end else if (response_push) begin
@@ -202,32 +208,33 @@ module fcp_regs #(
   assign map_read_start = write_ok && is_map_command && command_data == 16'd2;
 
   // Read value
+  // Every value is sampled at the decode edge. The gain table's word is registered inside fcp_gain,
+  // beside its table, because the table lies across the logic band from here, and the answer is
+  // formed from the registered words one cycle later.
   always_comb begin
-    read_value = 16'd0;
+    local_value = 16'd0;
     if (is_map_data) begin
-      read_value = staging[16*command_address[3:0] +: 16];
-    end else if (is_gain) begin
-      read_value = {4'd0, gain_rdata};
+      local_value = staging[16*command_address[3:0] +: 16];
     end else begin
       case (command_address)
-        8'h00: read_value = {14'd0, track, enable};
-        8'h01: read_value = {13'd0, st_under_floor, st_in_frame, st_drained};
-        8'h02: read_value = {12'd0, crop};
-        8'h03: read_value = {origin_y, origin_x};
-        8'h04: read_value = floor[31:16];
-        8'h05: read_value = floor[15:0];
-        8'h06: read_value = {st_tracked_y, st_tracked_x};
-        8'h07: read_value = {st_applied_y, st_applied_x};
-        8'h08: read_value = {4'd0, st_center_x};
-        8'h09: read_value = {4'd0, center_y_shadow};
-        8'h0A: read_value = frames[15:0];
-        8'h0B: read_value = frames_high_shadow;
-        8'h0C: read_value = frame_errors;
-        8'h0D: read_value = stray_beats;
-        8'h0E: read_value = {7'd0, NODE_ID, 4'(REACH)};
-        8'h20: read_value = {13'd0, select};
-        8'h21: read_value = {8'd0, row};
-        default: read_value = 16'd0;
+        8'h00: local_value = {14'd0, track, enable};
+        8'h01: local_value = {13'd0, st_under_floor, st_in_frame, st_drained};
+        8'h02: local_value = {12'd0, crop};
+        8'h03: local_value = {origin_y, origin_x};
+        8'h04: local_value = floor[31:16];
+        8'h05: local_value = floor[15:0];
+        8'h06: local_value = {st_tracked_y, st_tracked_x};
+        8'h07: local_value = {st_applied_y, st_applied_x};
+        8'h08: local_value = {4'd0, st_center_x};
+        8'h09: local_value = {4'd0, center_y_shadow};
+        8'h0A: local_value = frames[15:0];
+        8'h0B: local_value = frames_high_shadow;
+        8'h0C: local_value = frame_errors;
+        8'h0D: local_value = stray_beats;
+        8'h0E: local_value = {7'd0, NODE_ID, 4'(REACH)};
+        8'h20: local_value = {13'd0, select};
+        8'h21: local_value = {8'd0, row};
+        default: local_value = 16'd0;
       endcase
     end
   end
@@ -236,7 +243,11 @@ module fcp_regs #(
   always_ff @(posedge clk) begin
     if (command_valid) begin
       response_error <= error;
-      response_data <= error ? 16'd0 : command_write ? command_data : read_value;
+      answer_gain <= is_gain;
+      read_local <= local_value;
+    end
+    if (answer_valid) begin
+      response_data <= response_error ? 16'd0 : command_write ? command_data : answer_gain ? {4'd0, gain_rdata} : read_local;
     end
   end
 

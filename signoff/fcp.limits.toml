@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# about 50,000 placed cells planned; the ceiling is twice that
+# about 50,000 placed cells in the first plan, about 65,000 after trial synthesis at
+# the smallest reach; the ceiling stays at twice the first figure
 cells = 100000
 
 [limits]
@@ -70,7 +71,16 @@ load_ff = 10
 figure = "bench_frame_cycles"
 max = 8224
 
-# pixel latency, from a bin's last input beat to its output beat
+# pixel latency, from a bin's last input beat to its output beat: at most 33 cycles,
+# set at RTL freeze to exactly 24, and 25 for the earlier bins of a split beat
 [[goal]]
 figure = "bench_latency_cycles"
-max = 33
+min = 25
+max = 25
+
+# outline fixed at RTL freeze: die 260.928 x 166.32 um (core 256.608 x 162.0 um),
+# from 53% starting utilization at about 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min = 43397
+max = 43398
