@@ -282,7 +282,7 @@ the pipeline is disabled and empty.
      - ``APPLIED``
      - RO
      - 0x0000
-     - origin of the last frame started, after its clamp, bits 7:0 ``ox``, bits 15:8 ``oy``
+     - origin of the last frame whose first beat passed its check, after its clamp, bits 7:0 ``ox``, bits 15:8 ``oy``
    * - 0x08
      - ``CENTER_X``
      - RO

@@ -166,13 +166,14 @@ With ``W = 64`` the tracked origin is ``127 - 32 = 95`` in each axis.
 Frame settings
 ==============
 
-Each frame copies its settings together when its first beat is checked: crop
+Each frame copies its settings together when its first beat passes its check: crop
 size ``W``, the origin, and the floor. The origin is the tracked origin when
 tracking is on (``CTRL.track``), and the manual origin otherwise. The frame
 then clamps its origin with its own ``W`` to ``min(o, 256 - W)`` in each axis,
 so a window can never leave the frame, whatever was written in the frame gap.
 A setting written while a frame is in flight, or a tracked origin computed
-then, is used from the next frame on. The copy is readable as ``APPLIED``.
+then, is used from the next frame on. The copy is readable as ``APPLIED``. A
+first beat that fails its own check (``tlast`` high) copies nothing.
 
 The new tracked origin is written at most 30 cycles after the frame's last beat
 is at the pins, before the next frame can start (at least 33 cycles after it),
@@ -218,8 +219,13 @@ The framer checks every cycle at the input register. A beat is a cycle with
 ``s_axis_tvalid`` high. While the block is idle (no frame in progress):
 
 - a beat with ``tuser`` high starts a frame if ``CTRL.enable`` is 1 at that
-  cycle; while ``CTRL.enable`` is 0 every beat is ignored,
-- a beat with ``tuser`` low is a stray beat; it is dropped and counted.
+  cycle,
+- a beat with ``tuser`` low is a stray beat while ``CTRL.enable`` is 1. It is
+  dropped and counted in ``STRAY_BEATS``.
+
+While ``CTRL.enable`` is 0 and no frame is in progress, every beat is ignored
+and counted nowhere. A source that keeps streaming into a disabled block
+leaves no trace in ``STRAY_BEATS``, ``FRAME_ERRORS`` or the status bits.
 
 A started frame expects 8,192 consecutive beats, with ``tlast`` high on exactly
 beats 31, 63, ..., 8191, and ``tuser`` high on beat 0 alone. After beat 8,191
@@ -238,6 +244,15 @@ these rules at position ``q`` (the index the beat would have) aborts the frame:
    * - ``tuser`` high (``q > 0``)
      - aborted; this beat starts a new frame if ``CTRL.enable`` is 1, and is
        checked as its beat 0
+
+Example. A beat with ``tuser`` and ``tlast`` both high at ``q = 600`` aborts
+the frame in progress, which ends after beat 599. With ``CTRL.enable`` at 1 the
+beat starts a new frame and is checked as its beat 0, where its ``tlast`` is
+early, so that frame aborts at once with no beats. It copies no settings and
+sends nothing. ``FRAME_ERRORS`` counts two aborts, the second one cycle after the
+first, and the block is idle again, so beats that follow with ``tuser`` low are
+stray beats. With ``CTRL.enable`` at 0 the beat starts nothing and
+``FRAME_ERRORS`` counts one.
 
 The beats 0 to ``q-1`` of an aborted frame are processed normally, as a frame
 that ended after beat ``q-1``, with the right-hand search of that beat cut at its
@@ -259,6 +274,19 @@ flight complete. Once the last frame has left every stage and the frame-end
 decision is done, the status bit ``drained`` is set and the pipeline clock gate
 closes. Map access and gain-table writes are carried out only while ``drained``
 is 1 (see the interface document). ``drained`` is 1 after reset.
+
+The cycle in which ``drained`` rises is exact. Let ``d`` be the cycle in which
+the register file decodes the ``CTRL`` write that clears ``enable``, ``L`` the
+pin cycle of the last beat of the last frame and ``O`` the pin cycle of its last
+output beat. Then ``drained`` rises in cycle ``max(d+2, L+28, O+8)``, and a map
+access decoded in that cycle or later is carried out, while one decoded a cycle
+earlier is refused with an error. ``L+28`` is the last beat leaving
+``fcp_interp`` (12 cycles), one cycle to the drain timer, and its 15 quiet
+cycles. ``O+8`` ends the output side in the same way. With the block already
+idle, the request right behind the ``CTRL`` write is carried out. With ``W`` =
+256 the last output beat leaves at ``L+24``, so ``drained`` rises at ``L+32``.
+For a smaller window that ends above the frame's last rows it rises at
+``L+28``.
 
 Pipeline and latency
 ====================
@@ -504,8 +532,13 @@ um2``, which at about 1.6:1 gives the frozen outline:
      - 256.608
      - 162.0
 
-The core is inset 2.16 um on every side. Placed with scan flops and repair
-buffers, the design holds 65,084 cells and 4,243 taps (55% of the core).
+The core is inset 2.16 um on every side. The outline is an input of the
+floorplan stage, taken from the flow settings, so later netlists keep it. The
+floorplan reports the starting utilization that results, 53.1% for the netlist
+of run r08 (63,798 cells, 7,958 um2 of standard cells), and the floorplan check
+fails when it leaves 53% by more than one point. Placed with scan flops and
+repair buffers, the design of run r03 held 65,084 cells and 4,243 taps (55% of
+the core).
 
 Floorplan. The five map macros stand in one row along the north edge, flush
 with it, in column order (mask, then tiles 0 to 3). They are paired so that pin

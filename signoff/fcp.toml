@@ -87,3 +87,14 @@ scheme = "reset"
 modes = ["func"]
 from = ["u_control.ring_fifo_rst_reg", "u_rst_sync.stage2_reg"]
 reason = "each domain's reset state into the other domain's reset synchronizer, which holds both sides of the FIFOs in reset"
+
+# code that no functional input reaches
+[[coverage.exclude]]
+module = "fcp_centroid"
+text = ["if (count - groups < target) begin"]
+reason = "compress() is called only with (count, target) of (8, 2), (12, 3), (13, 2) and (3, 2), for which count - count/3 never falls below target, so the clamp is dead for every input"
+
+[[coverage.exclude]]
+module = "fcp_regs"
+text = ["end else if (store_map_data) begin"]
+reason = "the staging clock gate opens only for a reset, map read data or a MAP_DATA write unless scan_en is high, so the arm that holds the staging row is reached only in scan shift"

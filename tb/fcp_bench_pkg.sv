@@ -10,6 +10,11 @@ package fcp_bench_pkg;
   localparam longint   PASS_DELAY = 3;
   localparam longint   COPY_CYCLES = 3;
   localparam longint   DECISION_CYCLES = 30;
+  localparam longint   DECISION_READABLE = 23;
+  localparam longint   INTERP_EXIT = 12;
+  localparam longint   BIN_EXIT = 16;
+  localparam longint   DRAIN_QUIET = 15;
+  localparam longint   INTAKE_CYCLES = 3;
   localparam longint   DRAIN_CYCLES = 64;
   localparam longint   LATENCY_LIMIT = 33;
   localparam int       ERROR_LIMIT = 8;
@@ -317,6 +322,7 @@ package fcp_bench_pkg;
     frame_record  expected_queue [$];
     frame_record  active_record = null;
     longint       last_frame_end = -1000000;
+    longint       ended_beat = -1000000;
     bit           drain_waiting = 1'b0;
     longint       drain_from = 0;
 
@@ -539,6 +545,7 @@ package fcp_bench_pkg;
       record.ended = 1'b1;
       record.end_cycle = record.cycles.size() > 0 ? record.cycles[$] : at;
       last_frame_end = at;
+      ended_beat = record.end_cycle;
       record.frame.condition(maps, reach);
       foreach (record.frame.cases[i]) begin
         cases_seen[i] += record.frame.cases[i];
@@ -690,7 +697,8 @@ package fcp_bench_pkg;
           end
         end
       end
-      if (!record.frame.dropped && !record.cancelled) begin
+      // A start of frame with tlast high aborts on its first beat and copies no settings
+      if (!record.frame.dropped && !record.cancelled && record.frame.beats > 0) begin
         applied_history.set_any(first, last, applied);
       end
       record.expected_ready = 1'b1;

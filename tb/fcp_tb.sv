@@ -340,6 +340,51 @@ module fcp_tb;
     wait_settled();
   endtask
 
+  // A request decoded in a chosen cycle. clk stops while the request enters the request FIFO, so the
+  // register file decodes it exactly INTAKE_CYCLES clk edges after clk runs again.
+  task automatic request_at(longint decode_cycle, bit write, bit [7:0] address, bit [15:0] data, int expect_error,
+                            output ring_request request);
+    ring_quiet();
+    if (bench.cycle > decode_cycle - INTAKE_CYCLES) begin
+      bench.fail($sformatf("bench: cycle %0d passed before a request for cycle %0d was placed", bench.cycle,
+                           decode_cycle));
+    end
+    wait_until_cycle(decode_cycle - INTAKE_CYCLES);
+    clk_hold = 1'b1;
+    request = bench.raw_request(write, address, data);
+    request.expect_error = expect_error;
+    while (!request.accepted && !request.done) begin
+      @(negedge ring_clk);
+    end
+    wait_ring_cycles(3);
+    clk_hold = 1'b0;
+    ring_wait(request);
+    if (request.refused) begin
+      bench.fail($sformatf("%s for cycle %0d was refused", request.describe(), decode_cycle));
+    end
+  endtask
+
+  // Pin cycle of the last beat of the frame that ends at the estimated cycle, as the framer model saw it
+  task automatic frame_end_after(longint estimate, output longint last_beat);
+    wait_until_cycle(estimate + 4);
+    last_beat = bench.ended_beat;
+    if (last_beat < estimate - 1 || last_beat > estimate + 1) begin
+      bench.fail($sformatf("bench: the frame expected to end in cycle %0d ended in cycle %0d", estimate, last_beat));
+    end
+  endtask
+
+  task automatic check_counters(bit [15:0] errors, bit [15:0] strays, string section);
+    bit [15:0] value;
+    ring_read(FRAME_ERRORS, value);
+    if (value != errors) begin
+      bench.fail($sformatf("%s: FRAME_ERRORS reads %0d, expected %0d", section, value, errors));
+    end
+    ring_read(STRAY_BEATS, value);
+    if (value != strays) begin
+      bench.fail($sformatf("%s: STRAY_BEATS reads %0d, expected %0d", section, value, strays));
+    end
+  endtask
+
   // Reset release and the first register reads
   task automatic start_run(realtime compute_length = 41.3, realtime ring_length = 43.7);
     bit [15:0] info;
@@ -661,11 +706,21 @@ module fcp_tb;
     longint    level;
     int        codes [4];
     int        lit_values [6];
+    int        carry_pixels [2][3];
     longint    last_beats [$];
     ring_request request;
 
+    // Row, column and count of two pixels whose y division leaves remainder rows with a carry out of bits
+    // 32 to 39 that ripples through bits 40 to 47 to the sign
+    carry_pixels = '{'{4, 165, 53008}, '{83, 236, 33113}};
+
     start_run();
     bench.gap_mask(mask, 4);
+    for (int k = 0; k < 2; k++) begin
+      for (int x = carry_pixels[k][1] - 2 * bench.reach; x <= carry_pixels[k][1] + 2 * bench.reach; x++) begin
+        mask[carry_pixels[k][0]][x] = 1'b0;
+      end
+    end
     bench.start_map_load(0, mask);
     ring_quiet();
     tile_factor = '{12'h800, 12'h800, 12'h800, 12'h800};
@@ -751,6 +806,13 @@ module fcp_tb;
       bench.push_frame(counts);
       bench.push_idle(32);
     end
+    counts = bench.blank_frame();
+    for (int k = 0; k < 2; k++) begin
+      counts[SIDE * carry_pixels[k][0] + carry_pixels[k][1]] = 16'(carry_pixels[k][2]);
+    end
+    last_beats.push_back(bench.stream_cycle_after(FRAME_BEATS - 1));
+    bench.push_frame(counts);
+    bench.push_idle(32);
     read_decisions(last_beats);
     wait_settled();
     bench.read_status_registers();
@@ -804,6 +866,7 @@ module fcp_tb;
     int          order [16];
     bit [7:0]    unlisted [6];
     bit [7:0]    read_only [10];
+    bit [11:0]   factors [64];
 
     start_run();
 
@@ -843,7 +906,16 @@ module fcp_tb;
       request = bench.ring_issue(1'b0, 8'(address), 16'h0000);
     end
     for (int entry = 0; entry < 64; entry++) begin
-      request = bench.ring_issue(1'b1, GAIN + 8'(entry), 16'($urandom));
+      factors[entry] = 12'($urandom);
+      request = bench.ring_issue(1'b1, GAIN + 8'(entry), {4'($urandom), factors[entry]});
+    end
+    for (int entry = 0; entry < 64; entry++) begin
+      request = bench.ring_issue(1'b0, GAIN + 8'(entry), 16'h0000);
+    end
+
+    // Each factor bit read back as 1 and as 0
+    for (int entry = 0; entry < 64; entry++) begin
+      request = bench.ring_issue(1'b1, GAIN + 8'(entry), {4'h0, ~factors[entry]});
     end
     for (int entry = 0; entry < 64; entry++) begin
       request = bench.ring_issue(1'b0, GAIN + 8'(entry), 16'h0000);
@@ -1046,9 +1118,18 @@ module fcp_tb;
 
   // Malformed input streams
   task automatic test_framing();
-    map_t      mask;
-    bit [11:0] tile_factor [4];
-    counts_t   counts;
+    map_t        mask;
+    bit [11:0]   tile_factor [4];
+    counts_t     counts;
+    longint      start;
+    longint      last_beat;
+    bit [15:0]   errors;
+    bit [15:0]   strays;
+    bit [15:0]   applied;
+    bit [15:0]   center;
+    longint      estimate;
+    ring_request request;
+    ring_request status;
 
     start_run();
     bench.gap_mask(mask, 5);
@@ -1071,10 +1152,21 @@ module fcp_tb;
       bench.push_beat(1'b1, 1'b0, i == 3, {$urandom, $urandom, $urandom, $urandom});
     end
     bench.push_idle(40);
+    wait_stream();
+    check_counters(16'd0, 16'd5, "stray beats while enabled and idle");
 
-    // A complete frame
-    bench.push_frame(bench.spot_frame(120, 90, 900, 9, 3, 5));
+    // A complete frame. A CENTER_X read decoded 22 cycles after its last beat still finds the old center.
+    ring_read(CENTER_X, center);
+    counts = bench.spot_frame(120, 90, 900, 9, 3, 5);
+    estimate = bench.stream_cycle_after(FRAME_BEATS - 1);
+    bench.push_frame(counts);
     bench.push_idle(40);
+    frame_end_after(estimate, last_beat);
+    request_at(last_beat + DECISION_READABLE - 1, 1'b0, CENTER_X, 16'h0000, 0, request);
+    if (request.value != center || center == bench.frame_center(bench.model_frame(counts), 0)) begin
+      bench.fail($sformatf("CENTER_X decoded %0d cycles after the last beat reads 0x%03h, not the old 0x%03h",
+                           DECISION_READABLE - 1, request.value, center));
+    end
 
     // Gap at q = 100, in mid-row
     bench.push_frame(bench.random_frame(300), 100);
@@ -1093,10 +1185,19 @@ module fcp_tb;
     end
     bench.push_idle(40);
 
-    // tuser at q = 2000 starts a new frame, which completes
+    // tuser at q = 2000 starts a new frame, which completes. Its center is readable 23 cycles after its last beat.
+    counts = bench.spot_frame(40, 200, 900, 9, 3, 5);
+    center = 12'(bench.frame_center(bench.model_frame(counts), 0));
+    estimate = bench.stream_cycle_after(2000 + FRAME_BEATS - 1);
     bench.push_frame(bench.random_frame(300), 2000);
-    bench.push_frame(bench.spot_frame(40, 200, 900, 9, 3, 5));
+    bench.push_frame(counts);
     bench.push_idle(40);
+    frame_end_after(estimate, last_beat);
+    request_at(last_beat + DECISION_READABLE, 1'b0, CENTER_X, 16'h0000, 0, request);
+    if (request.value != center) begin
+      bench.fail($sformatf("CENTER_X decoded %0d cycles after the last beat reads 0x%03h, not the new 0x%03h",
+                           DECISION_READABLE, request.value, center));
+    end
     wait_settled();
     bench.read_status_registers();
 
@@ -1138,26 +1239,111 @@ module fcp_tb;
     wait_settled();
     bench.read_status_registers();
 
-    // While disabled every beat is ignored
+    // While disabled every beat is ignored: a start of frame and its beats, stray beats, and a start with tlast
     ring_write(CTRL, 16'h0002);
     wait_cycles(200);
+    ring_read(FRAME_ERRORS, errors);
+    ring_read(STRAY_BEATS, strays);
     bench.push_frame(bench.random_frame(100), 300);
     bench.push_idle(10);
     for (int i = 0; i < 7; i++) begin
       bench.push_beat(1'b1, 1'b0, 1'b0, {$urandom, $urandom, $urandom, $urandom});
     end
+    bench.push_beat(1'b1, 1'b1, 1'b1, {$urandom, $urandom, $urandom, $urandom});
     bench.push_idle(40);
     wait_settled();
+    check_counters(errors, strays, "beats while disabled");
     bench.read_status_registers();
 
-    // Disabled in mid-frame, then a start of frame inside it
+    // Disabled in mid-frame, then a start of frame inside it. The start aborts the frame, and neither it nor
+    // the beats after it are counted.
     ring_write(CTRL, 16'h0003);
+    ring_read(FRAME_ERRORS, errors);
+    ring_read(STRAY_BEATS, strays);
     bench.push_frame(bench.random_frame(100), 3000);
     bench.push_frame(bench.random_frame(100), 500);
     bench.push_idle(40);
     wait_cycles(1500);
     ring_write(CTRL, 16'h0002);
     wait_settled();
+    check_counters(errors + 16'd1, strays, "start of frame while disabled in mid-frame");
+    bench.read_status_registers();
+
+    // tuser and tlast together at q = 600. Enabled, the frame in progress aborts and the beat starts a frame
+    // that aborts on its first beat, so the beats after it are stray beats. Disabled, only the frame in
+    // progress aborts.
+    ring_write(ORIGIN, 16'h0C04);
+    for (int k = 0; k < 2; k++) begin
+      ring_write(CTRL, 16'h0001);
+      ring_read(FRAME_ERRORS, errors);
+      ring_read(STRAY_BEATS, strays);
+      start = bench.stream_cycle_after(0);
+      counts = bench.random_frame(300);
+      for (int position = 0; position < 620; position++) begin
+        bench.push_beat(1'b1, position == 0 || position == 600, position % 32 == 31 || position == 600,
+                        bench.beat_data(counts, position));
+      end
+      bench.push_idle(40);
+      wait_until_cycle(start + 20);
+      if (k == 0) begin
+        ring_write(ORIGIN, 16'h1008);
+      end else begin
+        ring_write(CTRL, 16'h0000);
+      end
+      wait_settled();
+      check_counters(errors + 16'(2 - k), strays + 16'(k == 0 ? 19 : 0), "tuser and tlast in mid-frame");
+      if (k == 0) begin
+        ring_read(APPLIED, applied);
+        if (applied != 16'h0C04) begin
+          bench.fail($sformatf("APPLIED reads %04h after a start of frame with tlast, not 0C04 of the frame before",
+                               applied));
+        end
+      end
+      bench.read_status_registers();
+    end
+
+    // Disabled while idle: the request right behind the CTRL write finds the pipeline drained
+    ring_write(CTRL, 16'h0001);
+    wait_cycles(100);
+    clk_hold = 1'b1;
+    request = bench.raw_request(1'b1, CTRL, 16'h0000);
+    request = bench.raw_request(1'b1, MAP_SELECT, 16'd0);
+    request.expect_error = 0;
+    status = bench.raw_request(1'b0, STATUS, 16'h0000);
+    while (!status.accepted && !status.done) begin
+      @(negedge ring_clk);
+    end
+    wait_ring_cycles(3);
+    clk_hold = 1'b0;
+    ring_wait(status);
+    if (status.value[0] != 1'b1) begin
+      bench.fail("STATUS read right behind the disabling CTRL write finds the pipeline not drained");
+    end
+
+    // Drained rises with the drain timers. A map write decoded one cycle earlier is refused, and one decoded
+    // in that cycle is carried out. The frames are cut, and for the first two the window (rows 128 to 191)
+    // holds none of their beats. For the last two it holds them all, and its last binned row ends at the cut.
+    ring_write(CROP, 16'h0003);
+    ring_write(ORIGIN, 16'h8000);
+    for (int k = 0; k < 4; k++) begin
+      longint drain;
+      int     beats;
+      if (k == 2) begin
+        ring_write(CROP, 16'h000F);
+        ring_write(ORIGIN, 16'h0000);
+      end
+      beats = k < 2 ? 600 : 640;
+      ring_write(CTRL, 16'h0001);
+      start = bench.stream_cycle_after(0);
+      bench.push_frame(bench.random_frame(300), beats);
+      bench.push_idle(60);
+      wait_until_cycle(start + 20);
+      ring_write(CTRL, 16'h0000);
+      frame_end_after(start + beats - 1, last_beat);
+      drain = last_beat + (k < 2 ? INTERP_EXIT : BIN_EXIT) + 1 + DRAIN_QUIET;
+      request_at(drain - 1 + k % 2, 1'b1, MAP_SELECT, 16'd0, k % 2 ? 0 : 1, request);
+      wait_settled();
+    end
     bench.read_status_registers();
 
     finish_test();

@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 jobs=${JOBS:-4}
 period=${PERIOD_NS:-0.889}
 tests=${TESTS:-"workload arithmetic crop centroid ring framing reset_compute reset_ring reset_both reset_release"}
