@@ -20,6 +20,7 @@ checks=(
   "floorplan|env CHECK_DB=$build/5_2_route.odb CHECK_SETTINGS=flow/settings.tcl ${openroad_run[*]} flow/check_floorplan.tcl"
   "fourstate|./checks/fourstate.sh"
   "scan_shift|./checks/scan_shift.sh $build/6_final.v $build/reports/scan_chains.tsv"
+  "clock_tree|env CHECK_DB=$database CHECK_SPEF=$build/5_4_vt.spef CHECK_REPORT=$build/reports/clock_tree.txt ${openroad_run[*]} checks/clock_tree.tcl"
   "latency|./checks/latency.sh $report"
   "selftest|env CHECK_DB=$database CHECK_SCRATCH=$logs/selftest ./checks/selftest.sh"
   "scan_shift_selftest|./checks/scan_shift.sh --selftest $build/6_final.v $build/reports/scan_chains.tsv"

@@ -51,6 +51,14 @@ expect_failure outline_absent "OUTLINE FAIL: no frozen_die" \
 expect_failure outline_database "OUTLINE FAIL: no database" \
   env CHECK_DB="$scratch/missing.odb" CHECK_SETTINGS="$scratch/wrong_outline.tcl" "${openroad_run[@]}" "$checks/outline.tcl"
 
+# Clock tree
+# A lead bar above any clock latency fails every SRAM, whatever the tree.
+spef=${CHECK_SPEF:-$(dirname "$database")/5_4_vt.spef}
+expect_failure clock_tree_lead "CLOCK_TREE FAIL: SRAM clock pins not ahead of their feeding registers by more than 1000 ps in 14 cases" \
+  env CHECK_DB="$database" CHECK_SPEF="$spef" CHECK_SRAM_LEAD_MIN=1000 CHECK_REPORT="$scratch/clock_tree_lead.txt" "${openroad_run[@]}" "$checks/clock_tree.tcl"
+expect_failure clock_tree_parasitics "CLOCK_TREE FAIL: slow session failed.*parasitics .* not read" \
+  env CHECK_DB="$database" CHECK_SPEF="$scratch/missing.spef" CHECK_REPORT="$scratch/clock_tree_parasitics.txt" "${openroad_run[@]}" "$checks/clock_tree.tcl"
+
 # Latency
 # These cases run on a short specification and reports of their own, so they do not depend
 # on whether the project's specification states its figures yet. The matching report must
