@@ -32,8 +32,10 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_vt_margin_ps -sequence vt_swap -match_cell_footprint
 # Slew
-# Each driver of a pin over its slew limit takes the SLVT cell of the same layout, which drives
-# harder. The pins are read from the checker's list of violators.
+# Each driver of a pin over the stage's slew limit, below the libraries' own, takes the SLVT
+# cell of the same layout, which drives harder. The pins are read from the checker's list of
+# violators.
+set_max_transition $eco_vt_slew_limit_ps [current_design]
 report_check_types -max_slew -violators > $flow_dir/5_4_vt_slew.txt
 set handle [open $flow_dir/5_4_vt_slew.txt]
 set slew_report [read $handle]
