@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $eco_slew_margin_percent
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin_ps
 set changed {}

@@ -4,3 +4,8 @@ source [file join [file dirname [info script]] settings_route.tcl]
 
 set eco_setup_margin_ps 5
 set eco_hold_margin_ps 5
+
+# The full reroute after the repair moves slews by a few picoseconds, and one pin whose driver
+# was already SLVT ended 1.8 ps over the 320 ps limit (run r08), so slews are repaired to 10%
+# under the limit.
+set eco_slew_margin_percent 10
