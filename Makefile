@@ -234,3 +234,4 @@ signoff: $(BUILD)/6_final.gds
 
 own-checks: $(BUILD)/6_final.gds
 	./checks/own.sh $(SIGNOFF_OUT)/full/report.json
+include flow/handoff.mk

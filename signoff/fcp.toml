@@ -98,3 +98,16 @@ reason = "compress() is called only with (count, target) of (8, 2), (12, 3), (13
 module = "fcp_regs"
 text = ["end else if (store_map_data) begin"]
 reason = "the staging clock gate opens only for a reset, map read data or a MAP_DATA write unless scan_en is high, so the arm that holds the staging row is reached only in scan shift"
+
+# hand-off views committed as references, rebuilt by make handoff
+[[rebuilt]]
+committed = "views/fcp.lef"
+built = "build/handoff/fcp.lef"
+
+[[rebuilt]]
+committed = "views/fcp_ss.lib"
+built = "build/handoff/fcp_ss.lib"
+
+[[rebuilt]]
+committed = "views/fcp_ff.lib"
+built = "build/handoff/fcp_ff.lib"

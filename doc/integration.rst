@@ -1,0 +1,531 @@
+==============================================================
+Frame conditioning pipeline (fcp): integration notes
+==============================================================
+
+``fcp`` is one flat hard macro in ASAP7, 260.928 x 166.32 um, clocked at
+1.125 GHz. Pixels enter on the west edge and bins leave on the east edge. The
+clocks, resets, the register ring and the scan ports are on the south edge, and
+the north edge has no pins. Inside, the five map SRAMs stand along the north
+edge and the pipeline runs west to east in the band below them (see the
+specification, *Frame conditioning pipeline (fcp): specification*, section
+Physical plan). Signals use M1 to M7 and the supplies M8 and M9, with the
+block's supply pins on M9.
+
+Every figure that a new run can change is in the table of run figures at the
+end, and names the run that made it.
+
+Views
+=====
+
+``make handoff`` builds the views from the final database into
+``build/handoff`` and checks them against each other. To build them from a
+copy of another run's final files, give its folder as ``HANDOFF_SOURCE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``fcp.gds``
+     - the signed-off stream, fill included
+   * - ``fcp.lef``
+     - abstract: outline, signal pins where the floorplan placed them, VDD and VSS on M9, obstructions
+   * - ``fcp.v``
+     - netlist for timing and simulation, without fill, decap and tap cells
+   * - ``fcp_pg.v``
+     - netlist for LVS, every cell with its VDD and VSS pins, fill, decap and tap cells included
+   * - ``fcp_ss.lib``, ``fcp_ff.lib``
+     - timing models of mode ``func`` at SS and FF
+   * - ``fcp_shift_ss.lib``, ``fcp_shift_ff.lib``
+     - timing models of mode ``shift`` at SS and FF
+   * - ``fcp_ss.spef``, ``fcp_ff.spef``
+     - parasitics of the final layout
+   * - ``fcp_func.sdc``, ``fcp_shift.sdc``
+     - the block's constraints of each mode, standing alone (ps, fF)
+   * - ``arcs.txt``
+     - model arcs of a few ports beside block-level STA
+   * - ``views.txt``
+     - result of the view check, with the worst slacks of both SDCs
+
+The LEF and the two functional models are also committed in ``views/`` as
+reference copies. The sign-off run compares them with the ones just built, so
+a run that changes them needs the copies renewed.
+
+The kit has one set of extraction rules, so ``fcp_ss.spef`` and
+``fcp_ff.spef`` hold the same extraction. The SRAM macros have typical views
+only, which serve both corners.
+
+The abstract comes from ``write_abstract_lef -bloat_occupied_layers``, which
+puts one obstruction over the whole block on every layer. On M9 that
+obstruction would cover the supply pins, so the hand-off script cuts it down to
+the gaps between the supply straps. The netlists are written by
+``write_verilog``, and their port lists are put in the order of the pin table
+below. The models are written by ``write_timing_model``, one session for each
+corner with only that corner's libraries loaded, from the hand-off SDC without
+its driving cells and loads. The tool would count the driving cell's delay
+into every arc and the SDC's 10 fF into every output arc. It also writes the
+supply ports as signal inputs, which the script turns into supply pins.
+
+The hand-off SDC is the project's SDC with every helper call, variable and
+loop resolved, its comments kept and the clocks propagated. Read alone in a
+fresh OpenSTA session on ``fcp.v`` and the SPEF, it gives the same worst slacks
+as the project SDC at SS. At FF a port path's slack can differ by a few
+picoseconds (2.8 ps in run r08), because the sign-off helper picks the register
+nearest the mean clock arrival anew in each session, and the hand-off SDC names
+the one picked at SS, which lies 2.6 ps off the mean at FF. The hand-off check
+measures that offset and allows it. ``views.txt`` lists both sets of slacks.
+
+Outline and pins
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+   * - die (block boundary)
+     - 260.928
+     - 166.32
+   * - core
+     - 256.608
+     - 162.0
+
+Every signal pin is a 0.024 x 0.24 um shape on the block boundary, on M4 on
+the west and east edges and on M5 on the south edge. Pins are spread evenly,
+0.576 um apart on the west edge, 0.96 um on the east edge and 3.456 um on the
+south edge. The order counts from the south end on
+the west and east edges and from the west end on the south edge, and every bus
+runs bit 0 first. For example, ``m_axis_tuser[0]`` is the 65th pin from the
+south end of the east edge.
+
+The table is written from the final database by ``flow/handoff_abstract.tcl``
+(``build/handoff/pins.tsv``). ``checks/views.py`` holds it against that file,
+the LEF pins (edge, place, layer, direction), the Liberty pins and buses of all
+four models, and the port order of both netlists, and fails on any difference.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - edge
+     - layer
+     - order along the edge
+   * - ``s_axis_tdata``
+     - in
+     - 128
+     - west
+     - M4
+     - 1 to 128
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - west
+     - M4
+     - 129
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - west
+     - M4
+     - 130
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - west
+     - M4
+     - 131
+   * - ``scan_in``
+     - in
+     - 16
+     - south
+     - M5
+     - 1 to 16
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - M5
+     - 17
+   * - ``scan_out``
+     - out
+     - 16
+     - south
+     - M5
+     - 18 to 33
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - M5
+     - 34
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - M5
+     - 35
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - south
+     - M5
+     - 36
+   * - ``ring_clk``
+     - in
+     - 1
+     - south
+     - M5
+     - 37
+   * - ``ring_in_data``
+     - in
+     - 16
+     - south
+     - M5
+     - 38 to 53
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - south
+     - M5
+     - 54
+   * - ``ring_in_first``
+     - in
+     - 1
+     - south
+     - M5
+     - 55
+   * - ``ring_out_data``
+     - out
+     - 16
+     - south
+     - M5
+     - 56 to 71
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - south
+     - M5
+     - 72
+   * - ``ring_out_first``
+     - out
+     - 1
+     - south
+     - M5
+     - 73
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - east
+     - M4
+     - 1 to 64
+   * - ``m_axis_tuser``
+     - out
+     - 13
+     - east
+     - M4
+     - 65 to 77
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - east
+     - M4
+     - 78
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - east
+     - M4
+     - 79
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period in ``func``
+     - period in ``shift``
+     - drives
+   * - ``clk``
+     - ``clk``
+     - 889 ps (1.125 GHz)
+     - 10 ns
+     - pipeline, register file, SRAMs, FIFO compute sides, scan chains 0 to 14
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 5.0 ns (200 MHz)
+     - 10 ns
+     - ring node, FIFO ring sides, scan chain 15
+
+The two clocks are asynchronous to each other and meet only in the block's
+own synchronizers and FIFOs, so the parent needs no timing between them at the
+block's pins. Each clock port drives one clock tree inside the block. The
+models carry each tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs on the clock pin, and every setup, hold and clock-to-output arc already
+includes the tree. The SRAMs of the compute tree are clocked ahead of the
+registers on purpose (see the specification, section Physical plan), which
+gives the spread between the shortest and the longest path of ``clk``. A parent
+tree that balances the block against its own registers should aim at the mean
+clock arrival at the block's registers, which is also the reference of the port
+budgets below. Both are in the table of run figures.
+
+Resets
+======
+
+``rst_n`` resets the compute domain and ``ring_rst_n`` the ring domain. Both
+are active low and asynchronous at the pins, and each passes through a
+synchronizer on its own clock inside the block. The parent can assert and
+release them in any order, alone or together, but must hold each low for at
+least 40 ns with both clocks running, because the synchronizers, the crossing
+of each domain's reset into the other and the FIFO reset handshake all need
+clock edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - first transfer accepted after its release
+   * - ``rst_n``
+     - the ``s_axis`` beat sampled at the second ``clk`` edge after the first edge that samples ``rst_n`` high; a ring request whose header is sampled at the third or fourth ``ring_clk`` edge after the last edge that samples ``rst_n`` low
+   * - ``ring_rst_n``
+     - the ring word sampled at the second ``ring_clk`` edge after the first edge that samples ``ring_rst_n`` high
+
+Earlier beats and ring words are ignored. The full rules, with what each reset
+clears, are in the specification (section Resets) and the interface document
+(*Frame conditioning pipeline: interface*, section Register ring).
+
+Port budgets
+============
+
+The block is signed off against the budgets below, and the parent must meet
+them. Each counts from the mean clock arrival at the block's registers, which
+the hand-off SDC names as the ``-reference_pin`` of every port delay. An input
+budget is the latest time the data may arrive after that edge, an output budget
+the time the parent leaves for its own path after the block's output is valid.
+Every port is driven by a ``BUFx2_ASAP7_75t_L`` and loaded with 10 fF at
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func``
+     - ``shift``
+   * - ``s_axis_*``
+     - ``clk``
+     - input 400 ps after, held at least until the edge
+     - as in ``func``
+   * - ``m_axis_*``
+     - ``clk``
+     - 355 ps left to the parent (valid 534 ps after the edge)
+     - as in ``func``
+   * - ``ring_in_*``
+     - ``ring_clk``
+     - input 2.0 ns after, held at least until the edge
+     - as in ``func``
+   * - ``ring_out_*``
+     - ``ring_clk``
+     - 2.0 ns left to the parent
+     - as in ``func``
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - as ``s_axis_*`` and ``m_axis_*``
+     - 2.0 ns each way
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``ring_clk``
+     - 2.0 ns each way
+     - 2.0 ns each way
+   * - ``rst_n``, ``ring_rst_n``
+     - own clock
+     - at most 889 ps from the pin to the synchronizer, no hold check
+     - as in ``func``
+
+``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``, so it has no
+budget and no model has an arc on it. The block was not timed for a change of
+``scan_en``, so the parent changes it only while both clocks are stopped.
+
+In mode ``shift``, OpenSTA passes no clock edge through a clock gate whose
+``SE`` pin is held at 1, and leaves the registers behind the gates unclocked.
+The ``shift`` models are therefore written with the gates' ``SE`` pins held at
+0, which lets the clocks through as the sign-off sees them. A standalone
+OpenSTA run of ``fcp_shift.sdc`` has the same gap and times only the ungated
+registers.
+
+The models are nominal. ``write_timing_model`` writes every arc without the
+5% on-chip variation and without clock uncertainty, which the block's own
+sign-off includes. ``arcs.txt`` sets the arcs of a few ports beside STA on the
+same database. The input arcs equal STA without derates, and the outputs agree
+within 2 ps. With the 5% derate, the setup and hold requirements at the inputs
+and the latest output change move by the margins in the table of run figures,
+so the parent must add those margins to its own uncertainty on the block's
+ports. The margins come from the ports in ``arcs.txt`` only. An output has one
+clock-to-output arc in the models, the latest one. The earliest output change
+comes sooner by the earliest-output margin in that table, and hold checks on
+paths from ``m_axis_*`` and ``ring_out_*`` need it on top.
+
+Scan
+====
+
+Every flop except the first stage of a synchronizer is a scan flop, in 16
+chains, each inside one clock domain. Chain ``i`` runs from ``scan_in[i]`` to
+``scan_out[i]``. In mode ``shift``, ``scan_en`` is 1, which selects every scan
+input and opens every clock gate, and both clocks shift at 100 MHz (10 ns).
+The chain lengths below are those of run r08. The compute chains differ by at
+most one flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - length (flops)
+     - pattern at ``scan_out``
+   * - 0 to 8
+     - ``clk``
+     - 455
+     - inverted
+   * - 9 to 14
+     - ``clk``
+     - 454
+     - true
+   * - 15
+     - ``ring_clk``
+     - 239
+     - inverted
+
+Every chain flop has only an inverting output, so a chain of odd length
+delivers its pattern inverted. The lengths and the first and last flop of each
+chain are in the flow's scan report (``build/flow/reports/scan_chains.txt``).
+Each chain lies inside one clock domain, so a parent that joins a ``clk``
+chain to a ``ring_clk`` chain needs a lockup latch between them.
+
+Power
+=====
+
+The block has one supply pair, VDD and VSS (0.63 V at SS). Its pins are the
+M9 straps of its mesh, 1.6 um wide and 5.4 um apart for each supply, running
+the full height of the block. The first VSS strap has its left edge at
+x = 2.71 um and the first VDD strap at x = 5.41 um, and each repeats every
+5.4 um (48 VSS and 47 VDD straps). Below them lie an M8 mesh of narrow straps
+and the M1 and M2 rails, and no supply metal lies on M3 to M7.
+
+The parent's M9 supply straps must run over the block exactly on the block's
+straps, with the same net, width and x positions, and continue past its north
+and south edges into the parent's mesh. The parent draws no M8 over the block.
+The block's pins reach its boundary at both ends, so the parent can also meet
+them there.
+
+The specification allows 3% static drop on each rail. The drop adds up over
+the levels, so we give the block 1% and the parent 2%. The parent must deliver
+each M9 strap of the block within 2% of the supply at the block's power, and
+the block holds its own drop from those straps to its cells within 1%. The
+block's power and its own drop are in the table of run figures. Both rest on
+estimates, because the SRAM macros have typical-only views. Sign-off adds
+4 mW for each 256 x 256 macro and 1 mW for each 32 x 46 macro (22 mW in all)
+to what their views give, as the requirements assume.
+
+Routing over and around the block
+=================================
+
+The LEF obstructs M1 to M8 over the whole block, and M9 everywhere but on the
+supply pins, so the parent routes no signal over the block on any layer. The
+block's boundary carries no halo of its own. We suggest a placement halo of
+2 um around it, the block's own macro halo, so that the parent's cells leave
+room to reach the pins. West and east pins are reached on M4 in the horizontal
+direction, south pins on M5 in the vertical direction. The LEF carries no
+antenna figures for the pins, so the parent must repair the antenna rules of
+the nets to them on its own side.
+
+Register ring master
+====================
+
+The block is node ``NODE_ID`` = 1 of the register ring. The interface document
+(section Register ring) gives the protocol. The master must follow these
+rules:
+
+- a request that comes back unchanged was refused, and the master sends it again later,
+- at most four requests to the block can be outstanding, and a fifth is refused,
+- the master leaves two consecutive idle slots at least once for every response it expects,
+- before ``MAP_CMD`` or ``FLOOR_LO`` it waits for the responses of all earlier writes,
+- map access and gain-table writes are carried out only while the pipeline is drained,
+- after a compute reset it repeats every request answered with an error, and after a ring reset every request left unanswered.
+
+What was not checked
+====================
+
+- The SRAM macros have typical-only views. Their paths carry a 10% derate, and
+  the power and drop figures are estimates.
+- Sign-off ran DRC on 92 of the die's 459 windows, as the sign-off command
+  draws them. The other windows were not checked.
+- The models are nominal and carry one clock-to-output arc for each output
+  (see Port budgets). No flat timing of the block in a parent has been run.
+- The ``shift`` models were not compared with STA, and the hand-off SDC of
+  ``shift`` was compared only on the registers that OpenSTA clocks in that
+  mode.
+- ``fcp_pg.v`` was not run through LVS against ``fcp.gds``. The sign-off LVS
+  ran on the same database.
+- The SS and FF parasitics are one extraction, because the kit has one set of
+  rules.
+- The LEF has no antenna figures.
+
+Run figures
+===========
+
+These figures are read from the final database of run r08 (``make handoff``
+on that run's final files, ``arcs.txt`` and ``views.txt``) and from the
+sign-off run of r08.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - ``clk`` tree, shortest to longest path (model, rise)
+     - 249.3 to 468.1 ps
+     - 162.5 to 303.8 ps
+   * - ``ring_clk`` tree, shortest to longest path (model, rise)
+     - 84.8 to 98.8 ps
+     - 54.9 to 64.0 ps
+   * - mean ``clk`` arrival at the registers (``views.txt``)
+     - 401.0 ps
+     - 241.6 ps
+   * - mean ``ring_clk`` arrival at the registers (``views.txt``)
+     - 122.9 ps
+     - 71.3 ps
+   * - setup and hold margin, ``s_axis_*`` (``arcs.txt``)
+     - 22.8 ps
+     - 14.7 ps
+   * - setup and hold margin, ``ring_in_*`` (``arcs.txt``)
+     - 33.6 ps
+     - 18.3 ps
+   * - latest-output margin, ``m_axis_*`` (``arcs.txt``)
+     - 25.1 ps
+     - 14.7 ps
+   * - earliest-output margin, ``m_axis_*`` (``arcs.txt``)
+     - 52.9 ps
+     - 28.9 ps
+   * - latest-output margin, ``ring_out_*`` (``arcs.txt``)
+     - 16.9 ps
+     - 8.9 ps
+   * - earliest-output margin, ``ring_out_*`` (``arcs.txt``)
+     - 27.2 ps
+     - 13.8 ps
+   * - worst setup slack of ``fcp_func.sdc`` (``views.txt``)
+     - +15.34 ps
+     - +295.29 ps
+   * - worst hold slack of ``fcp_func.sdc`` (``views.txt``)
+     - +15.41 ps
+     - +3.07 ps
+   * - block power (sign-off, SS)
+     - 29.3 mW
+     -
+   * - static drop inside the block (sign-off)
+     - 1.04% of the supply
+     -
