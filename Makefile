@@ -138,10 +138,10 @@ $(BUILD)/5_4_vt.odb: $(KEYS)/eco_vt.key $(BUILD)/5_3_eco.odb
 $(BUILD)/6_final.odb: $(KEYS)/final.key $(BUILD)/5_4_vt.odb
 	$(call run_logged,6_final,FINAL_SOURCE=5_4_vt $(OPENROAD_RUN) flow/final.tcl,fill and final views)
 
-# Pictures of the layout for the run records: placed cells by unit, routed metals
+# Pictures of the layout for the run records: final cells by unit with macro outlines and pins, routed metals
 pictures: $(BUILD)/6_final.gds
-	PICTURE_DB=$(BUILD)/4_scan.odb PICTURE_TABLE=$(REPORTS)/4_scan_cells.txt $(OPENROAD_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1
-	PICTURE_TABLE=$(REPORTS)/4_scan_cells.txt PICTURE_PNG=$(REPORTS)/4_scan.png $(PYTHON_EXE) flow/picture.py
+	PICTURE_DB=$(BUILD)/6_final.odb PICTURE_TABLE=$(REPORTS)/6_final_cells.txt $(OPENROAD_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	PICTURE_TABLE=$(REPORTS)/6_final_cells.txt PICTURE_PNG=$(REPORTS)/6_final_units.png PICTURE_WIDTH=800 $(PYTHON_EXE) flow/picture.py
 	PICTURE_GDS=$(BUILD)/6_final.gds PICTURE_PNG=$(REPORTS)/6_route.png $(PYTHON_EXE) flow/gds_picture.py
 
 $(BUILD)/6_final.gds: $(KEYS)/gds.key $(BUILD)/6_final.odb

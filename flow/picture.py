@@ -18,8 +18,9 @@ colours = {
     "u_bin": "#8c564b",
     "u_sqrt": "#e377c2",
     "u_out": "#bcbd22",
-    "u_control": "#7f7f7f",
-    "other": "#c7c7c7",
+    "u_control": "#8c6d31",
+    "other": "#d9d9d9",
+    "pins": "#000000",
 }
 
 layout = db.Layout()
@@ -35,13 +36,18 @@ with open(table_file) as table:
             x0, y0, x1, y1 = (int(value) for value in fields[1:5])
             top.shapes(outline).insert(db.Box(x0, y0, x1, y1))
             continue
+        # Pins are drawn as 1.5 um marks reaching into the die, so that each edge's pins show.
+        if fields[0] == "pin":
+            x0, y0, x1, y1 = (int(value) for value in fields[2:6])
+            centre = db.Point((x0 + x1) // 2, (y0 + y1) // 2)
+            top.shapes(layers["pins"]).insert(db.Box(centre, centre).enlarged(750, 750))
+            continue
         name, master = fields[0], fields[1]
         x0, y0, x1, y1 = (int(value) for value in fields[2:6])
         if master.startswith("fakeram"):
             group = "macro"
         else:
-            unit = name.split(".")[0].split("/")[0]
-            group = unit if unit in colours else "other"
+            group = fields[6] if fields[6] in colours else "other"
         top.shapes(layers[group]).insert(db.Box(x0, y0, x1, y1))
 
 view = lay.LayoutView()
@@ -57,8 +63,9 @@ for name, layer in list(layers.items()) + [("outline", outline)]:
     props.source = f"{info.layer}/{info.datatype}@1"
     colour = int(colours.get(name, "#000000")[1:], 16)
     props.fill_color = colour
-    props.frame_color = colour if name != "outline" else 0
-    props.dither_pattern = 0 if name != "outline" else 1
+    props.frame_color = 0 if name in ("outline", "macro") else colour
+    props.dither_pattern = 1 if name == "outline" else 0
+    props.width = 2 if name == "macro" else 1
     props.name = name
     view.insert_layer(view.end_layers(), props)
 
