@@ -56,7 +56,7 @@ second reading of the plan against the requirements.
      - The size table added to 57,000 cells, and hold buffers on 1,436 SRAM inputs could add thousands more.
      - medium
      - One tile table pick per beat; SRAM hold met by clock offset and one delay per shared bus; the size is corrected, never padded.
-     - cells per unit at synthesis in run r03; placed cells and 2,875 hold buffers (138 at SRAM pins) in run r04
+     - cells per unit at synthesis in run r03; placed cells and 2,875 hold buffers (138 at SRAM pins) in run r04; 2,746 hold buffers in run r08
    * - R9
      - The bin SRAMs draw about 3.1 mW each at ``W = 256`` against 1 mW assumed, and a grid sized for 1 mW fails the drop limit there.
      - medium
@@ -91,7 +91,7 @@ second reading of the plan against the requirements.
      - Clocking the SRAMs later than the registers that feed them makes their 50 ps input hold worse (-63 ps at 40 ps of offset).
      - medium
      - SRAM clock pins clocked earlier than their source registers, the offset bounded by fast-corner hold and slow-corner setup.
-     - clock tree figures in run r04 (SRAM clock pins 19 to 41 ps ahead of the mean register latency); sign-off hold at every corner in run r07
+     - clock tree figures in run r04 (SRAM clock pins 19 to 41 ps ahead of the mean register latency); sign-off hold at every corner in run r07; every SRAM clock pin ahead of its feeding registers at SS and FF in run r08 (26 to 108 ps at SS), held by the own clock-tree check
    * - R16
      - After a compute reset a map command is accepted while the earlier writes were refused, writing a default row; a ``FLOOR_LO`` accepted with ``FLOOR_HI`` refused sets a wrong floor.
      - medium

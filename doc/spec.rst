@@ -548,9 +548,13 @@ west to east in the band below them (about 65 um high): input registers and
 framer at the west pins, then map slices at the channel mouths, gain lanes with
 their tables, interpolation lanes, and in the east part the crop, the two bin
 SRAMs beside ``fcp_bin``, the square-root lanes and the output registers at the
-east pins. ``fcp_centroid`` sits below the interpolation lanes. The ring node,
-the FIFOs and the register file sit by the south pins. Channels between macros
-carry soft placement blockages.
+east pins. No unit has a region of its own, and the placer puts
+``fcp_centroid`` in the north-east of the band above the square-root lanes,
+and the ring node, the FIFOs and the register file in the upper middle of the
+band, below the fourth map macro, from where the ring's 5 ns period easily
+reaches the south pins (run r08). The register file's read-back of the gain
+tables therefore crosses about 100 um of the band in each direction. Channels
+between macros carry soft placement blockages.
 
 Pins. Pixels enter on the west edge and bins leave on the east edge. The ring,
 both clocks, both resets and the scan ports are on the south edge. Buses are
@@ -580,4 +584,19 @@ uncertainty, so the SRAM clock pins are hung on the register tree ahead of the
 registers that feed them, early by an offset bounded by fast-corner hold below
 and by slow-corner setup into the SRAM and out of its read data above. One
 delay cell ahead of each shared bus's five-way branch makes up any remaining
-hold, in place of buffers on each of the 1,436 SRAM input pins.
+hold, in place of buffers on each of the 1,436 SRAM input pins. The target lead
+is 40 ps at the slow corner, measured midway between early and late arrival as
+the register mean is.
+
+The tree builder treats every clock gate as a sink with its own insertion delay
+and pads its branches by its own delay model. Left at that, the means of the
+gated groups lay up to 80 ps apart, and the 64 gain-table entries, each a gate
+over 12 registers with a root buffer and two leaf buffers of its own, came out
+latest, so the registers' latencies spread over 105 ps (run r07). The flow
+therefore drives every gated group of at most 16 registers straight from its
+gate, sized to ``ICGx3``, then brings each gated group and the ungated registers
+to the register mean, by moving a late group's root up the single-load buffers
+above it or putting delay buffers in front of an early one. In run r08 the
+other groups lie within 30 ps of each other, while the gain entries, whose 768
+registers spread across the gain lanes, still stretch the registers' latencies
+over 151 ps at SS.

@@ -93,3 +93,13 @@ markers in the rules that the sign-off judges).
      - 69,023
      - 9,023
      - 55.9%
+   * - r08
+     - GDS, full sign-off (FAIL on one slew pin)
+     - +15.3
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 68,823
+     - 8,991
+     - 55.8%

@@ -1,16 +1,16 @@
 name,figure,value
 fcp,bench_frame_cycles,8224
 fcp,bench_latency_cycles,25
-fcp,cell_area_um2,9022.7
+fcp,cell_area_um2,8991.44
 fcp,core_area_um2,41570.5
 fcp,die_area_um2,43397.5
 fcp,excepted_endpoints,232
 fcp,exceptions,18
-fcp,hold_slack_ns,0.004448
+fcp,hold_slack_ns,0.00307
 fcp,max_delays_ns,0.889
 fcp,period_ns,0.889
-fcp,power_mw,29.3096
-fcp,setup_slack_ns,0.015109
-fcp,synth_cells,63600
-fcp,timed_endpoints,31370
-fcp,wire_length_um,520716
+fcp,power_mw,29.3066
+fcp,setup_slack_ns,0.015344
+fcp,synth_cells,63791
+fcp,timed_endpoints,31490
+fcp,wire_length_um,511177

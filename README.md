@@ -8,37 +8,101 @@ pixels, tracks the beam center, crops a window around it, bins it 2 x 2 and send
 arrive on a 16-bit register ring clocked at 200 MHz. Seven SRAM macros hold the
 mask map, four gain-code maps and the binning row.
 
-![routed layout, signal metals](runs/r07_route.png)
+![final placement by unit](runs/r08_units.png)
 
-Routed layout of run r07, M2 to M7 (blue M2, green M3, orange M4, red M5, purple
-M6, yellow M7). The five map SRAMs stand along the north edge, the two bin SRAMs
-in the east part of the logic band.
+Final placement of run r08 by unit: frame checker dark blue, map slices cyan,
+gain green, interpolation orange, centroid red, crop purple, bin brown, square
+root pink, output olive, register ring and register file ochre, cells of no
+unit light grey. The five map SRAMs (grey, outlined) stand along the north edge,
+the two bin SRAMs in the east part of the logic band. Black marks are pins:
+pixels enter on the west edge, bins leave on the east edge, and the clocks,
+resets, ring and scan ports are on the south edge. The routed metals are in
+`runs/r08_route.png`.
 
 ## Status
 
-The design is **signed off**: `signoff run signoff/fcp.toml` ends in
-`SIGNOFF PASS fcp: 28 passed` on run r07 (`runs/r07_signoff.txt`), the flow of
-the commit that adds that record. The RTL is frozen (see the specification,
-section Pipeline and latency, for the exact latencies, and section Physical plan
-for the outline). Nothing stands in `signoff/pending`.
+This is **release 1.0** of the block. The release run (r10) builds this
+commit from a fresh clone with an empty build folder: `make signoff`, then
+`signoff run signoff/fcp.toml --release`, and `make handoff`. Its record is
+`runs/r10_release.rst`, and the block is signed off only if that run ends in
+SIGNOFF PASS.
 
-| target | specification | measured (r07) | state |
+The figures below are those of run r08 (commit d7a488c, record
+`runs/r08_closure.rst`, sign-off lines `runs/r08_signoff.txt`), the flow of
+this release but for the ECO stage's slew margin. Its sign-off failed on one
+pin, 1.8 ps over the slew limit after the ECO's reroute; the release flow
+repairs slews to 10% under the limit before that reroute. Run r08b is r08's
+build folder taken again from the ECO stage with that margin (commit fc73052):
+its sign-off passes the electrical check, and the reference views in `views/`
+come from it. The RTL is frozen (see the specification, section Pipeline and
+latency, for the exact latencies, and section Physical plan for the outline).
+
+| target | specification | measured (r08) | state |
 |---|---|---|---|
-| compute clock | 889 ps at SS, 5% OCV, 27 ps uncertainty | setup +15.1 ps at SS, +226 ps at TT | met |
-| hold, every corner and mode | not negative | +4.4 ps (FF) | met |
+| compute clock | 889 ps at SS, 5% OCV, 27 ps uncertainty | setup +15.3 ps at SS, +220.7 ps at TT | met |
+| hold, every corner and mode | not negative | +3.1 ps (FF) | met |
 | frame interval, sustained workload | at most 8,224 cycles | 8,224 | met |
-| pixel latency | at most 33 cycles | exactly 24, and 25 for the earlier bins of a split beat | met |
+| pixel latency | exactly 25 cycles, the longest bin (frozen) | 25; 24 for a bin, 25 for the earlier bins of a split beat | met |
 | tracked origin after a frame's last beat | at most 30 cycles | exactly 23, RTL assertion in every bench run | met |
-| placed cells | about 65,000 (corrected plan; 50,000 in the first plan) | 69,023 with the clock tree and hold buffers, plus taps | met |
-| SLVT share | at most 28% of cells | 6.8% (own check) | met |
-| flop fanout after routing | at most 24 | 18 (own check) | met |
-| clock-pin slew at the typical corner | at most 60 ps | 42.9 ps | met |
-| static IR drop | at most 3% per rail | 0.85% | met |
+| die area | 43,397 to 43,398 um2 (frozen outline) | 43,397.5 um2 | met |
+| placed cells | about 65,000 (corrected plan; 50,000 in the first plan) | 68,823 with the clock tree and hold buffers, plus taps | met |
+| power, SS, sustained workload | (estimate; 4 mW assumed per map SRAM, 1 mW per bin SRAM) | 29.3 mW, of it 24.3 mW in the SRAMs | estimate |
+| SLVT share | at most 28% of cells | 6.55% (own check) | met |
+| flop fanout after routing | at most 24 | 19 (own check) | met |
+| clock-pin slew at the typical corner | at most 60 ps | 56.8 ps | met |
+| transition at every pin, SS | at most 320 ps (libraries) | 321.8 ps at one pin | missed in r08, repaired in the release flow |
+| static IR drop | at most 3% per rail | 1.04% | met |
 | routing, DRC, LVS | clean | no router marker, no judged DRC marker, LVS clean | met |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.3%; 27 of 30 and 18 of 20 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | met |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% (two arms excluded with reasons); 28 of 30 and 19 of 20 | met |
+| sign-off | SIGNOFF PASS | r08: FAIL on the one slew pin, 28 checks passed; release: see `runs/r10_release.rst` | open until the release run |
 
 Outline (frozen): die 260.928 x 166.32 um, core 256.608 x 162.0 um.
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls after it has checked the
+installed tools. It runs the sign-off command's function checks
+(`signoff run signoff/fcp.toml --only lock,design,bench,mutants,coverage`),
+the flow from synthesis through scan stitching with the design, floorplan and
+negative checks (`make flow-ci`), `signoff run --early` on the stitched
+placement and the four-state reset run. CI takes about 15 minutes at 6
+threads. `tb/run.sh` builds and runs the bench alone.
+
+`make signoff` builds everything from a clean checkout to GDS (about 100 minutes at 8 threads, 16 GB at the peak),
+builds the hand-off views (`make handoff`), runs `signoff run signoff/fcp.toml`
+with every check and then the project's own scripts (`checks/own.sh`): flop
+fanout after routing, SLVT share, outline and utilization, the floorplan and
+chain check, the four-state reset run, the scan shift simulation of all 16
+chains on the final netlist, the clock-tree figures with the SRAM clock lead,
+the latency figures against the specification, and the negative case of each.
+An own miss passes only under its key in `signoff/pending`. The thread count
+is pinned by `NUM_THREADS` (8), since the placer and router give other results
+at other counts. `make pictures` draws the layout pictures.
+
+The build folder's stages are keyed by the content of their inputs, not by
+dates, so a stage is redone only when a script, a setting or its input
+database changes.
+
+## Hand-off views
+
+`make handoff` builds the views of the hard macro from the final database into
+`build/handoff` and checks that they agree with the pin table of the
+integration notes and with each other (`checks/views.py`, with its negative
+cases).
+
+| view | file |
+|---|---|
+| layout, with fill | `fcp.gds` |
+| abstract | `fcp.lef` |
+| netlist for timing and simulation, and with supply pins for LVS | `fcp.v`, `fcp_pg.v` |
+| timing models of `func` at SS and FF, and of `shift` | `fcp_ss.lib`, `fcp_ff.lib`, `fcp_shift_ss.lib`, `fcp_shift_ff.lib` |
+| parasitics at SS and FF | `fcp_ss.spef`, `fcp_ff.spef` |
+| constraints of each mode, standing alone | `fcp_func.sdc`, `fcp_shift.sdc` |
+
+The LEF and the two functional models are committed in `views/` as reference
+copies, and the sign-off run holds the ones just built to them. The
+integration notes (`doc/integration.rst`) give the pins, clocks, resets, port
+budgets, scan, power and routing rules for the chip team.
 
 ## Layout of the repository
 
@@ -48,40 +112,25 @@ Outline (frozen): die 260.928 x 166.32 um, core 256.608 x 162.0 um.
 | `model/` | the bit-exact frame-level reference model |
 | `tb/` | the self-checking top-level bench and its SRAM models |
 | `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | Yosys and OpenROAD stage scripts and the flow settings |
+| `flow/` | Yosys and OpenROAD stage scripts, the flow settings and the hand-off stages |
 | `checks/` | the project's own sign-off scripts and their negative cases |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, design review |
+| `views/` | reference copies of the LEF and the functional Liberty models |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and run records |
 
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off; only its
 SIGNOFF PASS signs the design off), Yosys with `read_slang`, OpenROAD, OpenSTA,
-Verilator, Icarus Verilog, KLayout, jq and the ASAP7 platform of
+Verilator, Icarus Verilog, KLayout, jq, Python 3 and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
-
--early` on the stitched placement and
-the four-state reset run. CI takes about 15 minutes at 6 threads. `tb/run.sh`
-builds and runs the bench alone.
-
-`make signoff` builds everything from a clean checkout to GDS (about 100 minutes
-at 8 threads, 16 GB at the peak), runs `signoff run signoff/fcp.toml` with every check and
-then the project's own scripts (`checks/own.sh`): flop fanout after routing,
-SLVT share, outline and utilization, the floorplan and chain check, the
-four-state reset run, the scan shift simulation of all 16 chains on the final
-netlist, the latency figures against the specification, and the negative case
-of each. An own miss passes only under its key in `signoff/pending`. The thread
-count is pinned by `NUM_THREADS` (8). `make pictures` draws the layout pictures.
-
-The SDC sets no clock slew limit, so no own script reads clock-tree slews; the
-60 ps limit at the typical corner is judged by the sign-off command.
 
 ## Open items
 
+- The register file's read-back of the gain table is the block's worst path before the Vt swaps (-0.4 ps at SS on the ECO's database in r08): the address crosses about 100 um of the band and the table's 64-entry multiplexer in one cycle. The answer leg now has 390 ps to spare; registering the address beside the table is the next step (run r09).
+- The register latencies spread over 151 ps at SS (r08), all of it in the 64 gain-entry groups; the other groups lie within 30 ps. Two SRAM gates lead their feeding registers by up to 108 ps, past the 40 ps target.
 - The SRAM macros have typical-only timing views, so their paths carry 10% derate and the power and drop figures are estimates.
-- DRC ran on 92 of the die's 459 windows, as the sign-off command draws them; the other windows are not checked.
-- Setup margin is thin (+15 ps at SS) on the register file's read-back paths, which cross the band to the south pins; a new route moved them by up to 40 ps between runs.
-- Mutant survivors (3 of 30, 2 of 20 in control logic) want sharper tests, among them an inverted clock on one gain entry gate, one carry group of the centroid's y sign test, the frame count above 65,535 and the drain timer's constant.
-- Coverage leaves 2 lines and 2 branches: a constant-count branch of the centroid's compressor and the staging register's last else, reachable only with `scan_en` high.
-- Stray beats while disabled are not counted, a `tuser` and `tlast` in mid-frame count two aborts, and the drained cycle is not given exactly in the specification.
+- DRC ran on the windows that the sign-off command draws; the others are not checked.
+- Three mutants survive (15, 21, 96); `runs/r08_closure.rst` gives for each why no test at the pins can catch it.
+- The hand-off models are nominal (no on-chip variation, one clock-to-output arc for each output) and `fcp_pg.v` has not been through LVS against `fcp.gds`; the integration notes list the margins the parent must add.
