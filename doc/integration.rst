@@ -70,9 +70,9 @@ The hand-off SDC is the project's SDC with every helper call, variable and
 loop resolved, its comments kept and the clocks propagated. Read alone in a
 fresh OpenSTA session on ``fcp.v`` and the SPEF, it gives the same worst slacks
 as the project SDC at SS. At FF a port path's slack can differ by a few
-picoseconds (2.8 ps in run r08), because the sign-off helper picks the register
+picoseconds (2.3 ps in run r10), because the sign-off helper picks the register
 nearest the mean clock arrival anew in each session, and the hand-off SDC names
-the one picked at SS, which lies 2.6 ps off the mean at FF. The hand-off check
+the one picked at SS, which lies 2.1 ps off the mean at FF. The hand-off check
 measures that offset and allows it. ``views.txt`` lists both sets of slacks.
 
 Outline and pins
@@ -376,7 +376,7 @@ Every flop except the first stage of a synchronizer is a scan flop, in 16
 chains, each inside one clock domain. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``. In mode ``shift``, ``scan_en`` is 1, which selects every scan
 input and opens every clock gate, and both clocks shift at 100 MHz (10 ns).
-The chain lengths below are those of run r08. The compute chains differ by at
+The chain lengths below are those of run r10. The compute chains differ by at
 most one flop.
 
 .. list-table::
@@ -477,9 +477,9 @@ What was not checked
 Run figures
 ===========
 
-These figures are read from the final database of run r08 (``make handoff``
+These figures are read from the final database of run r10 (``make handoff``
 on that run's final files, ``arcs.txt`` and ``views.txt``) and from the
-sign-off run of r08.
+sign-off run of r10.
 
 .. list-table::
    :header-rows: 1
@@ -488,29 +488,29 @@ sign-off run of r08.
      - SS
      - FF
    * - ``clk`` tree, shortest to longest path (model, rise)
-     - 249.3 to 468.1 ps
-     - 162.5 to 303.8 ps
+     - 247.9 to 466.2 ps
+     - 161.3 to 302.4 ps
    * - ``ring_clk`` tree, shortest to longest path (model, rise)
-     - 84.8 to 98.8 ps
-     - 54.9 to 64.0 ps
+     - 84.8 to 98.5 ps
+     - 55.0 to 63.7 ps
    * - mean ``clk`` arrival at the registers (``views.txt``)
-     - 401.0 ps
-     - 241.6 ps
+     - 398.6 ps
+     - 240.0 ps
    * - mean ``ring_clk`` arrival at the registers (``views.txt``)
-     - 122.9 ps
+     - 123.0 ps
      - 71.3 ps
    * - setup and hold margin, ``s_axis_*`` (``arcs.txt``)
-     - 22.8 ps
-     - 14.7 ps
+     - 22.7 ps
+     - 14.5 ps
    * - setup and hold margin, ``ring_in_*`` (``arcs.txt``)
-     - 33.6 ps
+     - 33.8 ps
      - 18.3 ps
    * - latest-output margin, ``m_axis_*`` (``arcs.txt``)
-     - 25.1 ps
-     - 14.7 ps
+     - 25.0 ps
+     - 14.6 ps
    * - earliest-output margin, ``m_axis_*`` (``arcs.txt``)
-     - 52.9 ps
-     - 28.9 ps
+     - 52.8 ps
+     - 28.8 ps
    * - latest-output margin, ``ring_out_*`` (``arcs.txt``)
      - 16.9 ps
      - 8.9 ps
@@ -518,14 +518,14 @@ sign-off run of r08.
      - 27.2 ps
      - 13.8 ps
    * - worst setup slack of ``fcp_func.sdc`` (``views.txt``)
-     - +15.34 ps
-     - +295.29 ps
+     - +20.07 ps
+     - +296.81 ps
    * - worst hold slack of ``fcp_func.sdc`` (``views.txt``)
-     - +15.41 ps
-     - +3.07 ps
+     - +17.19 ps
+     - +4.86 ps
    * - block power (sign-off, SS)
      - 29.3 mW
      -
    * - static drop inside the block (sign-off)
-     - 1.04% of the supply
+     - 1.02% of the supply
      -

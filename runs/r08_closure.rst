@@ -23,7 +23,7 @@ Register-file read-back
 
 On the routed database of r07 before its Vt swaps, the worst path of the block
 ran from ``command_address[1]`` to ``response_data[5]`` and missed setup at SS
-by 32.7 ps, with two more endpoints below zero. The address register sat at x
+by 32.7 ps, with two more endpoints below zero. The address register drove from x
 = 161 um in the middle of the band. Its path went west about 100 um to the
 64-entry gain table at x = 60 to 80 um, through the table's multiplexer, and
 came back east to the answer multiplexer at x = 170 to 195 um, all in one
@@ -45,30 +45,36 @@ OpenROAD extraction:
      - r08 global route (placement estimate)
      - r08 routed, before the ECO
      - r08 after the ECO, before Vt swaps
+     - r08b and r10 after the ECO, before Vt swaps
    * - address to answer (16 endpoints)
      - -32.7
      - +429.4
      - +392.1
      - +391.1
+     - +392.6
    * - address to the gain table's word (12)
      - (one leg)
      - +74.9
      - -5.6
      - -0.4
+     - +3.4
    * - address to the other read words (16)
      - (one leg)
      - +83.3
      - +45.4
      - +39.0
+     - +29.2
 
 The answer leg has 390 ps to spare. The leg into the table's word is still the
 worst path of the block before the Vt swaps (-0.4 ps after the ECO), because
 the address still crosses 100 um of the band and 64 entries of multiplexer in
 one cycle; the wire moved it by 80 ps from placement to routing. The target,
-this group met before the Vt stage, is therefore missed by 0.4 ps. The Vt
-stage meets it, and sign-off reads +15.3 ps for the block. The cause is
-the address's trip: the next step is to register the address beside the table
-too, as run r09 tries.
+this group met before the Vt stage, is therefore missed by 0.4 ps in r08. The
+release flow (runs r08b and r10, the ECO with its slew margin) meets it by
+3.4 ps, still on this leg, and the Vt stage adds the rest: sign-off reads
++20.1 ps for the block. The margin left is thin because of the address's trip,
+and the next step is to register the address beside the table too, as run r09
+tries (+23.6 ps on that leg before the Vt swaps).
 
 Clock tree
 ==========

@@ -8,7 +8,10 @@ Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation,
 and parasitics are estimated from placement, and hold, overflow and DRC are not
 measured. From r04 on the figures are those of ``signoff run`` on the routed
 design (propagated clocks, extracted parasitics, hold at the worst corner, DRC
-markers in the rules that the sign-off judges).
+markers in the rules that the sign-off judges). Run r09 is a trial of an RTL
+change in a scratch checkout, described in its record, and its figures are
+OpenROAD's own, before the Vt swaps. Run r10 is the release run of commit
+86ce410.
 
 .. list-table::
    :header-rows: 1
@@ -103,3 +106,33 @@ markers in the rules that the sign-off judges).
      - 68,823
      - 8,991
      - 55.8%
+   * - r08b
+     - r08 again from the ECO stage, SIGNOFF PASS
+     - +20.1
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 68,843
+     - 8,993
+     - 55.9%
+   * - r09
+     - GDS, trial of the read-back address register (no sign-off)
+     - +10.8 before the Vt swaps
+     - not read
+     - +4.4 before the Vt swaps
+     - 0
+     - not run
+     - not read
+     - not read
+     - not read
+   * - r10
+     - release 1.0 from a fresh clone, SIGNOFF PASS
+     - +20.1
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 68,843
+     - 8,993
+     - 55.9%

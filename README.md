@@ -21,40 +21,34 @@ resets, ring and scan ports are on the south edge. The routed metals are in
 
 ## Status
 
-This is **release 1.0** of the block. The release run (r10) builds this
-commit from a fresh clone with an empty build folder: `make signoff`, then
-`signoff run signoff/fcp.toml --release`, and `make handoff`. Its record is
-`runs/r10_release.rst`, and the block is signed off only if that run ends in
-SIGNOFF PASS.
+This is **release 1.0** of the block, commit 86ce410, and it is **signed off**:
+the release run r10 built that commit from a fresh clone with an empty build
+folder, `make signoff` ended in `SIGNOFF PASS fcp: 30 passed` with the own
+scripts passing, `signoff run signoff/fcp.toml --release` passed its release
+bars, and `make handoff` built every view (record `runs/r10_release.rst`).
+The RTL is frozen (see the specification, section Pipeline and latency, for
+the exact latencies, and section Physical plan for the outline).
 
-The figures below are those of run r08 (commit d7a488c, record
-`runs/r08_closure.rst`, sign-off lines `runs/r08_signoff.txt`), the flow of
-this release but for the ECO stage's slew margin. Its sign-off failed on one
-pin, 1.8 ps over the slew limit after the ECO's reroute; the release flow
-repairs slews to 10% under the limit before that reroute. Run r08b is r08's
-build folder taken again from the ECO stage with that margin (commit fc73052):
-its sign-off passes the electrical check, and the reference views in `views/`
-come from it. The RTL is frozen (see the specification, section Pipeline and
-latency, for the exact latencies, and section Physical plan for the outline).
-
-| target | specification | measured (r08) | state |
+| target | specification | measured (r10, commit 86ce410) | state |
 |---|---|---|---|
-| compute clock | 889 ps at SS, 5% OCV, 27 ps uncertainty | setup +15.3 ps at SS, +220.7 ps at TT | met |
-| hold, every corner and mode | not negative | +3.1 ps (FF) | met |
+| compute clock | 889 ps at SS, 5% OCV, 27 ps uncertainty | setup +20.1 ps at SS, +216.3 ps at TT | met |
+| hold, every corner and mode | not negative | +4.9 ps (FF) | met |
 | frame interval, sustained workload | at most 8,224 cycles | 8,224 | met |
 | pixel latency | exactly 25 cycles, the longest bin (frozen) | 25; 24 for a bin, 25 for the earlier bins of a split beat | met |
 | tracked origin after a frame's last beat | at most 30 cycles | exactly 23, RTL assertion in every bench run | met |
 | die area | 43,397 to 43,398 um2 (frozen outline) | 43,397.5 um2 | met |
-| placed cells | about 65,000 (corrected plan; 50,000 in the first plan) | 68,823 with the clock tree and hold buffers, plus taps | met |
+| placed cells | about 65,000 (corrected plan; 50,000 in the first plan) | 68,843 with the clock tree and hold buffers, plus taps | met |
 | power, SS, sustained workload | (estimate; 4 mW assumed per map SRAM, 1 mW per bin SRAM) | 29.3 mW, of it 24.3 mW in the SRAMs | estimate |
-| SLVT share | at most 28% of cells | 6.55% (own check) | met |
+| SLVT share | at most 28% of cells | 6.56% (own check) | met |
 | flop fanout after routing | at most 24 | 19 (own check) | met |
-| clock-pin slew at the typical corner | at most 60 ps | 56.8 ps | met |
-| transition at every pin, SS | at most 320 ps (libraries) | 321.8 ps at one pin | missed in r08, repaired in the release flow |
-| static IR drop | at most 3% per rail | 1.04% | met |
+| clock-pin slew at the typical corner | at most 60 ps | 58.1 ps | met |
+| static IR drop | at most 3% per rail | 1.02% | met |
 | routing, DRC, LVS | clean | no router marker, no judged DRC marker, LVS clean | met |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% (two arms excluded with reasons); 28 of 30 and 19 of 20 | met |
-| sign-off | SIGNOFF PASS | r08: FAIL on the one slew pin, 28 checks passed; release: see `runs/r10_release.rst` | open until the release run |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars passed | met |
+
+The table of runs is `runs/runs.rst`. Run r08 (`runs/r08_closure.rst`) gives
+the read-back paths, the clock tree reading and the tests behind this release.
 
 Outline (frozen): die 260.928 x 166.32 um, core 256.608 x 162.0 um.
 
@@ -65,19 +59,22 @@ installed tools. It runs the sign-off command's function checks
 (`signoff run signoff/fcp.toml --only lock,design,bench,mutants,coverage`),
 the flow from synthesis through scan stitching with the design, floorplan and
 negative checks (`make flow-ci`), `signoff run --early` on the stitched
-placement and the four-state reset run. CI takes about 15 minutes at 6
-threads. `tb/run.sh` builds and runs the bench alone.
+placement and the four-state reset run. On a clean clone with an empty HOME
+it took 11 minutes at 4 threads (commit 86ce410). `tb/run.sh` builds and runs
+the bench alone.
 
-`make signoff` builds everything from a clean checkout to GDS (about 100 minutes at 8 threads, 16 GB at the peak),
-builds the hand-off views (`make handoff`), runs `signoff run signoff/fcp.toml`
+`make signoff` builds everything from a clean checkout to GDS, builds the
+hand-off views (`make handoff`), runs `signoff run signoff/fcp.toml`
 with every check and then the project's own scripts (`checks/own.sh`): flop
 fanout after routing, SLVT share, outline and utilization, the floorplan and
 chain check, the four-state reset run, the scan shift simulation of all 16
 chains on the final netlist, the clock-tree figures with the SRAM clock lead,
 the latency figures against the specification, and the negative case of each.
 An own miss passes only under its key in `signoff/pending`. The thread count
-is pinned by `NUM_THREADS` (8), since the placer and router give other results
-at other counts. `make pictures` draws the layout pictures.
+is pinned by `NUM_THREADS` (8), at which a run repeats exactly: the release
+run's netlists equal those of run r08b. In the release run it took 1 hour 53 minutes at 8 threads,
+16.2 GB at the peak (`runs/r10_release.rst`). `make pictures` draws the layout
+pictures.
 
 The build folder's stages are keyed by the content of their inputs, not by
 dates, so a stage is redone only when a script, a setting or its input
@@ -128,7 +125,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 ## Open items
 
-- The register file's read-back of the gain table is the block's worst path before the Vt swaps (-0.4 ps at SS on the ECO's database in r08): the address crosses about 100 um of the band and the table's 64-entry multiplexer in one cycle. The answer leg now has 390 ps to spare; registering the address beside the table is the next step (run r09).
+- The register file's read-back of the gain table is still the block's worst path before the Vt swaps, met by only 3.4 ps at SS on the ECO's database of the release (-0.4 ps in r08): the address crosses about 100 um of the band and the table's 64-entry multiplexer in one cycle. The answer leg now has 390 ps to spare; registering the address beside the table is the next step (run r09, +23.6 ps on that leg).
 - The register latencies spread over 151 ps at SS (r08), all of it in the 64 gain-entry groups; the other groups lie within 30 ps. Two SRAM gates lead their feeding registers by up to 108 ps, past the 40 ps target.
 - The SRAM macros have typical-only timing views, so their paths carry 10% derate and the power and drop figures are estimates.
 - DRC ran on the windows that the sign-off command draws; the others are not checked.
