@@ -126,7 +126,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 ## Open items
 
 - The register file's read-back of the gain table is still the block's worst path before the Vt swaps, met by only 3.4 ps at SS on the ECO's database of the release (-0.4 ps in r08): the address crosses about 100 um of the band and the table's 64-entry multiplexer in one cycle. The answer leg now has 390 ps to spare; registering the address beside the table is the next step (run r09, +23.6 ps on that leg).
-- The register latencies spread over 151 ps at SS (r08), all of it in the 64 gain-entry groups; the other groups lie within 30 ps. Two SRAM gates lead their feeding registers by up to 108 ps, past the 40 ps target.
+- The register latencies spread over 151 ps at SS (r08 and r10), all of it in the 64 gain-entry groups; the other groups lie within 30 ps. Two SRAM gates lead their feeding registers by up to 108 ps, past the 40 ps target.
+- Clock-pin slew at TT is 58.1 ps against the 60 ps limit (42.9 ps in r07), since the small gated groups are now driven straight from their gates.
 - The SRAM macros have typical-only timing views, so their paths carry 10% derate and the power and drop figures are estimates.
 - DRC ran on the windows that the sign-off command draws; the others are not checked.
 - Three mutants survive (15, 21, 96); `runs/r08_closure.rst` gives for each why no test at the pins can catch it.
