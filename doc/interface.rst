@@ -206,6 +206,30 @@ with requests that this node refuses, leaves no free pair, and responses then
 wait. The master must therefore leave two consecutive idle slots at least once
 for every response that it expects.
 
+Response timing. Let edge ``k`` of ``ring_clk`` sample the header of a request
+that finds no earlier request outstanding. The ring node writes the request into
+the request FIFO at edge ``k+2``, and ``C`` is the first rising edge of ``clk``
+after that edge (where the two edges coincide, ``C`` may be that ``clk`` edge or
+the next). The register file decodes the request in the ``clk`` cycle from
+``C+2`` to ``C+3``, the decode cycle of the specification (Enable and drain),
+and a read returns the value that the register holds in that cycle, as sampled
+at ``C+3``. The response is written into the response FIFO at ``C+6``, and its
+header appears at ``ring_out`` after the third ``ring_clk`` edge that follows
+``C+6`` when both slots there are free. Reads, writes, error responses and
+``MAP_CMD`` = 2 all keep this timing. A request that finds an earlier one
+outstanding is decoded no sooner than five ``clk`` cycles after the earlier one.
+
+With the 889 ps and 5 ns clocks, ``C+6`` comes more than 6 and at most 7 ``clk``
+periods (5.33 to 6.22 ns) after edge ``k+2``, so the response header appears
+after edge ``k+6``, four cycles behind the place of a passed word. Simulation
+has no metastability and gives ``k+6`` at every phase of the two clocks. In
+silicon either synchronizer may resolve one cycle late. On the compute side
+this moves ``C`` and the decode cycle one ``clk`` cycle later and leaves the
+response at ``k+6``, while on the ring side it delays the response to ``k+7``.
+The master must therefore expect the response header after edge ``k+6`` or
+``k+7``. These figures hold for a ``clk`` period of at least one sixth and less
+than one quarter of the ``ring_clk`` period (833 ps to 1.25 ns at 5 ns).
+
 Resets. While the compute domain is in reset, requests are passed on. Every
 request outstanding when the ring node learns of a compute reset (within three
 ``ring_clk`` cycles) is answered with an error response, and the outstanding

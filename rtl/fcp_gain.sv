@@ -27,6 +27,7 @@ module fcp_gain (
 );
 
   logic [63:0] entry_clk;
+  logic [5:0]  entry_addr;
   logic [11:0] entry_data;
   logic [11:0] factors [64];
   logic [11:0] tile_factors [16];
@@ -69,12 +70,19 @@ module fcp_gain (
   // them share one data input.
   assign entry_data = rst ? 12'h800 : gain_wdata;
 
+  // The register file holds its address from decode until the response is sent, so a copy taken
+  // every cycle beside the table serves the write decode and the read-back one cycle later, and
+  // the address no longer crosses the logic band and the 64-entry multiplexer in one cycle.
+  always_ff @(posedge clk) begin
+    entry_addr <= gain_addr;
+  end
+
   for (genvar i = 0; i < 64; i++) begin : g_entry
     logic [11:0] factor;
 
     fcp_clock_gate u_entry_gate (
       .clk        (clk),
-      .enable     ((gain_we & (gain_addr == 6'(i))) | rst),
+      .enable     ((gain_we & (entry_addr == 6'(i))) | rst),
       .test_enable(scan_en),
       .gated_clk  (entry_clk[i])
     );
@@ -86,9 +94,9 @@ module fcp_gain (
     assign factors[i] = factor;
   end
 
-  // Read-back word, sampled every cycle at the register file's address
+  // Read-back word, sampled every cycle at the registered address
   always_ff @(posedge clk) begin
-    gain_rdata <= factors[gain_addr];
+    gain_rdata <= factors[entry_addr];
   end
 
   // S3 factor pick

@@ -1,8 +1,9 @@
 // Register file of the compute domain. Requests are taken one at a time from the request FIFO and decoded in
 // the next cycle, which judges the error rules, samples the read value and the shadows and registers the write
-// strobes. The writes land one cycle later, when the answer is formed, and the answer is pushed to the response
-// FIFO in the cycle after that, unless a map read command waits for its row. Settings, the staging row and the
-// counters sit behind separate clock gates.
+// strobes. The writes land one cycle later. The gain table answers from beside the table one cycle after that,
+// so the answer is formed two cycles after decode and pushed to the response FIFO in the cycle after that,
+// unless a map read command waits for its row. Settings, the staging row and the counters sit behind separate
+// clock gates.
 
 module fcp_regs #(
   parameter int         REACH   = 6,
@@ -56,6 +57,7 @@ module fcp_regs #(
   logic [7:0]  command_address;
   logic [15:0] command_data;
   logic        waiting_map;
+  logic        read_valid;
   logic        answer_valid;
   logic        answer_gain;
   logic [15:0] read_local;
@@ -140,12 +142,14 @@ module fcp_regs #(
     if (rst || link_rst) begin
       busy <= 1'b0;
       command_valid <= 1'b0;
+      read_valid <= 1'b0;
       answer_valid <= 1'b0;
       waiting_map <= 1'b0;
       response_push <= 1'b0;
     end else begin
       command_valid <= request_pop;
-      answer_valid <= command_valid;
+      read_valid <= command_valid;
+      answer_valid <= read_valid;
       waiting_map <= (waiting_map && !map_rdata_valid) || map_read_start;
       response_push <= (answer_valid && !waiting_map) || (waiting_map && map_rdata_valid);
       if (request_pop) begin
@@ -208,9 +212,9 @@ module fcp_regs #(
   assign map_read_start = write_ok && is_map_command && command_data == 16'd2;
 
   // Read value
-  // Every value is sampled at the decode edge. The gain table's word is registered inside fcp_gain,
-  // beside its table, because the table lies across the logic band from here, and the answer is
-  // formed from the registered words one cycle later.
+  // Every value is sampled at the decode edge. The gain table lies across the logic band from here,
+  // so fcp_gain registers the address beside the table at the decode edge and the table's word one
+  // cycle later, and the answer is formed from the registered words one cycle after that.
   always_comb begin
     local_value = 16'd0;
     if (is_map_data) begin

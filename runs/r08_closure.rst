@@ -76,6 +76,16 @@ release flow (runs r08b and r10, the ECO with its slew margin) meets it by
 and the next step is to register the address beside the table too, as run r09
 tries (+23.6 ps on that leg before the Vt swaps).
 
+The RTL took that step after the freeze, because the table's read-back leg
+remained the worst path of the block before the Vt swaps (+3.4 ps), with the
+address crossing about 100 um of the band and the 64-entry multiplexer in one
+cycle, and registering the address at the table gave +23.6 ps on that leg in
+run r09. ``fcp_gain`` now registers the address beside the table at the decode
+edge and the table's word one cycle later, so every response spends one more
+compute cycle in the register file. The interface (*Frame conditioning
+pipeline: interface*, Register ring) now states the response timing exactly,
+and the bench checks it at the pins.
+
 Clock tree
 ==========
 

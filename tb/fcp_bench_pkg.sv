@@ -15,6 +15,9 @@ package fcp_bench_pkg;
   localparam longint   BIN_EXIT = 16;
   localparam longint   DRAIN_QUIET = 15;
   localparam longint   INTAKE_CYCLES = 3;
+  localparam longint   REQUEST_WRITE_EDGES = 2;
+  localparam longint   RESPONSE_PUSH_EDGES = 6;
+  localparam longint   RESPONSE_OUT_EDGES = 2;
   localparam longint   DRAIN_CYCLES = 64;
   localparam longint   LATENCY_LIMIT = 33;
   localparam int       ERROR_LIMIT = 8;
@@ -175,6 +178,8 @@ package fcp_bench_pkg;
     longint    accept_clk;
     longint    window_clk;
     longint    response_clk;
+    longint    header_ring;
+    longint    response_ring;
     bit        error;
     bit [15:0] value;
 
@@ -199,6 +204,8 @@ package fcp_bench_pkg;
       losses = 0;
       window_clk = -1;
       accept_clk = -1;
+      header_ring = -1;
+      response_ring = -1;
       send_time = 0;
       error = 1'b0;
       value = '0;
@@ -303,9 +310,11 @@ package fcp_bench_pkg;
     string error_messages [$];
     bit    finish_requested = 1'b0;
 
-    // Cycle counters and reset views
+    // Cycle counters, the time of the edge that began the current cycle, and reset views
     longint      cycle = 0;
     longint      ring_cycle = 0;
+    realtime     clk_time = 0;
+    realtime     ring_time = 0;
     int          compute_high = 0;
     int          compute_low = 0;
     int          ring_high = 0;
@@ -394,6 +403,11 @@ package fcp_bench_pkg;
     int          refusals_at_limit = 0;
     int          refusals_seen = 0;
     int          responses_seen = 0;
+
+    // Ring edges from a request's header at ring_in to its response header at ring_out
+    longint      response_earliest = 0;
+    longint      response_fastest = NEVER;
+    longint      response_slowest = 0;
 
     // Outstanding counts of the last few ring cycles, since the node decides two cycles before the master sees it
     int outstanding_recent [8];
@@ -1196,6 +1210,7 @@ package fcp_bench_pkg;
         if (slot.kind == SLOT_HEADER) begin
           slot.request.send_clk = cycle;
           slot.request.send_time = $realtime;
+          slot.request.header_ring = ring_cycle + 1;
           slot.request.in_flight = 1'b1;
           slot.request.pending = 1'b0;
           slot.request.attempts++;
@@ -1210,6 +1225,7 @@ package fcp_bench_pkg;
           request.in_flight = 1'b1;
           request.send_clk = cycle;
           request.send_time = $realtime;
+          request.header_ring = ring_cycle + 1;
           request.attempts++;
           data_owed = request;
         end
@@ -1409,6 +1425,7 @@ package fcp_bench_pkg;
         return;
       end
       request = outstanding.pop_front();
+      request.response_ring = ring_cycle;
       if (header[13] != request.write || header[7:0] != request.address) begin
         fail($sformatf("response %04h does not match the oldest outstanding %s", header, request.describe()));
       end
@@ -1524,6 +1541,9 @@ package fcp_bench_pkg;
       if (request.error && request.value != 0) begin
         fail($sformatf("error response to %s carries data %04h", request.describe(), request.value));
       end
+      if (!affected) begin
+        response_span(request);
+      end
       if (!request.error && request.write && request.value != request.data) begin
         fail($sformatf("response to %s carries %04h, not the written data", request.describe(), request.value));
       end
@@ -1543,6 +1563,22 @@ package fcp_bench_pkg;
         apply_write(request);
       end else if (request.check_value) begin
         check_read(request);
+      end
+    endfunction
+
+    // No response passes through the register file faster than the interface allows
+    function void response_span(ring_request request);
+      longint span;
+      span = request.response_ring - request.header_ring;
+      if (span < response_earliest) begin
+        fail($sformatf("response to %s left %0d ring_clk edges after its header, earliest %0d", request.describe(),
+                       span, response_earliest));
+      end
+      if (span < response_fastest) begin
+        response_fastest = span;
+      end
+      if (span > response_slowest) begin
+        response_slowest = span;
       end
     endfunction
 
@@ -1920,6 +1956,7 @@ package fcp_bench_pkg;
       longint pin_cycle;
       pin_cycle = cycle;
       cycle = cycle + 1;
+      clk_time = $realtime;
       if (!reset_pin) begin
         if (compute_high > 0) begin
           compute_reset_seen();
@@ -1953,6 +1990,7 @@ package fcp_bench_pkg;
     // Rising ring_clk edge: reset view, and the words of a release probe
     function void ring_edge(bit reset_pin);
       ring_cycle = ring_cycle + 1;
+      ring_time = $realtime;
       if (!reset_pin) begin
         ring_high = 0;
       end else begin

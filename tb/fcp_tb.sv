@@ -64,6 +64,7 @@ module fcp_tb;
   bit    clk_hold = 1'b0;
   bit    run_over = 1'b0;
   bit    traffic_stop = 1'b0;
+  longint response_latest = 0;
 
   fcp_bench bench = new();
 
@@ -280,6 +281,8 @@ module fcp_tb;
     $display("[%0t] %0d frames and %0d output beats matched, %0d ring responses, %0d refusals (%0d at the limit)",
              $realtime, bench.frames_matched, bench.beats_matched, bench.responses_seen, bench.refusals_seen,
              bench.refusals_at_limit);
+    $display("[%0t] response headers %0d to %0d ring_clk edges after their request headers, earliest allowed %0d",
+             $realtime, bench.response_fastest, bench.response_slowest, bench.response_earliest);
     bench.finish_requested = 1'b1;
   endtask
 
@@ -361,6 +364,74 @@ module fcp_tb;
     ring_wait(request);
     if (request.refused) begin
       bench.fail($sformatf("%s for cycle %0d was refused", request.describe(), decode_cycle));
+    end
+  endtask
+
+  // Edge times and edges at the pins. While clk is stopped its edges stay on the same grid, so a clk edge
+  // index then names a slot of that grid.
+  function automatic realtime clk_edge_time(longint index);
+    return bench.clk_time + real'(index - bench.cycle) * clk_period;
+  endfunction
+
+  function automatic realtime ring_edge_time(longint index);
+    return bench.ring_time + real'(index - bench.ring_cycle) * ring_period;
+  endfunction
+
+  // First edge after a time, or -1 where an edge lies within 2 ps of it and the simulator's order of the
+  // two clocks would decide
+  function automatic longint clk_edge_after(realtime at);
+    longint index;
+    index = bench.cycle + longint'($floor((at - bench.clk_time) / clk_period)) + 1;
+    if (clk_edge_time(index) - at < 0.002 || at - clk_edge_time(index - 1) < 0.002) begin
+      return -1;
+    end
+    return index;
+  endfunction
+
+  function automatic longint ring_edge_after(realtime at);
+    longint index;
+    index = bench.ring_cycle + longint'($floor((at - bench.ring_time) / ring_period)) + 1;
+    if (ring_edge_time(index) - at < 0.002 || at - ring_edge_time(index - 1) < 0.002) begin
+      return -1;
+    end
+    return index;
+  endfunction
+
+  function automatic longint ring_edges_over(real span);
+    return longint'($floor(span / ring_period)) + 1;
+  endfunction
+
+  // Ring edge after which the response header of a request whose header is sampled at ring edge `header`
+  // is on ring_out, with both clocks running and free slots, or -1 where two edges meet
+  function automatic longint response_edge(longint header);
+    longint first;
+    longint pushed;
+    first = clk_edge_after(ring_edge_time(header + REQUEST_WRITE_EDGES));
+    if (first < 0) begin
+      return -1;
+    end
+    pushed = ring_edge_after(clk_edge_time(first + RESPONSE_PUSH_EDGES));
+    if (pushed < 0) begin
+      return -1;
+    end
+    return pushed + RESPONSE_OUT_EDGES;
+  endfunction
+
+  // A request sent once on an idle ring, its header sampled at ring edge `header`
+  task automatic request_at_edge(longint header, bit write, bit [7:0] address, bit [15:0] data, int expect_error,
+                                 output ring_request request);
+    realtime send;
+    send = ring_edge_time(header - 1) + ring_period / 4.0;
+    if (send <= $realtime || bench.ring_open()) begin
+      bench.fail($sformatf("bench: no idle ring for a header at ring edge %0d", header));
+    end
+    delay_until(send);
+    request = bench.raw_request(write, address, data);
+    request.expect_error = expect_error;
+    ring_wait(request);
+    if (request.refused || request.header_ring != header) begin
+      bench.fail($sformatf("bench: %s placed at ring edge %0d was sampled at %0d%s", request.describe(), header,
+                           request.header_ring, request.refused ? " and refused" : ""));
     end
   endtask
 
@@ -855,6 +926,150 @@ module fcp_tb;
     finish_test();
   endtask
 
+  // Responses with free slots and both clocks running, one request at a time at varied clk phases: reads,
+  // writes, errors and a map read command, each checked against its edge at the pins and the bounds
+  task automatic response_timing();
+    bit [24:0]   requests [19];
+    int          errors [19];
+    longint      header;
+    longint      expected;
+    longint      span;
+    longint      span_low;
+    longint      span_high;
+    realtime     phase;
+    realtime     phase_low;
+    realtime     phase_high;
+    ring_request request;
+
+    requests = '{{1'b0, CTRL, 16'h0000}, {1'b1, ORIGIN, 16'h5A5A}, {1'b0, STATUS, 16'h0000},
+                 {1'b0, ORIGIN, 16'h0000}, {1'b1, GAIN + 8'h05, 16'h0ABC}, {1'b0, GAIN + 8'h05, 16'h0000},
+                 {1'b0, GAIN + 8'h3E, 16'h0000}, {1'b1, FLOOR_HI, 16'h1234}, {1'b1, FLOOR_LO, 16'h8765},
+                 {1'b0, FLOOR_LO, 16'h0000}, {1'b0, INFO, 16'h0000}, {1'b0, FRAMES_LO, 16'h0000},
+                 {1'b0, 8'h30, 16'h0000}, {1'b1, STATUS, 16'h00FF}, {1'b0, MAP_CMD, 16'h0000},
+                 {1'b1, MAP_SELECT, 16'h0000}, {1'b1, MAP_ROW, 16'h0003}, {1'b1, MAP_CMD, 16'h0002},
+                 {1'b0, MAP_DATA + 8'h04, 16'h0000}};
+    errors = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 0, 0, 0, 0};
+    phase_low = clk_period;
+    phase_high = 0;
+    span_low = NEVER;
+    span_high = 0;
+    ring_quiet();
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (requests[i]) begin
+        header = bench.ring_cycle + 3 + $urandom_range(5);
+        while (response_edge(header) < 0) begin
+          header++;
+        end
+        expected = response_edge(header);
+        phase = clk_edge_time(clk_edge_after(ring_edge_time(header + REQUEST_WRITE_EDGES)))
+                - ring_edge_time(header + REQUEST_WRITE_EDGES);
+        phase_low = phase < phase_low ? phase : phase_low;
+        phase_high = phase > phase_high ? phase : phase_high;
+        request_at_edge(header, requests[i][24], requests[i][23:16], requests[i][15:0], errors[i], request);
+        span = request.response_ring - header;
+        span_low = span < span_low ? span : span_low;
+        span_high = span > span_high ? span : span_high;
+        if (request.response_ring != expected || span < bench.response_earliest || span > response_latest) begin
+          bench.fail($sformatf("response to %s left %0d ring_clk edges after its header, expected %0d (%0d to %0d)",
+                               request.describe(), span, expected - header, bench.response_earliest,
+                               response_latest));
+        end
+      end
+    end
+    $display("[%0t] %0d responses: first clk edge %0.0f to %0.0f ps after ring edge k+2, headers after k+%0d to k+%0d",
+             $realtime, 2 * $size(requests), 1000.0 * phase_low, 1000.0 * phase_high, span_low, span_high);
+  endtask
+
+  // Response FIFO write placed against ring edge R. clk stops while a read enters the request FIFO, and starts
+  // again so that the sixth edge after its first edge is the last clk edge before R (late = 0) or the first
+  // after it (late = 1). The response header must then be on ring_out after R + 2 or R + 3.
+  task automatic response_push_probe(bit late);
+    ring_request request;
+    longint      ring_edge;
+    longint      pushed;
+    longint      restart;
+    string       side;
+
+    ring_quiet();
+    wait_cycles(2);
+    clk_hold = 1'b1;
+    request = bench.raw_request(1'b0, CROP, 16'h0000);
+    request.expect_error = 0;
+    while (!request.accepted && !request.done) begin
+      @(negedge ring_clk);
+    end
+    wait_ring_cycles(3);
+    ring_edge = bench.ring_cycle;
+    do begin
+      ring_edge++;
+      pushed = clk_edge_after(ring_edge_time(ring_edge));
+      restart = pushed - (late ? 0 : 1) - RESPONSE_PUSH_EDGES;
+    end while (pushed < 0 || clk_edge_time(restart) - clk_period / 4.0 <= $realtime);
+    delay_until(clk_edge_time(restart) - clk_period / 4.0);
+    clk_hold = 1'b0;
+    ring_wait(request);
+    side = late ? "after" : "before";
+    if (request.refused || request.response_ring != ring_edge + RESPONSE_OUT_EDGES + late) begin
+      bench.fail($sformatf("response pushed %s ring edge %0d left after edge %0d, not %0d", side, ring_edge,
+                           request.response_ring, ring_edge + RESPONSE_OUT_EDGES + late));
+    end
+  endtask
+
+  // CENTER_X read decoded `offset` cycles after a frame's last beat L, with both clocks running. The frame is
+  // placed so that some ring edge k has the first clk edge after k + 2 begin cycle L + offset - 2.
+  task automatic center_read_at_edge(int offset, counts_t counts);
+    bit [15:0]   center;
+    bit [15:0]   center_new;
+    longint      base;
+    longint      last_beat;
+    longint      header;
+    longint      first;
+    int          pad;
+    ring_request request;
+
+    ring_read(CENTER_X, center);
+    center_new = 16'(bench.frame_center(bench.model_frame(counts), 0));
+    if (center_new == center) begin
+      bench.fail("bench: the frame for the read edge keeps the old center");
+    end
+    wait_stream();
+    ring_quiet();
+    @(negedge clk);
+    #(clk_period / 4.0);
+    base = bench.cycle + 1 + bench.stream_queue.size();
+    header = -1;
+    for (pad = 0; pad < 24; pad++) begin
+      last_beat = base + pad + FRAME_BEATS - 1;
+      header = ring_edge_after(clk_edge_time(last_beat + offset - 3)) - REQUEST_WRITE_EDGES;
+      first = clk_edge_after(ring_edge_time(header + REQUEST_WRITE_EDGES));
+      if (header > 0 && first == last_beat + offset - 2) begin
+        break;
+      end
+    end
+    if (pad == 24) begin
+      bench.fail("bench: no frame placement puts a ring edge before the decode cycle");
+    end
+    bench.push_idle(pad);
+    bench.push_frame(counts);
+    bench.push_idle(40);
+    request_at_edge(header, 1'b0, CENTER_X, 16'h0000, 0, request);
+    $display("[%0t] CENTER_X with its header at ring edge %0d, decoded %0d cycles after the last beat: 0x%03h",
+             $realtime, header, offset, request.value);
+    if (bench.ended_beat != last_beat) begin
+      bench.fail($sformatf("bench: the frame placed to end in cycle %0d ended in cycle %0d", last_beat,
+                           bench.ended_beat));
+    end
+    if (offset < DECISION_READABLE && request.value != center) begin
+      bench.fail($sformatf("CENTER_X decoded %0d cycles after the last beat reads 0x%03h, not the old 0x%03h", offset,
+                           request.value, center));
+    end
+    if (offset >= DECISION_READABLE && request.value != center_new) begin
+      bench.fail($sformatf("CENTER_X decoded %0d cycles after the last beat reads 0x%03h, not the new 0x%03h", offset,
+                           request.value, center_new));
+    end
+    wait_settled();
+  endtask
+
   // Ring protocol, error responses, map access rules
   task automatic test_ring();
     map_t        mask;
@@ -921,6 +1136,11 @@ module fcp_tb;
       request = bench.ring_issue(1'b0, GAIN + 8'(entry), 16'h0000);
     end
     ring_quiet();
+
+    response_timing();
+    for (int k = 0; k < 4; k++) begin
+      response_push_probe(k % 2);
+    end
 
     // Error responses
     unlisted = '{8'h0F, 8'h23, 8'h30, 8'h3F, 8'h80, 8'hFF};
@@ -1112,6 +1332,12 @@ module fcp_tb;
     bench.push_frame(bench.random_frame(300));
     bench.push_idle(40);
     wait_settled();
+    bench.read_status_registers();
+
+    // The read value's edge against the ring edge of the header: the new center is readable from cycle 23
+    write_floor(32'd0);
+    center_read_at_edge(DECISION_READABLE - 1, bench.spot_frame(70, 180, 1500, 8, 2, 3));
+    center_read_at_edge(DECISION_READABLE, bench.spot_frame(190, 60, 1500, 8, 2, 3));
     bench.read_status_registers();
     finish_test();
   endtask
@@ -1745,6 +1971,13 @@ module fcp_tb;
     bench.verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     ring_phase = 0.9 + 0.311 * (seed % 11);
+
+    // Response bounds of the interface: six clk edges to the response FIFO within one clk period of phase,
+    // plus one clk cycle and one ring_clk cycle for late synchronizers
+    bench.response_earliest = REQUEST_WRITE_EDGES + RESPONSE_OUT_EDGES
+                              + ring_edges_over(RESPONSE_PUSH_EDGES * clk_period);
+    response_latest = REQUEST_WRITE_EDGES + RESPONSE_OUT_EDGES + 1
+                      + ring_edges_over((RESPONSE_PUSH_EDGES + 2) * clk_period);
     run_clocks();
     case (test_name)
       "workload": test_workload();
