@@ -36,13 +36,14 @@ define run_logged
 endef
 
 .PHONY: all synth floorplan global place report flow-ci check-design check-floorplan \
-  check-negative scan cts grt route eco eco_vt final gds pictures clean-flow FORCE
+  check-negative spares scan cts grt route eco eco_vt final gds pictures clean-flow FORCE
 
 all: report
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/3_pdn.odb
 global: $(BUILD)/4_1_global.odb
+spares: $(BUILD)/4_2_spares.odb
 place: $(BUILD)/4_place.odb
 report: $(REPORTS)/4_place_timing.txt
 scan: $(BUILD)/4_scan.odb
@@ -71,7 +72,8 @@ $(eval $(call content_key,synth,flow/synth.tcl $(RTL_FILES)))
 $(eval $(call content_key,floorplan,flow/floorplan.tcl $(SETTINGS) $(LIBRARIES) $(SDC_FUNC) $(BUILD)/1_synth.v))
 $(eval $(call content_key,pdn,flow/pdn.tcl $(SETTINGS) $(KEYS)/floorplan.key))
 $(eval $(call content_key,global,flow/global_place.tcl $(SETTINGS) $(LIBRARIES) $(KEYS)/pdn.key))
-$(eval $(call content_key,place,flow/place.tcl $(SETTINGS) $(LIBRARIES) $(KEYS)/global.key))
+$(eval $(call content_key,spares,flow/spares.tcl $(SETTINGS) $(LIBRARIES) $(KEYS)/global.key))
+$(eval $(call content_key,place,flow/place.tcl $(SETTINGS) $(LIBRARIES) $(KEYS)/spares.key))
 $(eval $(call content_key,report,flow/report.tcl $(SETTINGS) $(LIBRARIES) $(KEYS)/place.key))
 $(eval $(call content_key,scan,flow/scan_chains.tcl $(SETTINGS) $(LIBRARIES) $(KEYS)/place.key))
 $(eval $(call content_key,cts,flow/cts.tcl $(SETTINGS) $(SETTINGS_ROUTE) $(CORNERS) $(KEYS)/scan.key))
@@ -85,7 +87,8 @@ $(eval $(call content_key,gds,flow/gds.sh $(KEYS)/final.key))
 $(KEYS)/floorplan.key: $(BUILD)/1_synth.v
 $(KEYS)/pdn.key: $(KEYS)/floorplan.key
 $(KEYS)/global.key: $(KEYS)/pdn.key
-$(KEYS)/place.key: $(KEYS)/global.key
+$(KEYS)/spares.key: $(KEYS)/global.key
+$(KEYS)/place.key: $(KEYS)/spares.key
 $(KEYS)/report.key: $(KEYS)/place.key
 $(KEYS)/scan.key: $(KEYS)/place.key
 $(KEYS)/cts.key: $(KEYS)/scan.key
@@ -109,7 +112,10 @@ $(BUILD)/3_pdn.odb: $(KEYS)/pdn.key $(BUILD)/2_floorplan.odb
 $(BUILD)/4_1_global.odb: $(KEYS)/global.key $(BUILD)/3_pdn.odb
 	$(call run_logged,4_1_global,$(OPENROAD_RUN) flow/global_place.tcl,global placement)
 
-$(BUILD)/4_place.odb: $(KEYS)/place.key $(BUILD)/4_1_global.odb
+$(BUILD)/4_2_spares.odb: $(KEYS)/spares.key $(BUILD)/4_1_global.odb
+	$(call run_logged,4_2_spares,$(OPENROAD_RUN) flow/spares.tcl,spare cells)
+
+$(BUILD)/4_place.odb: $(KEYS)/place.key $(BUILD)/4_2_spares.odb
 	$(call run_logged,4_place,$(OPENROAD_RUN) flow/place.tcl,setup repair and detailed placement)
 
 $(REPORTS)/4_place_timing.txt: $(KEYS)/report.key $(BUILD)/4_place.odb
@@ -168,12 +174,15 @@ check-floorplan: $(CHECK_DB)
 # Negative cases
 # Each check must fail on a broken input: a constraint naming a register that does not
 # exist, a macro moved off its place with an unconnected supply pin, settings that put
-# signals on M8, and a scan chain cut in two. The broken copies live in the scratch folder.
+# signals on M8, and a scan chain cut in two. Each break is a file in tests/cases, and the
+# broken copies live in the scratch folder.
+CASES := tests/cases
+
 check-negative: $(BUILD)/4_scan.odb
 	@mkdir -p $(SCRATCH) $(LOGS)
-	@sed 's/u_request_fifo.storage/u_request_fifo.no_such_storage/' $(SDC_FUNC) > $(SCRATCH)/broken.sdc
-	@sed 's/^set signal_layers .*/set signal_layers {M2 M8}/' $(SETTINGS) > $(SCRATCH)/broken_settings.tcl
-	@SCRATCH_DB=$(SCRATCH)/broken.odb $(OPENROAD_RUN) flow/break_design.tcl > $(LOGS)/break_design.log 2>&1
+	@sed -f $(CASES)/sdc_missing_register.sed $(SDC_FUNC) > $(SCRATCH)/broken.sdc
+	@sed -f $(CASES)/settings_signal_m8.sed $(SETTINGS) > $(SCRATCH)/broken_settings.tcl
+	@CHECK_DB=$(BUILD)/4_1_global.odb SCRATCH_DB=$(SCRATCH)/broken.odb $(OPENROAD_RUN) $(CASES)/macro_moved_tap_unpowered.tcl > $(LOGS)/break_design.log 2>&1
 	@! CHECK_DB=$(BUILD)/4_1_global.odb CHECK_SDC=$(SCRATCH)/broken.sdc $(OPENROAD_RUN) flow/check_design.tcl \
 	  > $(LOGS)/negative_sdc.log 2>&1 || { echo "check_design passed a broken SDC"; exit 1; }
 	@grep -q "FAIL sdc" $(LOGS)/negative_sdc.log
@@ -186,7 +195,7 @@ check-negative: $(BUILD)/4_scan.odb
 	@! CHECK_DB=$(SCRATCH)/broken.odb CHECK_SETTINGS=$(SETTINGS) $(OPENROAD_RUN) flow/check_floorplan.tcl \
 	  > $(LOGS)/negative_floorplan.log 2>&1 || { echo "check_floorplan passed a moved macro"; exit 1; }
 	@grep -q "FAIL macros" $(LOGS)/negative_floorplan.log
-	@CHECK_DB=$(BUILD)/4_scan.odb SCRATCH_DB=$(SCRATCH)/broken_chains.odb $(OPENROAD_RUN) flow/break_chains.tcl > $(LOGS)/break_chains.log 2>&1
+	@CHECK_DB=$(BUILD)/4_scan.odb SCRATCH_DB=$(SCRATCH)/broken_chains.odb $(OPENROAD_RUN) $(CASES)/scan_flop_own_output.tcl > $(LOGS)/break_chains.log 2>&1
 	@! CHECK_DB=$(SCRATCH)/broken_chains.odb CHECK_SETTINGS=$(SETTINGS) $(OPENROAD_RUN) flow/check_floorplan.tcl \
 	  > $(LOGS)/negative_chains.log 2>&1 || { echo "check_floorplan passed a broken scan chain"; exit 1; }
 	@grep -q "FAIL scan" $(LOGS)/negative_chains.log

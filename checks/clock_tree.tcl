@@ -1,4 +1,4 @@
-# Clock tree figures of the final database at SS and FF, one corner a session
+# Clock tree figures of the final database at SS, FF and TT, one corner a session, and the hold buffers of each stage
 
 set check_name CLOCK_TREE
 source [file join [file dirname [info script]] common.tcl]
@@ -22,29 +22,74 @@ proc stats {values} {
   return [list [lindex $sorted 0] [expr {$total / [llength $values]}] [lindex $sorted end]]
 }
 
-# Corner sessions
-# Without CHECK_CORNER the script runs itself once for each corner, so that every session holds
-# exactly one corner's libraries and parasitics, as sign-off times them, and then judges the
-# figures of both.
-if {![info exists ::env(CHECK_CORNER)]} {
+# An upper bar in ps, which its variable may tighten for a negative test, never loosen
+proc upper_bar {name target} {
+  if {![info exists ::env($name)]} {
+    return $target
+  }
+  set value $::env($name)
+  if {![string is double -strict $value] || $value > $target} {
+    fail "$name=$value, a figure in ps up to $target expected"
+  }
+  return $value
+}
+
+# The console copy goes out a line at a time, since the tool's log garbles long writes.
+proc write_report {lines} {
+  set channel [open $::env(CHECK_REPORT) w]
+  puts $channel [join $lines \n]
+  close $channel
+  foreach line $lines {
+    puts $line
+  }
+}
+
+# Targets of mode func (ps)
+# The clock-pin slew bar at TT leaves 10% of the sign-off limit of 60 ps.
+set spread_max [upper_bar CHECK_CLOCK_SPREAD_MAX 60]
+set lead_max [upper_bar CHECK_SRAM_LEAD_MAX 40]
+set slew_limit 60
+set slew_max [upper_bar CHECK_CLOCK_PIN_SLEW_MAX 54]
+
+# Stage databases
+# CHECK_STAGE_DBS lists the databases of the stages in flow order, each named by its file.
+set stage_databases {}
+if {[info exists ::env(CHECK_STAGE_DBS)]} {
+  foreach path $::env(CHECK_STAGE_DBS) {
+    if {![file isfile $path]} {
+      fail "stage database $path not found"
+    }
+    lappend stage_databases $path
+  }
+  if {[llength $stage_databases] == 0} {
+    fail "CHECK_STAGE_DBS names no database"
+  }
+}
+
+# Sessions
+# Without CHECK_SESSION the script runs itself once for each corner, so that every session holds
+# exactly one corner's libraries and parasitics, as sign-off times them, and once for the hold
+# buffers of the stages. It then judges the figures of all of them.
+if {![info exists ::env(CHECK_SESSION)]} {
   required_env CHECK_DB
   set report [required_env CHECK_REPORT]
   file mkdir [file dirname $report]
   set text {}
   set figures {}
-  foreach corner {slow fast} {
-    set part $report.$corner
+  set places {}
+  foreach session {slow fast typical stages} {
+    set part $report.$session
     file delete $part
-    set ::env(CHECK_CORNER) $corner
+    set ::env(CHECK_SESSION) $session
     set ::env(CHECK_REPORT) $part
     set status [catch {exec [info nameofexecutable] -no_init -no_splash -threads 2 -exit [info script] >& $part.log}]
-    unset ::env(CHECK_CORNER)
+    unset ::env(CHECK_SESSION)
     set ::env(CHECK_REPORT) $report
     if {$status || ![file isfile $part]} {
       set channel [open $part.log]
       set last [lindex [split [string trim [read $channel]] \n] end]
       close $channel
-      fail "$corner session failed, log in $part.log: $last"
+      fail "$session session failed, log in $part.log: $last"
     }
     file delete $part.log
     set channel [open $part]
@@ -52,20 +97,40 @@ if {![info exists ::env(CHECK_CORNER)]} {
     close $channel
     file delete $part
     foreach line $lines {
-      if {![string match "figure *" $line]} {
+      if {![regexp {^(figure|where) } $line]} {
         lappend text $line
       } elseif {[regexp {^figure (\S+) (\S+)$} $line -> key value] && [string is double -strict $value]} {
-        dict set figures $corner.$key $value
+        dict set figures $session.$key $value
+      } elseif {[regexp {^where (\S+) (\S+)$} $line -> key place]} {
+        dict set places $session.$key $place
       } else {
-        fail "unparsed figure in the $corner session: $line"
+        fail "unparsed figure in the $session session: $line"
       }
     }
     lappend text ""
   }
+  foreach key {slow.clk_register_spread_ps typical.clock_pin_slew_ps stages.hold_buffers} {
+    if {![dict exists $figures $key]} {
+      fail "no figure $key"
+    }
+  }
+  set misses {}
+  set rows {}
+  set details {}
+
+  # Register latency spread
+  set spread [dict get $figures slow.clk_register_spread_ps]
+  set state met
+  if {$spread > $spread_max} {
+    set state missed
+    lappend misses [format "register latency spread %.1f ps over %s ps at SS" $spread $spread_max]
+  }
+  lappend rows [list "clk register latency spread, SS" [format "%.1f ps" $spread] "at most $spread_max ps" $state]
 
   # SRAM clock lead
   # Every SRAM clock pin must arrive ahead of the mean of the registers that feed it, at both
-  # corners. CHECK_SRAM_LEAD_MIN may raise the bar from 0 ps for a negative test.
+  # corners, and at SS by no more than the lead bar. CHECK_SRAM_LEAD_MIN may raise the lower
+  # bar from 0 ps for a negative test.
   set lead_min 0.0
   if {[info exists ::env(CHECK_SRAM_LEAD_MIN)]} {
     set lead_min $::env(CHECK_SRAM_LEAD_MIN)
@@ -73,43 +138,150 @@ if {![info exists ::env(CHECK_CORNER)]} {
       fail "CHECK_SRAM_LEAD_MIN=$lead_min, a lead of 0 ps or more expected"
     }
   }
-  set misses {}
+  set behind {}
+  set ahead {}
   foreach corner {slow fast} {
-    set count 0
+    set leads {}
     dict for {key value} $figures {
       if {![regexp "^$corner\\.lead_ps\\.(.+)\$" $key -> macro]} {
         continue
       }
-      incr count
+      lappend leads $value
       if {$value <= $lead_min} {
-        lappend misses [format "%s at %s %.1f ps" $macro $corner $value]
+        lappend behind [format "%s at %s %.1f ps" $macro $corner $value]
+      }
+      if {$corner eq "slow" && $value > $lead_max} {
+        lappend ahead [list $macro $value]
       }
     }
-    if {$count == 0} {
+    if {[llength $leads] == 0} {
       fail "no SRAM clock lead figures from the $corner session"
     }
+    set leads [lsort -real $leads]
+    set range [format "%.1f to %.1f ps" [lindex $leads 0] [lindex $leads end]]
+    set state [expr {[lindex $leads 0] > $lead_min ? "met" : "missed"}]
+    if {$corner eq "slow"} {
+      if {[lindex $leads end] > $lead_max} {
+        set state missed
+      }
+      lappend rows [list "SRAM clock lead on feeding registers, SS" $range "more than $lead_min, at most $lead_max ps" $state]
+    } else {
+      lappend rows [list "SRAM clock lead on feeding registers, FF" $range "more than $lead_min ps" $state]
+    }
   }
-  if {[llength $misses]} {
-    lappend text "SRAM clock pins not ahead of their feeding registers by more than $lead_min ps: [join $misses {, }]"
-  } else {
-    lappend text "Every SRAM clock pin leads its feeding registers by more than $lead_min ps at both corners."
+  if {[llength $behind]} {
+    lappend misses "SRAM clock pins not ahead of their feeding registers by more than $lead_min ps in [llength $behind] cases, first [lindex $behind 0]"
+    lappend details "SRAM clock pins not ahead of their feeding registers by more than $lead_min ps: [join $behind {, }]"
   }
-  set channel [open $report w]
-  puts $channel "Clock tree figures of $::env(CHECK_DB), generated by checks/clock_tree.tcl"
-  puts $channel ""
-  puts $channel [join $text \n]
-  close $channel
-  puts [join $text \n]
+  if {[llength $ahead]} {
+    set ahead [lsort -real -decreasing -index 1 $ahead]
+    lappend misses [format "SRAM clock pins ahead of their feeding registers by more than %s ps at SS in %d cases, most %s %.1f ps" \
+      $lead_max [llength $ahead] {*}[lindex $ahead 0]]
+    lappend details "SRAM clock pins ahead of their feeding registers by more than $lead_max ps at SS: [join [lmap entry $ahead {format "%s %.1f ps" {*}$entry}] {, }]"
+  }
+
+  # Clock-pin slew
+  set slew [dict get $figures typical.clock_pin_slew_ps]
+  set slew_pin [dict get $places typical.clock_pin_slew_ps]
+  set state met
+  if {$slew > $slew_max} {
+    set state missed
+    lappend misses [format "clock-pin slew %.1f ps over %s ps at TT, at %s" $slew $slew_max $slew_pin]
+  }
+  lappend rows [list "register and SRAM clock-pin slew, TT" [format "%.1f ps" $slew] "at most $slew_max ps" $state]
+
+  lappend text "== targets, mode func"
+  foreach row $rows {
+    lappend text [format "%-42s %-18s %-32s %s" {*}$row]
+  }
+  lappend text {*}$details
+  write_report [list "Clock tree figures of $::env(CHECK_DB), generated by checks/clock_tree.tcl" "" {*}$text]
   if {[llength $misses]} {
-    fail "SRAM clock pins not ahead of their feeding registers by more than $lead_min ps in [llength $misses] cases, first [lindex $misses 0]"
+    fail [join $misses {; }]
   }
   puts "CLOCK_TREE PASS"
   exit 0
 }
+set session $::env(CHECK_SESSION)
+
+# Hold buffers by stage
+# Hold buffers are named hold<n>. Each database is read on its own, without libraries, and a
+# stage's row counts the names that are new since the stage before.
+if {$session eq "stages"} {
+  proc hold_buffers {path} {
+    set database [odb::dbDatabase_create]
+    if {[catch {odb::read_db $database $path} message]} {
+      fail "$path not read: $message"
+    }
+    set chip [$database getChip]
+    if {$chip eq "NULL" || [$chip getBlock] eq "NULL"} {
+      fail "$path holds no block"
+    }
+    set numbers {}
+    foreach inst [[$chip getBlock] getInsts] {
+      if {[regexp {^hold([0-9]+)$} [$inst getName] -> number]} {
+        dict set numbers $number 1
+      }
+    }
+    odb::dbDatabase_destroy $database
+    return $numbers
+  }
+
+  set final [hold_buffers [required_env CHECK_DB]]
+  set lines [list "== hold buffers"]
+  if {[llength $stage_databases]} {
+    lappend lines "stage (hold buffers added since the stage before, removed, in the database):"
+    set previous {}
+    foreach path [concat $stage_databases [list $::env(CHECK_DB)]] {
+      set stage [file rootname [file tail $path]]
+      if {$path eq $::env(CHECK_DB)} {
+        set present $final
+      } else {
+        set present [hold_buffers $path]
+      }
+      set added 0
+      foreach number [dict keys $present] {
+        if {![dict exists $previous $number]} {
+          incr added
+        }
+      }
+      set removed 0
+      foreach number [dict keys $previous] {
+        if {![dict exists $present $number]} {
+          incr removed
+        }
+      }
+      lappend lines [format "  %-12s %5d %5d %5d" $stage $added $removed [dict size $present]]
+      lappend lines "figure hold_buffers_added.$stage $added"
+      set previous $present
+    }
+  } else {
+    # Each repair session has so far taken one unbroken range of numbers above the last one, so
+    # the runs below are, in order, the clock tree stage, global routing and the ECO. The names
+    # tell no more than that.
+    set runs {}
+    foreach number [lsort -integer [dict keys $final]] {
+      if {[llength $runs] && $number == [lindex $runs end 1] + 1} {
+        lset runs end 1 $number
+        lset runs end 2 [expr {[lindex $runs end 2] + 1}]
+      } else {
+        lappend runs [list $number $number 1]
+      }
+    }
+    lappend lines "CHECK_STAGE_DBS is not set, so the stages are guessed from runs of names in the final database."
+    lappend lines "hold buffers: [dict size $final], by run of names: [join [lmap run $runs {format "hold%d to hold%d (%d)" {*}$run}] {, }]"
+  }
+  lappend lines "hold buffers in the final database: [dict size $final]"
+  lappend lines "figure hold_buffers [dict size $final]"
+  write_report $lines
+  exit 0
+}
 
 # Libraries of one corner
-set corner $::env(CHECK_CORNER)
-set process [dict get {slow SS fast FF} $corner]
+if {![dict exists {slow SS fast FF typical TT} $session]} {
+  fail "unknown session $session"
+}
+set process [dict get {slow SS fast FF typical TT} $session]
 set platform [required_env FLOW_HOME]/platforms/asap7
 suppress_message STA 1212
 foreach vt {LVT RVT SLVT} {
@@ -150,15 +322,20 @@ if {$spef eq "placement"} {
 
 # Clock networks
 # Each clock port's net is followed through buffers, inverters and clock gates. A sink takes
-# the nearest gate above it as its group and counts the gates on its way.
+# the nearest gate above it as its group and counts the gates on its way, and keeps its net,
+# from which the driver of each net leads back to the port.
 set sinks {}
 set gates {}
 set other_pins {}
+set tree_pins {}
+set net_driver {}
+set driver_input {}
 foreach port {clk ring_clk} {
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     fail "clock port $port not found"
   }
+  dict set net_driver [[$bterm getNet] getName] [list port $port]
   set queue [list [list [$bterm getNet] 0 ungated]]
   set visited {}
   while {[llength $queue]} {
@@ -178,19 +355,54 @@ foreach port {clk ring_clk} {
       set pin [[$iterm getMTerm] getName]
       set name [$inst getName]
       if {[$master isBlock]} {
-        dict set sinks $name/$pin [list $port sram $level $group]
+        dict set sinks $name/$pin [list $port sram $level $group [$net getName]]
       } elseif {[regexp {^(DFF|SDF)} $master_name] && $pin eq "CLK"} {
-        dict set sinks $name/$pin [list $port register $level $group]
+        dict set sinks $name/$pin [list $port register $level $group [$net getName]]
       } elseif {[string match ICG* $master_name] && $pin eq "CLK"} {
         dict set gates $name [list $port [expr {$level + 1}]]
-        lappend queue [list [[$inst findITerm GCLK] getNet] [expr {$level + 1}] $name]
+        set output [[$inst findITerm GCLK] getNet]
+        lappend tree_pins $name/CLK $name/GCLK
+        dict set driver_input $name [$net getName]
+        if {$output ne "NULL"} {
+          dict set net_driver [$output getName] [list $name $master_name CLK GCLK]
+        }
+        lappend queue [list $output [expr {$level + 1}] $name]
       } elseif {[regexp {^(BUF|HB[0-9]|INV|CKINV)} $master_name]} {
-        lappend queue [list [[$inst findITerm Y] getNet] $level $group]
+        set output [[$inst findITerm Y] getNet]
+        lappend tree_pins $name/$pin $name/Y
+        dict set driver_input $name [$net getName]
+        if {$output ne "NULL"} {
+          dict set net_driver [$output getName] [list $name $master_name $pin Y]
+        }
+        lappend queue [list $output $level $group]
       } else {
         lappend other_pins $name/$pin
       }
     }
   }
+}
+
+# The database escapes brackets in names and the timer does not, so a database name matches
+# exactly its own pin.
+proc timer_pin {database_pin} {
+  set pin [get_pins $database_pin]
+  if {[llength $pin] != 1} {
+    fail "clock pin $database_pin not found by the timer"
+  }
+  return $pin
+}
+
+# The larger of the rising and falling slews
+proc pin_slew {pin} {
+  set values {}
+  foreach property {slew_max_rise slew_max_fall} {
+    set value [get_property $pin $property]
+    if {![string is double -strict $value]} {
+      fail "no slew at [get_full_name $pin]"
+    }
+    lappend values $value
+  }
+  return [tcl::mathfunc::max {*}$values]
 }
 
 # Arrivals
@@ -199,18 +411,15 @@ foreach port {clk ring_clk} {
 set lines {}
 lappend lines "== $process, mode func, parasitics [file tail $spef]"
 lappend lines "worst setup slack [sta::format_time [sta::worst_slack_cmd max] 2] ps, worst hold slack [sta::format_time [sta::worst_slack_cmd min] 2] ps"
-# The database escapes brackets in names and the timer does not, so pins are keyed by the
-# timer's names from here on.
+# Pins are keyed by the timer's names from here on.
 set arrival {}
 set early {}
 set late {}
+set slew {}
 set database_sinks $sinks
 set sinks {}
 dict for {database_pin entry} $database_sinks {
-  set sta_pin [get_pins $database_pin]
-  if {[llength $sta_pin] != 1} {
-    fail "clock pin $database_pin not found by the timer"
-  }
+  set sta_pin [timer_pin $database_pin]
   set pin [get_full_name $sta_pin]
   dict set sinks $pin $entry
   set late_value [get_property $sta_pin arrival_max_rise]
@@ -221,6 +430,53 @@ dict for {database_pin entry} $database_sinks {
   dict set late $pin $late_value
   dict set early $pin $early_value
   dict set arrival $pin [expr {($late_value + $early_value) / 2}]
+  dict set slew $pin [pin_slew $sta_pin]
+}
+
+# Clock slews
+# The clock pins of registers and SRAMs carry the bar at TT. Every pin of the tree, with the
+# buffers' and the gates' pins, is counted against the bar and the limit.
+set slew_lines {}
+set worst_pin ""
+set worst -1.0
+dict for {pin value} $slew {
+  if {$value > $worst} {
+    set worst $value
+    set worst_pin $pin
+  }
+}
+lappend slew_lines [format "clock-pin slew over %d register and SRAM clock pins: worst %.1f ps at %s" [dict size $slew] $worst $worst_pin]
+lappend slew_lines "figure clock_pin_slew_ps [format %.2f $worst]"
+lappend slew_lines "where clock_pin_slew_ps $worst_pin"
+set tree_slew $slew
+foreach database_pin [concat $tree_pins $other_pins] {
+  set sta_pin [timer_pin $database_pin]
+  dict set tree_slew [get_full_name $sta_pin] [pin_slew $sta_pin]
+}
+set over_bar 0
+set over_limit 0
+dict for {pin value} $tree_slew {
+  if {$value > $worst} {
+    set worst $value
+    set worst_pin $pin
+  }
+  if {$value > $slew_max} {
+    incr over_bar
+  }
+  if {$value > $slew_limit} {
+    incr over_limit
+  }
+}
+lappend slew_lines [format "clock-tree slew over %d pins of buffers, gates and sinks: worst %.1f ps at %s, %d pins over %s ps, %d over %s ps" \
+  [dict size $tree_slew] $worst $worst_pin $over_bar $slew_max $over_limit $slew_limit]
+lappend slew_lines "figure tree_slew_ps [format %.2f $worst]"
+lappend slew_lines "figure tree_pins_over_bar $over_bar"
+lappend slew_lines "figure tree_pins_over_limit $over_limit"
+
+# The typical session reads the slews only.
+if {$process eq "TT"} {
+  write_report [concat $lines $slew_lines]
+  exit 0
 }
 
 # Insertion delay
@@ -246,6 +502,7 @@ foreach port {clk ring_clk} {
       dict set register_mean $port $mean
       lappend lines [format "%-8s %-8s skew (greatest minus least arrival) %.1f ps" $port $kind [expr {$greatest - $least}]]
       lappend lines "figure ${port}_register_mean_ps [format %.2f $mean]"
+      lappend lines "figure ${port}_register_greatest_ps [format %.2f $greatest]"
       lappend lines "figure ${port}_register_spread_ps [format %.2f [expr {$greatest - $least}]]"
     }
   }
@@ -380,30 +637,81 @@ foreach {delay label} {max setup min hold} {
   lappend lines [format "clk path skew for %s over %d register endpoints: worst %.1f ps, %s" $label $count $worst $worst_pair]
   lappend lines "figure ${label}_path_skew_ps [format %.2f $worst]"
 }
+lappend lines {*}$slew_lines
 
-# Hold buffers
-# Hold buffers are named hold<n>. Each repair session has so far taken one unbroken range of
-# numbers above the last one, so the runs below are, in order, the clock tree stage, global
-# routing and the ECO. The names tell no more than that.
-set numbers {}
-foreach inst [$block getInsts] {
-  if {[regexp {^hold([0-9]+)$} [$inst getName] -> number]} {
-    lappend numbers $number
+# Insertion delay chains
+# The tree cells from the port down to the latest clk register and to the one nearest the
+# register mean. Each cell's output is read on the edge that reaches the register rising,
+# midway between early and late, with the wire delay into the cell and the cell's own delay.
+proc edge_latency {pin edge} {
+  set late_value [get_property $pin arrival_max_$edge]
+  set early_value [get_property $pin arrival_min_$edge]
+  if {![string is double -strict $late_value] || ![string is double -strict $early_value]} {
+    fail "no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($late_value + $early_value) / 2}]
+}
+
+proc chain_lines {pin label} {
+  global sinks net_driver driver_input arrival
+  set steps {}
+  set edge rise
+  set net [lindex [dict get $sinks $pin] 4]
+  while {[lindex [dict get $net_driver $net] 0] ne "port"} {
+    lassign [dict get $net_driver $net] inst master input output
+    set input_edge $edge
+    if {[regexp {^(INV|CKINV)} $master]} {
+      set input_edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+    }
+    set steps [linsert $steps 0 [list $inst $master $input $input_edge $output $edge]]
+    set edge $input_edge
+    set net [dict get $driver_input $inst]
+  }
+  set lines [list [format "insertion delay to the %s, %s, %.1f ps from the %s port:" \
+    $label $pin [dict get $arrival $pin] [lindex [dict get $net_driver $net] 1]]]
+  lappend lines [format "  %-48s %-22s %9s %7s %7s" "tree cell" master "output ps" "wire ps" "cell ps"]
+  # The port's arrival is 0 ps, so the first wire delay includes the SDC's driving cell on the port.
+  set previous 0.0
+  set buffers 0
+  set gates 0
+  foreach step $steps {
+    lassign $step inst master input input_edge output output_edge
+    set at_input [edge_latency [timer_pin $inst/$input] $input_edge]
+    set at_output [edge_latency [timer_pin $inst/$output] $output_edge]
+    lappend lines [format "  %-48s %-22s %9.1f %7.1f %7.1f" [get_full_name [get_cells $inst]] $master \
+      $at_output [expr {$at_input - $previous}] [expr {$at_output - $at_input}]]
+    set previous $at_output
+    if {[string match ICG* $master]} {
+      incr gates
+    } else {
+      incr buffers
+    }
+  }
+  lappend lines [format "  %-48s %-22s %9.1f %7.1f" $pin "" [dict get $arrival $pin] [expr {[dict get $arrival $pin] - $previous}]]
+  lappend lines "  buffer levels $buffers, clock gate levels $gates"
+  return [list $lines $buffers]
+}
+
+set latest ""
+set nearest ""
+dict for {pin entry} $sinks {
+  if {[lindex $entry 0] ne "clk" || [lindex $entry 1] ne "register"} {
+    continue
+  }
+  set value [dict get $arrival $pin]
+  set off [expr {abs($value - [dict get $register_mean clk])}]
+  if {$latest eq "" || $value > [dict get $arrival $latest]} {
+    set latest $pin
+  }
+  if {$nearest eq "" || $off < $nearest_off} {
+    set nearest $pin
+    set nearest_off $off
   }
 }
-set runs {}
-foreach number [lsort -integer $numbers] {
-  if {[llength $runs] && $number == [lindex $runs end 1] + 1} {
-    lset runs end 1 $number
-    lset runs end 2 [expr {[lindex $runs end 2] + 1}]
-  } else {
-    lappend runs [list $number $number 1]
-  }
+foreach {pin label key} [list $latest "latest clk register" latest $nearest "clk register nearest the mean" mean] {
+  lassign [chain_lines $pin $label] chain buffers
+  lappend lines {*}$chain
+  lappend lines "figure ${key}_register_buffer_levels $buffers"
 }
-lappend lines "hold buffers: [llength $numbers], by run of names: [join [lmap run $runs {format "hold%d to hold%d (%d)" {*}$run}] {, }]"
-lappend lines "figure hold_buffers [llength $numbers]"
 
-set channel [open $::env(CHECK_REPORT) w]
-puts $channel [join $lines \n]
-close $channel
-puts [join $lines \n]
+write_report $lines

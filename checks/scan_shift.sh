@@ -87,25 +87,7 @@ dut=$netlist
 if [ $selftest = 1 ]; then
   read -r skipped broken < <(awk -F '\t' '$1 == "7" { name[$3] = $4; n++ } END { print name[int(n / 2) - 1], name[int(n / 2)] }' "$chains")
   dut=$out/broken.v
-  SKIPPED="$skipped" BROKEN="$broken" awk '
-    function verilog_name(name) {
-      gsub(/\\/, "", name)
-      return name ~ /^[A-Za-z_][A-Za-z0-9_$]*$/ ? name : "\\" name
-    }
-    BEGIN {
-      skipped = verilog_name(ENVIRON["SKIPPED"])
-      broken = verilog_name(ENVIRON["BROKEN"])
-    }
-    FNR == NR {
-      if ($2 == skipped) inside = 1
-      if (inside && match($0, /\.SI\([^)]*\)/)) { source = substr($0, RSTART, RLENGTH); inside = 0 }
-      next
-    }
-    $2 == broken { inside = 1 }
-    inside && /\.SI\(/ { sub(/\.SI\([^)]*\)/, source); inside = 0; edited++ }
-    { print }
-    END { if (edited != 1 || source == "") exit 1 }
-  ' "$netlist" "$netlist" > "$dut" || fail "could not break chain 7 in a copy of the netlist"
+  SKIPPED="$skipped" BROKEN="$broken" awk -f "$root/tests/cases/scan_chain_flop_skipped.awk" "$netlist" "$netlist" > "$dut" || fail "could not break chain 7 in a copy of the netlist"
   echo "Self-test: SI of $broken now takes the input of $skipped"
 fi
 

@@ -4,6 +4,7 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 checks=$root/checks
+cases=$root/tests/cases
 database=${CHECK_DB:-$root/build/flow/6_final.odb}
 settings=${CHECK_SETTINGS:-$root/flow/settings.tcl}
 scratch=${CHECK_SCRATCH:-$root/build/checks}
@@ -42,8 +43,8 @@ expect_failure cell_mix_database "CELL_MIX FAIL: no database" \
 
 # Outline
 # Later lines of a settings copy override the frozen outline, or the lines are removed.
-{ cat "$settings"; printf 'set frozen_die {100.0 60.0}\nset frozen_core {95.68 55.68}\n'; } >"$scratch/wrong_outline.tcl"
-grep -v '^ *set frozen_' "$settings" >"$scratch/no_outline.tcl"
+cat "$settings" "$cases/outline_wrong.tcl" >"$scratch/wrong_outline.tcl" || missed+=("outline_frozen input not built")
+sed -f "$cases/outline_removed.sed" "$settings" >"$scratch/no_outline.tcl" || missed+=("outline_absent input not built")
 expect_failure outline_frozen "OUTLINE FAIL: die is .* not the frozen" \
   env CHECK_DB="$database" CHECK_SETTINGS="$scratch/wrong_outline.tcl" "${openroad_run[@]}" "$checks/outline.tcl"
 expect_failure outline_absent "OUTLINE FAIL: no frozen_die" \
@@ -52,44 +53,49 @@ expect_failure outline_database "OUTLINE FAIL: no database" \
   env CHECK_DB="$scratch/missing.odb" CHECK_SETTINGS="$scratch/wrong_outline.tcl" "${openroad_run[@]}" "$checks/outline.tcl"
 
 # Clock tree
-# A lead bar above any clock latency fails every SRAM, whatever the tree.
+# A FAIL line lists every missed target, so each pattern looks for its own target and bar
+# anywhere in the line. A lead bar above any clock latency fails every SRAM, and a lead maximum
+# below any latency does too, whatever the tree. Spread and slew are never 0 ps.
 spef=${CHECK_SPEF:-$(dirname "$database")/5_4_vt.spef}
-expect_failure clock_tree_lead "CLOCK_TREE FAIL: SRAM clock pins not ahead of their feeding registers by more than 1000 ps in 14 cases" \
+expect_failure clock_tree_lead "CLOCK_TREE FAIL: .*SRAM clock pins not ahead of their feeding registers by more than 1000 ps in 14 cases" \
   env CHECK_DB="$database" CHECK_SPEF="$spef" CHECK_SRAM_LEAD_MIN=1000 CHECK_REPORT="$scratch/clock_tree_lead.txt" "${openroad_run[@]}" "$checks/clock_tree.tcl"
+expect_failure clock_tree_lead_max "CLOCK_TREE FAIL: .*SRAM clock pins ahead of their feeding registers by more than -1000 ps at SS in 7 cases" \
+  env CHECK_DB="$database" CHECK_SPEF="$spef" CHECK_SRAM_LEAD_MAX=-1000 CHECK_REPORT="$scratch/clock_tree_lead_max.txt" "${openroad_run[@]}" "$checks/clock_tree.tcl"
+expect_failure clock_tree_spread "CLOCK_TREE FAIL: .*register latency spread [0-9.]* ps over 0 ps at SS" \
+  env CHECK_DB="$database" CHECK_SPEF="$spef" CHECK_CLOCK_SPREAD_MAX=0 CHECK_REPORT="$scratch/clock_tree_spread.txt" "${openroad_run[@]}" "$checks/clock_tree.tcl"
+expect_failure clock_tree_slew "CLOCK_TREE FAIL: .*clock-pin slew [0-9.]* ps over 0 ps at TT" \
+  env CHECK_DB="$database" CHECK_SPEF="$spef" CHECK_CLOCK_PIN_SLEW_MAX=0 CHECK_REPORT="$scratch/clock_tree_slew.txt" "${openroad_run[@]}" "$checks/clock_tree.tcl"
 expect_failure clock_tree_parasitics "CLOCK_TREE FAIL: slow session failed.*parasitics .* not read" \
   env CHECK_DB="$database" CHECK_SPEF="$scratch/missing.spef" CHECK_REPORT="$scratch/clock_tree_parasitics.txt" "${openroad_run[@]}" "$checks/clock_tree.tcl"
+expect_failure clock_tree_stages "CLOCK_TREE FAIL: stage database .*missing.odb not found" \
+  env CHECK_DB="$database" CHECK_SPEF="$spef" CHECK_STAGE_DBS="$scratch/missing.odb" CHECK_REPORT="$scratch/clock_tree_stages.txt" "${openroad_run[@]}" "$checks/clock_tree.tcl"
 
 # Latency
 # These cases run on a short specification and reports of their own, so they do not depend
 # on whether the project's specification states its figures yet. The matching report must
 # pass, or the failures below would prove nothing.
-cat >"$scratch/spec.rst" <<'EOF'
-Normal operation
-================
+sed -f "$cases/latency_unstated.sed" "$cases/latency_spec.rst" >"$scratch/spec_unstated.rst" || missed+=("latency_unstated input not built")
 
-At least 32 idle cycles follow the last beat, so frames arrive every 8,224 cycles
-or more.
-
-Pipeline and latency
-====================
-
-The latency must be at most 33 cycles for both. The pixel latency is exactly 24
-cycles with ``ox mod 8 = 0`` and exactly 25 cycles for the earlier bins of a split
-beat.
-EOF
-sed 's/exactly //g' "$scratch/spec.rst" >"$scratch/spec_unstated.rst"
-echo '{"figures": {"bench_latency_cycles": 25.0, "bench_frame_cycles": 8224.0}}' >"$scratch/report.json"
-echo '{"figures": {"bench_latency_cycles": 26.0, "bench_frame_cycles": 8224.0}}' >"$scratch/report_late.json"
-
-if ! CHECK_SPEC="$scratch/spec.rst" "$checks/latency.sh" "$scratch/report.json" >"$scratch/latency_match.log" 2>&1; then
+if ! CHECK_SPEC="$cases/latency_spec.rst" "$checks/latency.sh" "$cases/latency_report.json" >"$scratch/latency_match.log" 2>&1; then
   missed+=("latency_match failed on matching figures ($(tail -n 1 "$scratch/latency_match.log"))")
 fi
 expect_failure latency_figure "LATENCY FAIL: pixel latency 26 cycles against 25" \
-  env CHECK_SPEC="$scratch/spec.rst" "$checks/latency.sh" "$scratch/report_late.json"
+  env CHECK_SPEC="$cases/latency_spec.rst" "$checks/latency.sh" "$cases/latency_report_late.json"
 expect_failure latency_unstated "LATENCY FAIL: .* states no exact pixel latency" \
-  env CHECK_SPEC="$scratch/spec_unstated.rst" "$checks/latency.sh" "$scratch/report.json"
+  env CHECK_SPEC="$scratch/spec_unstated.rst" "$checks/latency.sh" "$cases/latency_report.json"
 expect_failure latency_report "LATENCY FAIL: no report" \
-  env CHECK_SPEC="$scratch/spec.rst" "$checks/latency.sh" "$scratch/missing.json"
+  env CHECK_SPEC="$cases/latency_spec.rst" "$checks/latency.sh" "$scratch/missing.json"
+
+# Spares
+# A copy of the database loses the cluster nearest the core's middle. A reach under the
+# grid pitch fails the database as it is.
+env CHECK_DB="$database" SCRATCH_DB="$scratch/no_cluster.odb" "${openroad_run[@]}" "$cases/spare_cluster_removed.tcl" >"$scratch/break_spares.log" 2>&1
+expect_failure spares_cluster "SPARES FAIL: [0-9]* clusters found" \
+  env CHECK_DB="$scratch/no_cluster.odb" CHECK_SETTINGS="$settings" "${openroad_run[@]}" "$checks/spares.tcl"
+expect_failure spares_reach "SPARES FAIL: registers farther than 10 um" \
+  env CHECK_DB="$database" CHECK_SETTINGS="$settings" CHECK_SPARE_REACH=10 "${openroad_run[@]}" "$checks/spares.tcl"
+expect_failure spares_database "SPARES FAIL: no database" \
+  env CHECK_DB="$scratch/missing.odb" CHECK_SETTINGS="$settings" "${openroad_run[@]}" "$checks/spares.tcl"
 
 # Verdict
 if [ ${#missed[@]} -gt 0 ]; then

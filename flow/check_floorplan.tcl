@@ -209,7 +209,7 @@ foreach inst [$block getInsts] {
     incr scan_flops
   } elseif {[regexp {^DFF|^SDF|^DHL|^DLL} $master_name]} {
     incr flops
-    if {![string match $sync_first_stage [$inst getName]]} {
+    if {![string match $sync_first_stage [$inst getName]] && ![string match ${spare_prefix}* [$inst getName]]} {
       lappend kept_flops [$inst getName]
     }
   }
@@ -323,7 +323,8 @@ dict for {edge list} $groups {
 }
 
 # Scan
-# Every flop but the first stages of synchronizers is a scan flop. Chains are checked once
+# Every flop but the first stages of synchronizers and the spare flops is a scan flop. Chains
+# are checked once
 # they are stitched.
 lappend notes "scan: $scan_flops of $flops flops are scan flops"
 if {[llength $kept_flops]} {

@@ -3,8 +3,8 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] libraries.tcl]
 
-read_db $flow_dir/4_1_global.odb
-read_sdc $flow_dir/4_1_global.sdc
+read_db $flow_dir/4_2_spares.odb
+read_sdc $flow_dir/4_2_spares.sdc
 # The flow leaves scan_en free, which sign-off holds per mode, so that repair buffers its
 # net like any other and the shift paths stay visible to later hold repair.
 unset_case_analysis [get_ports scan_en]
@@ -24,4 +24,4 @@ global_connect
 check_placement
 
 write_db $flow_dir/4_place.odb
-file copy -force $flow_dir/4_1_global.sdc $flow_dir/4_place.sdc
+file copy -force $flow_dir/4_2_spares.sdc $flow_dir/4_place.sdc

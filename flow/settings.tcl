@@ -45,3 +45,26 @@ set placed_utilization_max 0.70
 set channel_fill_max 0.15
 set slvt_share_max 0.28
 set max_fanout 24
+
+# Spare cells
+# Each kind with its cell, its count in every cluster and the tie that holds its inputs.
+# Spare flops take clk on CLK instead, and the kit has no 2:1 multiplexer, so AO22 with a
+# spare inverter on the select stands in for one.
+set spare_prefix spare_
+set spare_cells {
+  flop     DFFHQNx1_ASAP7_75t_L 2 tielo
+  gate     ICGx1_ASAP7_75t_L    1 tielo
+  nand     NAND2x1_ASAP7_75t_R  2 tiehi
+  nor      NOR2x1_ASAP7_75t_R   2 tielo
+  inverter INVx2_ASAP7_75t_R    2 tiehi
+  mux      AO22x1_ASAP7_75t_R   1 tiehi
+  aoi      AOI21x1_ASAP7_75t_R  1 tielo
+  oai      OAI21x1_ASAP7_75t_R  1 tielo
+  xnor     XNOR2x1_ASAP7_75t_R  1 tielo
+  buffer   BUFx2_ASAP7_75t_L    1 tiehi
+}
+set spare_ties {tielo {TIELOx1_ASAP7_75t_L L} tiehi {TIEHIx1_ASAP7_75t_L H}}
+set spare_pitch 20.0
+set spare_beside {regs u_control.u_regs.* ring u_control.u_ring.*}
+set spare_clusters 66
+set spare_reach 24.0

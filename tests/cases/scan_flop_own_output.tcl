@@ -1,4 +1,4 @@
-# Broken copy of a stitched database for the chain check's negative case
+# Scan flop shifting from its own output, caught by check_floorplan (FAIL scan)
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]

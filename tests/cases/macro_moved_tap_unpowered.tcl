@@ -1,6 +1,6 @@
-# Broken copy of the global placement for the checks' negative cases
+# Mask macro turned onto its neighbour and a tap cell cut from VDD, caught by check_design and check_floorplan
 
-read_db $::env(FLOW_DIR)/4_1_global.odb
+read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 
 # Mask macro turned and moved onto its neighbour
