@@ -590,13 +590,132 @@ the register mean is.
 
 The tree builder treats every clock gate as a sink with its own insertion delay
 and pads its branches by its own delay model. Left at that, the means of the
-gated groups lay up to 80 ps apart, and the 64 gain-table entries, each a gate
-over 12 registers with a root buffer and two leaf buffers of its own, came out
-latest, so the registers' latencies spread over 105 ps (run r07). The flow
-therefore drives every gated group of at most 16 registers straight from its
-gate, sized to ``ICGx3``, then brings each gated group and the ungated registers
-to the register mean, by moving a late group's root up the single-load buffers
-above it or putting delay buffers in front of an early one. In run r08 the
-other groups lie within 30 ps of each other, while the gain entries, whose 768
-registers spread across the gain lanes, still stretch the registers' latencies
-over 151 ps at SS.
+gated groups lay up to 80 ps apart (run r07). The 64 gain-table entries, each a
+gate over 12 registers, came out latest, because the builder hangs their gates
+on leaf buffers as if they were registers, so that the gate's own delay and its
+wire to the registers came on top of a full register latency (151 ps of spread
+at SS in release 1.0). The clock tree stage therefore builds the tree in these
+steps:
+
+#. The tree builder builds both trees, with each SRAM gate placed beside its
+   macro.
+#. Every gated group of at most 16 registers is driven straight from its gate,
+   sized to ``ICGx5``.
+#. Each SRAM gate, also ``ICGx5``, is pulled up the tree until its SRAM leads
+   the register mean by about 32 ps at SS. A map SRAM's lead at FF is about
+   15 ps less than at SS, because of the long wire to its gate, so this aim
+   keeps it ahead at FF as well.
+#. The gates of the small groups are taken off the leaves and get a tree of
+   their own, one root buffer over clusters of at most 16 gates, each under a
+   buffer of its own. Its root is tapped from the ungated part of the tree
+   where that arrives early by the gates' delay and the small tree's own delay,
+   within 60 um.
+#. Each group is brought to the register mean, by moving its root up the
+   single-load buffers above it or by putting delay buffers in front of it.
+   A leaf net further than 16 ps from the mean has its buffer moved up or gets
+   a delay buffer, and a register that far off on a branch net moves to a leaf
+   net near the mean within 20 um.
+#. A clock net whose pins see more than 70 ps of slew at SS on the placement
+   estimate gets a stronger driver, which is meant to leave the routed clock
+   pins under 54 ps at TT, 10% under the limit.
+#. The small gates' tree is corrected once more against the mean of the other
+   registers, and an SRAM that leads by more than 40 ps at SS gets delay buffers
+   in front of its gate. A gate is not pulled up after the registers are
+   balanced, since its long wire would load a net above balanced groups.
+
+Spare cells. Clusters of spare cells are added after global placement, so that
+a late fix can be made in the metal layers alone. Every cluster holds the same
+16 cells, in the Vt that the netlist uses for each kind: RVT for the logic
+gates, LVT for the flops, the clock gate, the buffer and the ties. The kit has
+no 2:1 multiplexer cell, so AO22 with a spare inverter on its select serves as
+one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - in a cluster
+     - inputs
+   * - flop
+     - ``DFFHQNx1_ASAP7_75t_L``
+     - 2
+     - ``CLK`` on ``clk``, ``D`` low
+   * - clock gate
+     - ``ICGx1_ASAP7_75t_L``
+     - 1
+     - low, ``CLK`` too
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - high
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - low
+   * - inverter
+     - ``INVx2_ASAP7_75t_R``
+     - 2
+     - high
+   * - 2:1 mux (AND-OR)
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - high
+   * - AOI
+     - ``AOI21x1_ASAP7_75t_R``
+     - 1
+     - low
+   * - OAI
+     - ``OAI21x1_ASAP7_75t_R``
+     - 1
+     - low
+   * - XNOR2
+     - ``XNOR2x1_ASAP7_75t_R``
+     - 1
+     - low
+   * - buffer
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - high
+   * - tie low, tie high
+     - ``TIELOx1_ASAP7_75t_L``, ``TIEHIx1_ASAP7_75t_L``
+     - 1 each
+     - drive 17 and 11 spare inputs
+
+Each input is held by a tie cell of its own cluster and every output is open.
+The high tie takes some of the inputs because the scan stage removes a tie cell
+that drives nothing. A spare flop is clocked by ``clk``, so the tree builder
+balances it like any register and a fix that uses it needs no clock wiring. It is
+a plain ``DFFHQN``, which the scan stage does not stitch, and its output is open.
+The spare clock gate's ``CLK`` is tied, which keeps it off the tree, and a fix
+hooks it to a nearby leaf of the tree. Gates, ties and tie nets are dont_touch,
+so that repair, buffering and tie removal pass them by. The flops are left free,
+since the tree builder stops on a dont_touch sink. Spares are named
+``spare_<cluster>_<kind><n>``, for example ``spare_c17_nand1``. Note that odb
+refuses to reconnect a dont_touch cell or net, so a fix takes the mark off the
+spares and tie nets that it rewires.
+
+A metal-only fix usually changes a few gates at one place, so what counts is the
+distance to the nearest cluster rather than the total. The clusters stand on a
+20 um grid over the core, one at the middle of every 20 x 20 um square. A middle
+that falls in a macro, a halo or a channel blockage moves to the nearest free
+place within 10 um, or gets no cluster. This gives 64 clusters (52 in
+the logic band, eight in the strip east of the last map macro and four in the
+channel mouths). Two more stand where the registers of the register file
+(``u_control.u_regs``) and of the ring node (``u_control.u_ring``) lie densest,
+because register changes are the most likely late fixes. The 66 clusters hold
+1,056 cells and 133 um2, 1.6% of the logic cells and 1.5% of their area at
+global placement, within the customary 1 to 2%.
+
+The free rows outside the channel blockages cover about 22,400 um2, so each of
+the 64 grid clusters serves about 350 um2, a square of 18.7 um, a little under
+the pitch because the squares at the macro edges are only partly free. On a grid
+of pitch ``p`` the point farthest from every cluster lies midway between four of
+them, ``p`` away in Manhattan distance, so 20 um. Clusters moved beside the bin
+SRAMs and the legalization of the cells add up to 2 um (22.0 um on the global
+placement of release 1.0). Every register of every unit must therefore lie within 24 um of a
+cluster, measured in Manhattan distance from the register's middle to the mean
+of the cluster's cell middles. A detour of twice that is about 8 fF of wire at
+the flow's wire estimate. The spare check holds the final database to the
+cluster count, the kinds, the ties, the open outputs, the placement and this
+bound.

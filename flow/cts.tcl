@@ -71,8 +71,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Arrivals are read only after a timing update, which a slack query forces.
-proc arrival_ps {pin_name} {
-  sta::worst_slack_cmd max
+proc arrival_ps {pin_name {update 1}} {
+  if {$update} {
+    sta::worst_slack_cmd max
+  }
   set pin [get_pins $pin_name]
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   if {$path eq "NULL" || $path eq ""} {
@@ -158,12 +160,54 @@ proc only_flops {inst} {
 }
 
 proc mean_arrival {pins} {
+  sta::worst_slack_cmd max
   set total 0.0
   foreach pin $pins {
-    set total [expr {$total + [arrival_ps $pin]}]
+    set total [expr {$total + [arrival_ps $pin 0]}]
   }
   return [expr {$total / [llength $pins]}]
 }
+
+set clock_delay_buffer BUFx12f_ASAP7_75t_L
+# A delay buffer's own delay at SS, driving the next one nearby
+set clock_delay_step_ps 20
+
+# A clock pin moves up to a net above, and buffers left without loads go.
+proc hang_higher {pin net chain} {
+  set removed 0
+  $pin disconnect
+  $pin connect $net
+  foreach driver $chain {
+    set output [[$driver findITerm Y] getNet]
+    if {[llength [$output getITerms]] > 1} {
+      break
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  return $removed
+}
+
+proc add_delay_buffers {pin count} {
+  global clock_delay_buffer delay_serial
+  set block [ord::get_db_block]
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] clock_trim_$delay_serial]
+    set output [odb::dbNet_create $block clock_trim_net_$delay_serial]
+    $output setSigType CLOCK
+    incr delay_serial
+    [$buffer findITerm A] connect [$pin getNet]
+    [$buffer findITerm Y] connect $output
+    $pin disconnect
+    $pin connect $output
+    set box [$pin getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+set delay_serial 0
 
 # Small gated groups
 # The tree builder gives even a gate with a dozen registers a root buffer and two leaf
@@ -171,6 +215,7 @@ proc mean_arrival {pins} {
 # than the other groups. A gate with at most sixteen registers drives them directly, sized up.
 set small_group_max 16
 set collapsed 0
+set direct_gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [lsearch $sram_gates $inst] >= 0} {
     continue
@@ -180,6 +225,8 @@ foreach inst [$block getInsts] {
   if {[llength $flop_iterms] == 0 || [llength $flop_iterms] > $small_group_max} {
     continue
   }
+  lappend direct_gates $inst
+  $inst swapMaster [[ord::get_db] findMaster $small_gate_cell]
   set buffers {}
   set frontier [list $gated]
   while {[llength $frontier]} {
@@ -206,65 +253,47 @@ foreach inst [$block getInsts] {
       odb::dbNet_destroy $output
     }
   }
-  $inst swapMaster [[ord::get_db] findMaster $sram_gate_cell]
   incr collapsed
 }
-puts "small gated groups driven directly: $collapsed"
+puts "small gated groups driven directly: [llength $direct_gates], $collapsed of them collapsed"
 estimate_parasitics -placement
 
-# Roots
-# Each gate's root is its clock pin. The ungated registers' root is the first fanout point of
-# their own tree, below the chain of single-load buffers that the tree builder puts above it.
-set clock_net [[$block findBTerm clk] getNet]
-set roots {}
-set frontier [list $clock_net]
-while {[llength $frontier]} {
-  set frontier [lassign $frontier net]
-  foreach iterm [clock_loads $net] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master] && [lsearch $sram_gates $inst] < 0} {
-      lappend roots [list $iterm [flop_clock_pins [[$inst findITerm GCLK] getNet]]]
-    } elseif {[is_buffer $inst] && [only_flops $inst]} {
-      set root $iterm
-      while {[llength [clock_loads [[[$root getInst] findITerm Y] getNet]]] == 1} {
-        set next [lindex [clock_loads [[[$root getInst] findITerm Y] getNet]] 0]
-        if {![is_buffer [$next getInst]]} {
-          break
-        }
-        set root $next
-      }
-      set pins [flop_clock_pins [[[$root getInst] findITerm Y] getNet]]
-      if {[llength $pins]} {
-        lappend roots [list $root $pins]
-      }
-    } elseif {[is_buffer $inst]} {
-      lappend frontier [[$inst findITerm Y] getNet]
-    }
+# Mean latency of the clk registers at the slow and fast corners
+# The SDC's helper gives each register's latency midway between early and late.
+set total 0.0
+set total_fast 0.0
+set count 0
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  set total [expr {$total + [dict get $corners slow] * 1e12}]
+  set total_fast [expr {$total_fast + [dict get $corners fast] * 1e12}]
+  incr count
+}
+set mean_latency [expr {$total / $count}]
+set mean_latency_fast [expr {$total_fast / $count}]
+puts [format "clk registers: %d, mean latency %.1f ps at SS, %.1f ps at FF" $count $mean_latency $mean_latency_fast]
+
+# Pull-up
+# A gate's clock pin moves up the tree, from its buffer's output to that buffer's input, by
+# as many buffers as the SRAM is late, less half a buffer. The wire to the net above adds
+# delay that the skipped buffers do not show, so the arrivals are read again and a gate still
+# late moves on, for up to four rounds. Buffers left without loads are removed. The SRAM pin
+# is read midway between early and late, as the register mean is.
+proc sram_latency_ps {pin_name {corner slow}} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set latency [::clock_arrival::at_vertex $vertex rise]
+  if {![dict exists $latency clk $corner]} {
+    error "no clk latency at $pin_name"
   }
+  return [expr {[dict get $latency clk $corner] * 1e12}]
 }
 
-set all_pins {}
-foreach root $roots {
-  lappend all_pins {*}[lindex $root 1]
-}
-set group_target [mean_arrival $all_pins]
-puts [format "clk groups: %d, %d registers, mean %.1f ps" [llength $roots] [llength $all_pins] $group_target]
-
-# Moves
-# Each move is planned on the tree as built, so the timer runs once. A late root pin moves up
-# a chain of single-load buffers while it is later than the target by more than half the step.
-# Moving it up a shared buffer instead puts its wire on the net above and made it later still.
-# An early root gets delay buffers while it is early by more than half a buffer's delay.
-set clock_delay_buffer BUFx12f_ASAP7_75t_L
-set clock_delay_step_ps 18
-set plans {}
-foreach root $roots {
-  lassign $root pin pins
-  set late [expr {[mean_arrival $pins] - $group_target}]
+# Every move of a round is planned before the first is made, since the timer holds no
+# parasitics for a changed net until the next estimate.
+proc pull_up_plan {clock_iterm late} {
+  set net [$clock_iterm getNet]
   set chain {}
-  set net [$pin getNet]
-  while {$late > 0 && [llength [clock_loads $net]] == 1} {
+  while {$late > 0} {
     set driver [net_driver $net]
     if {$driver eq "" || ![is_buffer $driver]} {
       break
@@ -273,98 +302,272 @@ foreach root $roots {
     if {$late < $step / 2} {
       break
     }
+    set late [expr {$late - $step}]
     lappend chain $driver
     set net [[$driver findITerm A] getNet]
-    set late [expr {$late - $step}]
   }
-  set buffers 0
-  while {$late < -$clock_delay_step_ps / 2} {
-    incr buffers
-    set late [expr {$late + $clock_delay_step_ps}]
-  }
-  lappend plans [list $pin $pins [mean_arrival $pins] $chain $net $buffers]
-}
-
-set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
-set added 0
-set removed 0
-foreach plan $plans {
-  lassign $plan pin pins before chain net buffers
-  if {[llength $chain]} {
-    set output [$pin getNet]
-    $pin disconnect
-    $pin connect $net
-    foreach driver $chain {
-      set output [[$driver findITerm Y] getNet]
-      if {[llength [$output getITerms]] > 1} {
-        break
-      }
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $output
-      incr removed
-    }
-  }
-  for {set index 0} {$index < $buffers} {incr index} {
-    set buffer [odb::dbInst_create $block $delay_master clock_trim_$added]
-    set output [odb::dbNet_create $block clock_trim_net_$added]
-    $output setSigType CLOCK
-    incr added
-    [$buffer findITerm A] connect [$pin getNet]
-    [$buffer findITerm Y] connect $output
-    $pin disconnect
-    $pin connect $output
-    set box [$pin getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-  }
-}
-estimate_parasitics -placement
-foreach plan $plans {
-  lassign $plan pin pins before chain net buffers
-  if {[llength $chain] || $buffers} {
-    puts [format "%s: %d registers, up %d buffers, %d delay buffers added, from %.1f to %.1f ps" \
-      [[$pin getInst] getName] [llength $pins] [llength $chain] $buffers $before [mean_arrival $pins]]
-  }
-}
-puts "clock trim: $removed buffers removed, $added added"
-
-# Mean latency of the clk registers at the slow corner
-# The SDC's helper gives each register's latency midway between early and late.
-set total 0.0
-set count 0
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-  set total [expr {$total + [dict get $corners slow] * 1e12}]
-  incr count
-}
-set mean_latency [expr {$total / $count}]
-puts [format "clk registers: %d, mean latency %.1f ps" $count $mean_latency]
-
-# Pull-up
-# A gate's clock pin moves up the tree, from its buffer's output to that buffer's input, by
-# as many buffers as the SRAM is late, less half a buffer. The wire to the net above adds
-# delay that the skipped buffers do not show, so the arrivals are read again and a gate still
-# late moves on, for up to four rounds. Buffers left without loads are removed. The SRAM pin
-# is read midway between early and late, as the register mean is.
-proc sram_latency_ps {pin_name} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [[get_pins $pin_name] vertices] 0]
-  set latency [::clock_arrival::at_vertex $vertex rise]
-  if {![dict exists $latency clk slow]} {
-    error "no clk latency at $pin_name"
-  }
-  return [expr {[dict get $latency clk slow] * 1e12}]
+  return [list $net $chain]
 }
 
 set target [expr {$mean_latency - $sram_clock_advance_ps}]
 for {set round 1} {$round <= 4} {incr round} {
-  set moved 0
+  set plans {}
   foreach gate $sram_gates {
     set macro $sram_of([$gate getName])
     set clock_iterm [$gate findITerm CLK]
-    set late [expr {[sram_latency_ps [$macro getName]/clk] - $target}]
-    set net [$clock_iterm getNet]
+    lassign [pull_up_plan $clock_iterm [expr {[sram_latency_ps [$macro getName]/clk] - $target}]] net chain
+    if {[llength $chain]} {
+      lappend plans [list $gate $clock_iterm $net $chain]
+    }
+  }
+  foreach plan $plans {
+    lassign $plan gate clock_iterm net chain
+    hang_higher $clock_iterm $net $chain
+    puts [format "round %d: %s pulled up %d buffers" $round [$gate getName] [llength $chain]]
+  }
+  if {[llength $plans] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# Gates of small groups
+# The tree builder hangs these gates on its leaf buffers as if they were registers, so their
+# registers came a gate delay and more behind the rest (the gain-table entries by up to 110 ps
+# in release 1.0). The gates get a tree of their own, in clusters of at most sixteen, tapped
+# from the register tree where it arrives early by the gate's delay and that tree's own.
+proc remove_unloaded_buffers {net} {
+  while {$net ne "NULL" && [llength [clock_loads $net]] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_buffer $driver]} {
+      return
+    }
+    set above [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc new_clock_buffer {master name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Nets of the ungated part of the clk tree, each with its driver's output arrival and place
+proc ungated_taps {clock_net} {
+  set taps {}
+  set frontier [list $clock_net]
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver ne "" && [string match gate_tree_* [$driver getName]]} {
+      continue
+    }
+    if {$driver ne ""} {
+      lassign [inst_center $driver] x y
+      lappend taps [list $net [arrival_ps [$driver getName]/Y] $x $y]
+    }
+    foreach iterm [clock_loads $net] {
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        lappend frontier [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $taps
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+set other_pins {}
+foreach iterm [flop_clock_iterms $clock_net] {
+  lappend other_pins [[$iterm getInst] getName]/CLK
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [lsearch $direct_gates $inst] < 0 && [lsearch $sram_gates $inst] < 0} {
+    lappend other_pins {*}[flop_clock_pins [[$inst findITerm GCLK] getNet]]
+  }
+}
+set register_target [mean_arrival $other_pins]
+set direct_pins {}
+foreach gate $direct_gates {
+  lappend direct_pins {*}[flop_clock_pins [[$gate findITerm GCLK] getNet]]
+}
+set gate_delays {}
+foreach gate $direct_gates {
+  set pins [flop_clock_pins [[$gate findITerm GCLK] getNet]]
+  lappend gate_delays [expr {[mean_arrival $pins] - [arrival_ps [$gate getName]/CLK]}]
+}
+set gate_delay [expr {[tcl::mathop::+ {*}$gate_delays] / [llength $gate_delays]}]
+set gate_target [expr {$register_target - $gate_delay}]
+puts [format "small group gates: %d, register target %.1f ps, gate to registers %.1f ps, gate clock target %.1f ps" \
+  [llength $direct_gates] $register_target $gate_delay $gate_target]
+
+foreach gate $direct_gates {
+  set clock_iterm [$gate findITerm CLK]
+  set old_net [$clock_iterm getNet]
+  $clock_iterm disconnect
+  remove_unloaded_buffers $old_net
+}
+
+set sorted_gates [lsort -command {apply {{a b} {expr {[lindex [inst_center $a] 0] - [lindex [inst_center $b] 0]}}}} $direct_gates]
+set cluster_count [expr {([llength $sorted_gates] + $gate_cluster_size - 1) / $gate_cluster_size}]
+set per_cluster [expr {([llength $sorted_gates] + $cluster_count - 1) / $cluster_count}]
+set cluster_buffers {}
+for {set cluster 0} {$cluster < $cluster_count} {incr cluster} {
+  set members [lrange $sorted_gates [expr {$cluster * $per_cluster}] [expr {($cluster + 1) * $per_cluster - 1}]]
+  set sum_x 0
+  set sum_y 0
+  foreach gate $members {
+    lassign [inst_center $gate] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [new_clock_buffer $gate_tree_buffer gate_tree_leaf_$cluster \
+    [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  foreach gate $members {
+    [$gate findITerm CLK] connect [[$buffer findITerm Y] getNet]
+  }
+  lappend cluster_buffers $buffer
+}
+set sum_x 0
+set sum_y 0
+foreach buffer $cluster_buffers {
+  lassign [inst_center $buffer] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set gate_root_x [expr {$sum_x / [llength $cluster_buffers]}]
+set gate_root_y [expr {$sum_y / [llength $cluster_buffers]}]
+set gate_root [new_clock_buffer $gate_tree_buffer gate_tree_root $gate_root_x $gate_root_y]
+foreach buffer $cluster_buffers {
+  [$buffer findITerm A] connect [[$gate_root findITerm Y] getNet]
+}
+
+# Tap
+# The tree's own delay is read with the root on a first tap, and the tap is chosen again from
+# that reading. A tap is taken only within reach, since a long wire to it would be late and
+# load the tap's other branches.
+set gate_clock_pins {}
+foreach gate $direct_gates {
+  lappend gate_clock_pins [$gate getName]/CLK
+}
+proc gate_tree_tap {want} {
+  global clock_net gate_root gate_root_x gate_root_y gate_tap_reach
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set root_input [$gate_root findITerm A]
+  if {[$root_input getNet] ne "NULL"} {
+    $root_input disconnect
+  }
+  set taps [ungated_taps $clock_net]
+  set best ""
+  foreach reach [list $gate_tap_reach [expr {2 * $gate_tap_reach}]] {
+    set best_cost 1e9
+    foreach tap $taps {
+      lassign $tap net arrival x y
+      set distance [expr {(abs($x - $gate_root_x) + abs($y - $gate_root_y)) / double($dbu)}]
+      if {$distance > $reach || $arrival > $want} {
+        continue
+      }
+      set cost [expr {$want - $arrival + 0.3 * $distance}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $net
+      }
+    }
+    if {$best ne ""} {
+      break
+    }
+  }
+  if {$best eq ""} {
+    error "no clk tap within [expr {2 * $gate_tap_reach}] um of the gate tree arriving before [format %.1f $want] ps"
+  }
+  $root_input connect $best
+  return $best
+}
+
+set tree_delay 40.0
+for {set round 1} {$round <= 3} {incr round} {
+  set best [gate_tree_tap [expr {$gate_target - $tree_delay}]]
+  estimate_parasitics -placement
+  set root_arrival [arrival_ps [$gate_root getName]/A]
+  set gate_arrival [mean_arrival $gate_clock_pins]
+  set tree_delay [expr {$gate_arrival - $root_arrival}]
+  puts [format "gate tree round %d: tap %s at %.1f ps, gate clock pins at %.1f ps (target %.1f), tree delay %.1f ps" \
+    $round [$best getName] $root_arrival $gate_arrival $gate_target $tree_delay]
+  if {abs($gate_arrival - $gate_target) < $clock_delay_step_ps} {
+    break
+  }
+}
+
+# Group trim
+proc trim_groups {} {
+  global block clock_net sram_gates clock_delay_step_ps clock_delay_buffers_max delay_serial
+  # Roots
+  # Each gate's root is its clock pin. The ungated registers' root is the first fanout point of
+  # their own tree, below the chain of single-load buffers that the tree builder puts above it.
+  set roots {}
+  set frontier [list $clock_net]
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier net]
+    foreach iterm [clock_loads $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master] && [lsearch $sram_gates $inst] < 0} {
+        lappend roots [list $iterm [flop_clock_pins [[$inst findITerm GCLK] getNet]]]
+      } elseif {[is_buffer $inst] && [only_flops $inst]} {
+        set root $iterm
+        while {[llength [clock_loads [[[$root getInst] findITerm Y] getNet]]] == 1} {
+          set next [lindex [clock_loads [[[$root getInst] findITerm Y] getNet]] 0]
+          if {![is_buffer [$next getInst]]} {
+            break
+          }
+          set root $next
+        }
+        set pins [flop_clock_pins [[[$root getInst] findITerm Y] getNet]]
+        if {[llength $pins]} {
+          lappend roots [list $root $pins]
+        }
+      } elseif {[is_buffer $inst]} {
+        lappend frontier [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+
+  set all_pins {}
+  foreach root $roots {
+    lappend all_pins {*}[lindex $root 1]
+  }
+  set group_target [mean_arrival $all_pins]
+  puts [format "clk groups: %d, %d registers, mean %.1f ps" [llength $roots] [llength $all_pins] $group_target]
+
+  # Moves
+  # Each move is planned on the tree as built, so the timer runs once. A late root pin moves up
+  # a chain of single-load buffers while it is later than the target by more than half the step.
+  # Moving it up a shared buffer instead puts its wire on the net above and made it later still.
+  # An early root gets delay buffers while it is early by more than half a buffer's delay.
+  set plans {}
+  foreach root $roots {
+    lassign $root pin pins
+    set late [expr {[mean_arrival $pins] - $group_target}]
+    puts [format "group %s: %d registers, %.1f ps from the mean" [[$pin getInst] getName] [llength $pins] $late]
     set chain {}
-    while {$late > 0} {
+    set net [$pin getNet]
+    while {$late > 0 && [llength [clock_loads $net]] == 1} {
       set driver [net_driver $net]
       if {$driver eq "" || ![is_buffer $driver]} {
         break
@@ -373,30 +576,257 @@ for {set round 1} {$round <= 4} {incr round} {
       if {$late < $step / 2} {
         break
       }
-      set late [expr {$late - $step}]
       lappend chain $driver
       set net [[$driver findITerm A] getNet]
+      set late [expr {$late - $step}]
     }
-    if {[llength $chain] == 0} {
-      continue
+    set buffers 0
+    while {$late < -$clock_delay_step_ps / 2 && $buffers < $clock_delay_buffers_max} {
+      incr buffers
+      set late [expr {$late + $clock_delay_step_ps}]
     }
-    $clock_iterm disconnect
-    $clock_iterm connect $net
-    foreach driver $chain {
-      set output [[$driver findITerm Y] getNet]
-      if {[llength [$output getITerms]] > 1} {
-        break
-      }
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $output
-    }
-    puts [format "round %d: %s pulled up %d buffers" $round [$gate getName] [llength $chain]]
-    incr moved
+    lappend plans [list $pin $pins [mean_arrival $pins] $chain $net $buffers]
   }
-  if {$moved == 0} {
-    break
+
+  set removed 0
+  foreach plan $plans {
+    lassign $plan pin pins before chain net buffers
+    if {[llength $chain]} {
+      incr removed [hang_higher $pin $net $chain]
+    }
+    add_delay_buffers $pin $buffers
   }
   estimate_parasitics -placement
+  foreach plan $plans {
+    lassign $plan pin pins before chain net buffers
+    if {[llength $chain] || $buffers} {
+      puts [format "%s: %d registers, up %d buffers, %d delay buffers added, from %.1f to %.1f ps" \
+        [[$pin getInst] getName] [llength $pins] [llength $chain] $buffers $before [mean_arrival $pins]]
+    }
+  }
+  puts "clock trim: $removed buffers removed, $delay_serial added"
+  return $roots
+}
+
+# Outlying leaves and registers
+# The tree builder leaves some leaf nets well off the register mean (the spare flops' leaves
+# by 22 ps on the first placement with spares) and hangs a few registers on branch nets (a
+# staging register 53 ps early in release 1.0). A leaf net further than the tolerance from
+# the mean has its buffer moved up the tree when late, or delay buffers put in front of it
+# when early. A register on a branch net that far off moves to the nearest leaf net of its
+# group near the mean, if one lies within reach.
+proc pin_iterm {name} {
+  set split [string last / $name]
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$split - 1}]]]
+  return [$inst findITerm [string range $name [expr {$split + 1}] end]]
+}
+
+proc only_registers {net} {
+  foreach iterm [clock_loads $net] {
+    if {![is_flop [$iterm getInst]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc trim_leaves {roots} {
+  global block max_fanout clock_sink_tolerance_ps clock_sink_reach clock_delay_step_ps dbu
+  set all_pins {}
+  foreach root $roots {
+    lappend all_pins {*}[lindex $root 1]
+  }
+  set register_mean [mean_arrival $all_pins]
+  set plans {}
+  foreach root $roots {
+    lassign $root pin pins
+    set group_mean $register_mean
+    set leaf_nets {}
+    foreach register_pin $pins {
+      set net [[pin_iterm $register_pin] getNet]
+      dict lappend leaf_nets [$net getName] $register_pin
+    }
+    set near_nets {}
+    dict for {name members} $leaf_nets {
+      if {abs([mean_arrival $members] - $group_mean) <= $clock_sink_tolerance_ps / 2 && [llength $members] < $max_fanout} {
+        lappend near_nets [$block findNet $name]
+      }
+    }
+    dict for {name members} $leaf_nets {
+      set net [$block findNet $name]
+      set error [expr {[mean_arrival $members] - $group_mean}]
+      if {abs($error) <= $clock_sink_tolerance_ps} {
+        continue
+      }
+      set driver [net_driver $net]
+      if {[only_registers $net] && $driver ne "" && [is_buffer $driver]} {
+        set input [$driver findITerm A]
+        if {$error > 0} {
+          lassign [pull_up_plan $input $error] above chain
+          if {[llength $chain]} {
+            lappend plans [list leaf $name $error up $input [list $above $chain]]
+          }
+        } else {
+          lappend plans [list leaf $name $error delay $input [expr {max(1, round(-$error / $clock_delay_step_ps))}]]
+        }
+        continue
+      }
+      foreach register_pin $members {
+        set iterm [pin_iterm $register_pin]
+        lassign [inst_center [$iterm getInst]] x y
+        set nearest ""
+        set nearest_distance [expr {$clock_sink_reach * $dbu}]
+        foreach near $near_nets {
+          lassign [inst_center [net_driver $near]] net_x net_y
+          set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+          if {$distance < $nearest_distance} {
+            set nearest_distance $distance
+            set nearest $near
+          }
+        }
+        if {$nearest ne ""} {
+          lappend plans [list register $register_pin $error move $iterm $nearest]
+        }
+      }
+    }
+  }
+  foreach plan $plans {
+    lassign $plan kind name error action iterm argument
+    if {$action eq "up"} {
+      hang_higher $iterm {*}$argument
+      puts [format "leaf %s %.1f ps off its group, buffer moved up %d" $name $error [llength [lindex $argument 1]]]
+    } elseif {$action eq "delay"} {
+      add_delay_buffers $iterm $argument
+      puts [format "leaf %s %.1f ps off its group, %d delay buffers" $name $error $argument]
+    } else {
+      $iterm disconnect
+      $iterm connect $argument
+      puts [format "%s %.1f ps off its group, moved to %s" $name $error [$argument getName]]
+    }
+  }
+  puts "outlying leaves and registers: [llength $plans] changes"
+  estimate_parasitics -placement
+}
+
+set roots [trim_groups]
+trim_leaves $roots
+
+# Clock pin slew
+# The estimate at SS is kept under a bar that leaves the typical corner's clock-pin slew about
+# 10% under its limit. A driver over it is sized up in steps.
+proc register_clock_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_flop $inst]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[[$inst getMaster] isBlock]} {
+      set net [[$inst findITerm clk] getNet]
+    } else {
+      continue
+    }
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+proc net_slew_ps {net} {
+  set worst 0.0
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+  }
+  return $worst
+}
+
+sta::worst_slack_cmd max
+set sized 0
+foreach net [register_clock_nets] {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  if {![dict exists $clock_upsize $master] || [net_slew_ps $net] <= $clock_sink_slew_ps} {
+    continue
+  }
+  $driver swapMaster [[ord::get_db] findMaster [dict get $clock_upsize $master]]
+  incr sized
+}
+puts "clock drivers sized up for slew: $sized"
+estimate_parasitics -placement
+
+# Gate tree, corrected last
+# The trim changes the loads on the tree above the gates' tap, so the gates' registers are
+# brought to the mean of the others once more. The root moves to an earlier tap when late, and
+# gets delay buffers when early.
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set error [expr {[mean_arrival $direct_pins] - [mean_arrival $other_pins]}]
+  set root_arrival [arrival_ps [$gate_root getName]/A]
+  puts [format "gate tree correction %d: registers %.1f ps from the others, root at %.1f ps" $round $error $root_arrival]
+  if {abs($error) < $clock_delay_step_ps / 2} {
+    break
+  }
+  if {$error > 0} {
+    set best [gate_tree_tap [expr {$root_arrival - $error}]]
+    puts "gate tree root moved to [$best getName]"
+  } else {
+    add_delay_buffers [$gate_root findITerm A] [expr {max(1, round(-$error / $clock_delay_step_ps))}]
+  }
+}
+
+# Mean latency again, after the balancing
+set total 0.0
+set total_fast 0.0
+set count 0
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  set total [expr {$total + [dict get $corners slow] * 1e12}]
+  set total_fast [expr {$total_fast + [dict get $corners fast] * 1e12}]
+  incr count
+}
+set mean_latency [expr {$total / $count}]
+set mean_latency_fast [expr {$total_fast / $count}]
+puts [format "clk registers: %d, mean latency %.1f ps at SS, %.1f ps at FF" $count $mean_latency $mean_latency_fast]
+
+# Lead window
+# A pull-up round can skip a buffer larger than the lead still missing, which left two SRAMs
+# 87 and 108 ps ahead in release 1.0. An SRAM ahead by more than the window at SS gets delay
+# buffers in front of its gate, and one behind it at either corner loses one again. A gate is
+# not pulled up here, since its long wire would load a net above groups already balanced
+# (they came out up to 50 ps later in a trial).
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set plans {}
+  foreach gate $sram_gates {
+    set macro $sram_of([$gate getName])
+    set clock_iterm [$gate findITerm CLK]
+    set lead [expr {$mean_latency - [sram_latency_ps [$macro getName]/clk]}]
+    set lead_fast [expr {$mean_latency_fast - [sram_latency_ps [$macro getName]/clk fast]}]
+    set behind [expr {$lead < $sram_clock_lead_min_ps || $lead_fast < $sram_clock_lead_min_fast_ps}]
+    set driver [net_driver [$clock_iterm getNet]]
+    if {$lead > $sram_clock_lead_max_ps && !$behind} {
+      set count [expr {max(1, round(($lead - $sram_clock_advance_ps) / $clock_delay_step_ps))}]
+      lappend plans [list $macro $lead delay $clock_iterm $count]
+    } elseif {$behind && [string match clock_trim_* [$driver getName]]} {
+      lappend plans [list $macro $lead remove $clock_iterm $driver]
+    }
+  }
+  foreach plan $plans {
+    lassign $plan macro lead action clock_iterm argument
+    if {$action eq "delay"} {
+      add_delay_buffers $clock_iterm $argument
+      puts [format "round %d: %s %.1f ps ahead, %d delay buffers in front of its gate" $round [$macro getName] $lead $argument]
+    } else {
+      hang_higher $clock_iterm [[$argument findITerm A] getNet] [list $argument]
+      puts [format "round %d: %s %.1f ps ahead, one delay buffer removed" $round [$macro getName] $lead]
+    }
+  }
+  if {[llength $plans] == 0} {
+    break
+  }
 }
 
 # Tree nets after the hookup

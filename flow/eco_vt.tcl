@@ -21,6 +21,9 @@ read_spef -corner fast $flow_dir/5_4_vt.spef
 report_worst_slack -max
 report_worst_slack -min
 
+# Setup by path group before the swaps
+report_checks -path_delay max -group_path_count 1 > $flow_dir/reports/5_4_vt_groups_before.txt
+
 # Swaps
 # Only Vt swaps are allowed, which keep every cell's layout. The repair needs the router's
 # incremental mode, which drops the wires of the nets it touches, so this session only

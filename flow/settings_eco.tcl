@@ -2,7 +2,8 @@
 
 source [file join [file dirname [info script]] settings_route.tcl]
 
-set eco_setup_margin_ps 5
+# Setup is repaired to 15 ps, so that every path group keeps 10 ps before the Vt stage.
+set eco_setup_margin_ps 15
 set eco_hold_margin_ps 5
 
 # The full reroute after the repair moves slews by a few picoseconds, and one pin whose driver

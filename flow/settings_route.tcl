@@ -8,8 +8,24 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_cluster_size 16
 set clock_cluster_diameter 40
-set sram_clock_advance_ps 40
-set sram_gate_cell ICGx3_ASAP7_75t_L
+# The pull-up aims the SRAMs 32 ps ahead of the register mean, since the lead at FF of a map
+# SRAM is about 15 ps less than at SS. The window after the balancing only adds or removes
+# delay buffers.
+set sram_clock_advance_ps 32
+set sram_clock_lead_max_ps 40
+set sram_clock_lead_min_ps 12
+set sram_clock_lead_min_fast_ps 4
+set sram_gate_cell ICGx5_ASAP7_75t_L
+set small_gate_cell ICGx5_ASAP7_75t_L
+set gate_tree_buffer BUFx12f_ASAP7_75t_L
+set gate_cluster_size 16
+set gate_tap_reach 60
+set clock_sink_tolerance_ps 16
+set clock_delay_buffers_max 6
+set clock_sink_reach 20
+# 70 ps at SS on the placement estimate leaves the routed clock pins about 54 ps at TT.
+set clock_sink_slew_ps 70
+set clock_upsize {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L}
 set hold_margin_ps 10
 
 # Routing
