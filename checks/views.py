@@ -7,9 +7,11 @@ import re
 import shutil
 import sys
 
-MODELS = ["fcp_ss.lib", "fcp_ff.lib", "fcp_shift_ss.lib", "fcp_shift_ff.lib"]
 MODES = ["func", "shift"]
 CORNERS = ["ss", "ff"]
+LIBRARIES = {(mode, corner): "fcp_" + ("" if mode == "func" else f"{mode}_") + corner
+             for mode in MODES for corner in CORNERS}
+MODELS = [f"{name}{side}.lib" for name in LIBRARIES.values() for side in ("", "_early")]
 SDC_COMMANDS = {
     "create_clock", "create_generated_clock", "set_clock_uncertainty", "set_clock_latency",
     "set_clock_transition", "set_clock_groups", "set_propagated_clock", "set_case_analysis",
@@ -30,6 +32,19 @@ DATE = re.compile(r"\b(19|20)\d\d\b.*\d\d:\d\d|\bdate\s*:", re.IGNORECASE)
 # mean among 6,800 registers.
 SLACK_TOLERANCE_PS = {"ss": 0.005, "ff": 0.5}
 REFERENCE_DERATE = 1.05
+# The models are never more optimistic than block STA, and never more pessimistic than the
+# guard of 2 ps that the characterization adds to every arc plus the error of linear
+# interpolation between table points (under 1.5 ps).
+MODEL_BOUND_PS = 5.0
+# In a parent, a driver at a pin sees the pin's whole net capacitance in the late model and
+# only its near part in the early one, where flat timing has the net's resistance in between.
+# With the drivers that the integration notes ask for, the driver's delay across
+# that shielded capacitance adds at most 17 ps to a check, on its data pin and its clock pin
+# together (section Timing models).
+PARENT_BOUND_PS = 22.0
+# Model and STA figures are both written to 0.001 ps.
+PRINTED_PS = 0.002
+PARENT_RUNS = [("func", "ss"), ("func", "ff"), ("shift", "ss"), ("shift", "ff")]
 
 
 class Mismatch(Exception):
@@ -386,6 +401,197 @@ def check_gds(path, failures):
         failures.append(f"{path}: no GDS stream with a cell fcp")
 
 
+# Model tables
+def liberty_tables(path):
+    """{(pin, related pin, timing type): {table: (variables, axes, rows)}} of one model."""
+    templates, arcs, stack = {}, {}, []
+    pin = related = kind = table = template = None
+    for number, raw in enumerate(read(path).splitlines(), 1):
+        line = raw.strip()
+        opened = re.match(r'^(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{$', line)
+        if opened:
+            group, name = opened.groups()
+            if group == "lu_table_template":
+                template = templates.setdefault(name, ([], []))
+            elif group == "pin":
+                pin = name
+            elif group == "timing":
+                related, kind = "", None
+            elif stack and stack[-1] == "timing":
+                if name not in templates:
+                    raise Mismatch(f"{path}:{number}: table of unknown template {name}")
+                table = (group, templates[name])
+            stack.append(group)
+            continue
+        if line == "}":
+            if not stack:
+                raise Mismatch(f"{path}:{number}: unbalanced braces")
+            stack.pop()
+            continue
+        match = re.match(r'^(variable_\d|related_pin|timing_type)\s*:\s*"?([^";]*)"?;$', line)
+        if match and stack:
+            key, value = match.groups()
+            if key.startswith("variable") and stack[-1] == "lu_table_template":
+                template[0].append(value)
+            elif key == "related_pin":
+                related = value
+            elif key == "timing_type":
+                kind = value
+            continue
+        match = re.match(r'^(index_\d|values)\s*\((.*)\);$', line)
+        if match and stack:
+            try:
+                rows = [[float(value) for value in row.split(",")] for row in re.findall(r'"([^"]*)"', match.group(2))]
+            except ValueError:
+                raise Mismatch(f"{path}:{number}: unparsed table '{line}'")
+            if not rows:
+                raise Mismatch(f"{path}:{number}: empty table")
+            if stack[-1] == "lu_table_template":
+                template[1].append(rows[0])
+            elif match.group(1) == "values" and stack[-2:-1] == ["timing"]:
+                group, (variables, axes) = table
+                expected = [len(axes[0]), len(axes[1])] if len(axes) == 2 else [1, len(axes[0])]
+                if [len(rows), len(rows[0])] != expected or any(len(row) != len(rows[0]) for row in rows):
+                    raise Mismatch(f"{path}:{number}: {pin} {group} does not fit its template")
+                arcs.setdefault((pin, related, kind), {})[group] = (variables, axes, rows)
+    return arcs
+
+
+def segment(axis, value):
+    if len(axis) == 1:
+        return 0, 0.0
+    index = max(0, min(len(axis) - 2, sum(1 for point in axis[1:-1] if point <= value)))
+    return index, (value - axis[index]) / (axis[index + 1] - axis[index])
+
+
+def lookup(entry, point):
+    """The table's value at the point, interpolated and extrapolated as OpenSTA does."""
+    variables, axes, rows = entry
+    if len(variables) == 1:
+        index, ratio = segment(axes[0], point[variables[0]])
+        row = rows[0]
+        return row[index] if len(row) == 1 else row[index] + ratio * (row[index + 1] - row[index])
+    first, ratio_first = segment(axes[0], point[variables[0]])
+    second, ratio_second = segment(axes[1], point[variables[1]])
+    corner = lambda a, b: rows[first + a][second + b]
+    return ((1 - ratio_first) * (1 - ratio_second) * corner(0, 0) + (1 - ratio_first) * ratio_second * corner(0, 1)
+            + ratio_first * (1 - ratio_second) * corner(1, 0) + ratio_first * ratio_second * corner(1, 1))
+
+
+def reference_rows(path):
+    """Conditions {name: point} and rows (port, clock, arc, transition, condition, value)."""
+    conditions, rows = {}, []
+    for line in read(path).splitlines():
+        words = line.split()
+        if not words or line.startswith("#"):
+            continue
+        if words[0] == "condition" and len(words) == 8:
+            figures = dict(zip(words[2::2], map(float, words[3::2])))
+            conditions[words[1]] = {"constrained_pin_transition": figures["data_slew"],
+                                    "related_pin_transition": figures["clock_slew"],
+                                    "input_net_transition": figures["clock_slew"],
+                                    "total_output_net_capacitance": figures["load"]}
+        elif len(words) == 6 and words[2] in ("setup", "hold", "max", "min"):
+            rows.append((words[0], words[1], words[2], words[3], words[4], float(words[5])))
+        else:
+            raise Mismatch(f"{path}: unparsed line '{line}'")
+    if not conditions or not rows:
+        raise Mismatch(f"{path}: no conditions or no rows")
+    return conditions, rows
+
+
+# Model arcs against block STA
+# Setup and hold requirements and the latest output change must not lie below STA, the
+# earliest output change not above it, and none of them further off than the bound.
+ARC_TABLES = {"setup": ("setup_rising", "_constraint"), "hold": ("hold_rising", "_constraint"),
+              "max": ("rising_edge", ""), "min": ("rising_edge", "")}
+ARC_NAMES = {"setup": "setup", "hold": "hold", "max": "latest output", "min": "earliest output"}
+
+
+def check_arcs(handoff, mode, corner, failures, report):
+    name = LIBRARIES[(mode, corner)]
+    models = {side: liberty_tables(os.path.join(handoff, f"{name}{side}.lib")) for side in ("", "_early")}
+    conditions, rows = reference_rows(os.path.join(handoff, "work", f"arcs_{mode}_{corner}.txt"))
+    used, spread = set(), {}
+    for port, clock, arc, transition, condition, value in rows:
+        kind, suffix = ARC_TABLES[arc]
+        sides = {"max": [""], "min": ["_early"]}.get(arc, ["", "_early"])
+        for side in sides:
+            table = f"{transition}{suffix}" if suffix else f"cell_{transition}"
+            entry = models[side].get((port, clock, kind), {}).get(table)
+            if entry is None:
+                failures.append(f"{name}{side}.lib: no {kind} {table} arc from {clock} on {port}")
+                continue
+            used.add((side, port, clock, kind, table))
+            model = lookup(entry, conditions[condition])
+            margin = value - model if arc == "min" else model - value
+            low, high = spread.get(arc, (margin, margin))
+            spread[arc] = (min(low, margin), max(high, margin))
+            if margin < -PRINTED_PS:
+                failures.append(f"{name}{side}.lib: {port} {ARC_NAMES[arc]} {transition} from {clock} is "
+                                f"{-margin:.3f} ps optimistic against block STA at condition {condition}")
+            elif margin > MODEL_BOUND_PS:
+                failures.append(f"{name}{side}.lib: {port} {ARC_NAMES[arc]} {transition} from {clock} is "
+                                f"{margin:.3f} ps pessimistic against block STA at condition {condition}, "
+                                f"over the bound of {MODEL_BOUND_PS} ps")
+    for side, arcs in models.items():
+        for (port, clock, kind), tables in arcs.items():
+            if kind not in ("setup_rising", "hold_rising", "rising_edge"):
+                continue
+            for table in tables:
+                if table.endswith("_transition"):
+                    continue
+                if (side, port, clock, kind, table) not in used:
+                    failures.append(f"{name}{side}.lib: {kind} {table} from {clock} on {port} has no block STA beside it")
+    for arc in ("setup", "hold", "max", "min"):
+        if arc in spread:
+            report.append(f"{mode:6} {corner:6} {ARC_NAMES[arc]:16} {spread[arc][0]:+8.2f} {spread[arc][1]:+8.2f}")
+
+
+# Flat timing in the parent
+# Every slack at the parent's registers with the models must be no better than flat, and
+# no worse by more than the bound.
+def parent_slacks(path):
+    slacks = {}
+    lines = read(path).splitlines()
+    for line in lines[1:]:
+        words = line.split()
+        if len(words) != 4 or words[1] not in ("rise", "fall"):
+            raise Mismatch(f"{path}: unparsed line '{line}'")
+        for check, value in zip(("setup", "hold"), words[2:]):
+            slacks[(words[0], words[1], check)] = None if value == "INF" else float(value)
+    if not slacks:
+        raise Mismatch(f"{path}: no slacks")
+    return slacks
+
+
+def check_parent(handoff, mode, corner, failures, report):
+    model = parent_slacks(os.path.join(handoff, "work", f"parent_model_{mode}_{corner}.txt"))
+    flat = parent_slacks(os.path.join(handoff, "work", f"parent_flat_{mode}_{corner}.txt"))
+    if set(model) != set(flat):
+        failures.append(f"parent {mode} {corner}: the two runs time different registers")
+    spread = {}
+    for key in sorted(set(model) & set(flat)):
+        register, transition, check = key
+        if model[key] is None or flat[key] is None:
+            if model[key] != flat[key]:
+                failures.append(f"parent {mode} {corner}: {register} {transition} {check} is timed in one run only")
+            continue
+        difference = flat[key] - model[key]
+        group = ("inputs " if register.startswith("launch_") else "outputs ") + check
+        low, high = spread.get(group, (difference, difference))
+        spread[group] = (min(low, difference), max(high, difference))
+        if difference < -PRINTED_PS:
+            failures.append(f"parent {mode} {corner}: {register} {transition} {check} slack is {-difference:.3f} ps "
+                            f"better with the models than flat")
+        elif difference > PARENT_BOUND_PS:
+            failures.append(f"parent {mode} {corner}: {register} {transition} {check} slack is {difference:.3f} ps "
+                            f"worse with the models than flat, over the bound of {PARENT_BOUND_PS} ps")
+    for group in ("inputs setup", "inputs hold", "outputs setup", "outputs hold"):
+        if group in spread:
+            report.append(f"{mode:6} {corner:6} {group:16} {spread[group][0]:+8.2f} {spread[group][1]:+8.2f}")
+
+
 def run_checks(handoff, doc, frozen):
     failures, report = [], []
     try:
@@ -418,6 +624,7 @@ def run_checks(handoff, doc, frozen):
             failures.append(str(error))
 
     # Slacks of the project SDC and the hand-off SDC
+    report.append("Worst slacks (ps) of each SDC on the hand-off netlist and parasitics")
     report.append(f"{'mode':6} {'corner':6} {'setup project':>14} {'setup hand-off':>15} {'hold project':>13} {'hold hand-off':>14}")
     for mode in MODES:
         for corner in CORNERS:
@@ -448,6 +655,25 @@ def run_checks(handoff, doc, frozen):
             match = re.search(rf"^mean_arrival_{clock} (\S+)$", text, re.MULTILINE)
             arrivals.append(f"{match.group(1) if match else 'none'} ps at {corner}")
         report.append(f"mean {clock} arrival at the registers in func: {', '.join(arrivals)}")
+
+    # Models against block STA and against flat timing in the parent
+    report.append("")
+    report.append(f"Pessimism of the models against block STA at every port bit (ps, bound {MODEL_BOUND_PS})")
+    report.append(f"{'mode':6} {'corner':6} {'arc':16} {'least':>8} {'most':>8}")
+    for mode in MODES:
+        for corner in CORNERS:
+            try:
+                check_arcs(handoff, mode, corner, failures, report)
+            except Mismatch as error:
+                failures.append(str(error))
+    report.append("")
+    report.append(f"Slack at the test parent's registers, flat less with the models (ps, bound {PARENT_BOUND_PS})")
+    report.append(f"{'mode':6} {'corner':6} {'paths':16} {'least':>8} {'most':>8}")
+    for mode, corner in PARENT_RUNS:
+        try:
+            check_parent(handoff, mode, corner, failures, report)
+        except Mismatch as error:
+            failures.append(str(error))
     return failures, report
 
 
@@ -487,6 +713,79 @@ def swap_rects(first, second):
     return change
 
 
+def arc_margins(handoff, library, port, arc, transition):
+    """Model less STA (STA less model for the earliest output) of one arc at each condition."""
+    mode, corner = next(key for key, name in LIBRARIES.items() if library.startswith(name + ".")
+                        or library.startswith(name + "_early."))
+    conditions, rows = reference_rows(os.path.join(handoff, "work", f"arcs_{mode}_{corner}.txt"))
+    arcs = liberty_tables(os.path.join(handoff, library))
+    kind, suffix = ARC_TABLES[arc]
+    table = f"{transition}{suffix}" if suffix else f"cell_{transition}"
+    margins = []
+    for row_port, clock, row_arc, row_transition, condition, value in rows:
+        if (row_port, row_arc, row_transition) == (port, arc, transition):
+            model = lookup(arcs[(port, clock, kind)][table], conditions[condition])
+            margins.append(value - model if arc == "min" else model - value)
+    if not margins:
+        raise Mismatch(f"selftest: no block STA of {port} {arc} {transition}")
+    return margins
+
+
+def shift_table(text, port, arc, transition, offset):
+    kind, suffix = ARC_TABLES[arc]
+    table = f"{transition}{suffix}" if suffix else f"cell_{transition}"
+    start = text.find(f'pin("{port}") {{')
+    end = text.find('pin("', start + 1)
+    match = re.search(rf"timing_type : {kind};\n(?:.*\n)*?\s*{table}\(\w+\) \{{\n\s*values\((.*)\);",
+                      text[start:end if end > 0 else len(text)])
+    if start < 0 or not match:
+        raise Mismatch(f"selftest: no {kind} {table} on {port}")
+    values = re.sub(r"-?\d+\.\d+", lambda number: f"{float(number.group()) + offset:.3f}", match.group(1))
+    return text[:start + match.start(1)] + values + text[start + match.end(1):]
+
+
+def model_arc(handoff, library, port, arc, transition, excess, optimistic):
+    """Moves one arc so that it is optimistic, or over the bound, by the excess at one condition."""
+    def change(text):
+        margins = arc_margins(handoff, library, port, arc, transition)
+        shift = -(min(margins) + excess) if optimistic else MODEL_BOUND_PS - max(margins) + excess
+        return shift_table(text, port, arc, transition, -shift if arc == "min" else shift)
+    return change
+
+
+def parent_slack(handoff, mode, corner, excess):
+    """Makes one setup slack with the models worse than flat by the bound and the excess."""
+    def change(text):
+        flat = parent_slacks(os.path.join(handoff, "work", f"parent_flat_{mode}_{corner}.txt"))
+        lines = text.splitlines()
+        register, transition, _, hold = lines[1].split()
+        lines[1] = f"{register} {transition} {flat[(register, transition, 'setup')] - PARENT_BOUND_PS - excess:.3f} {hold}"
+        return "\n".join(lines) + "\n"
+    return change
+
+
+def replaced_by(path):
+    return lambda text: read(path)
+
+
+def break_model(handoff, folder):
+    """A copy of fcp_ss.lib and fcp_ss_early.lib whose earliest output arc at the register with
+    the least hold margin in the parent comes 1 ps later than flat timing allows."""
+    model = parent_slacks(os.path.join(handoff, "work", "parent_model_func_ss.txt"))
+    flat = parent_slacks(os.path.join(handoff, "work", "parent_flat_func_ss.txt"))
+    margins = [(flat[key] - model[key], key) for key in model
+               if key[0].startswith("capture_") and key[2] == "hold" and model[key] is not None]
+    margin, (register, transition, _) = min(margins)
+    early = read(os.path.join(handoff, "fcp_ss_early.lib"))
+    ports = {f"capture_{name.replace('[', '_').replace(']', '')}": name
+             for name in re.findall(r'pin\("([^"]+)"\)', early)}
+    os.makedirs(folder, exist_ok=True)
+    shutil.copyfile(os.path.join(handoff, "fcp_ss.lib"), os.path.join(folder, "fcp_ss.lib"))
+    with open(os.path.join(folder, "fcp_ss_early.lib"), "w", encoding="utf-8") as handle:
+        handle.write(shift_table(early, ports[register], "min", transition, margin + 1.0))
+    print(f"views: earliest {transition} of {ports[register]} moved {margin + 1.0:.3f} ps later in {folder}")
+
+
 def selftest(handoff, doc, frozen, scratch):
     cases = [
         ("lef_order", "fcp.lef", swap_rects("s_axis_tdata[0]", "s_axis_tdata[1]"), r"s_axis_tdata\[0\] is \(edge, place"),
@@ -513,6 +812,15 @@ def selftest(handoff, doc, frozen, scratch):
         ("sdc_warning", "work/sta_handoff_shift_ss.txt", regex(r"^warnings 0", "warnings 2"), "2 warnings"),
         ("doc_layer", "DOC", regex(r"(``ring_in_data``\n(?:\s*- .*\n){3}\s*-) M5", r"\1 M4"), "pin table row"),
         ("missing_model", "fcp_ff.lib", None, "cannot read"),
+        ("arc_optimistic", "fcp_ss.lib", model_arc(handoff, "fcp_ss.lib", "s_axis_tdata[0]", "setup", "rise", 1.0, True),
+         r"s_axis_tdata\[0\] setup rise from clk is (0\.99\d|1\.00\d) ps optimistic"),
+        ("arc_pessimistic", "fcp_ff_early.lib",
+         model_arc(handoff, "fcp_ff_early.lib", "m_axis_tdata[3]", "min", "fall", 1.0, False),
+         r"m_axis_tdata\[3\] earliest output fall from clk is [\d.]+ ps pessimistic"),
+        ("parent_optimistic", "work/parent_model_func_ss.txt",
+         replaced_by(os.path.join(handoff, "work", "parent_broken_func_ss.txt")), "better with the models than flat"),
+        ("parent_pessimistic", "work/parent_model_func_ff.txt", parent_slack(handoff, "func", "ff", 1.0),
+         "worse with the models than flat, over the bound"),
     ]
     if os.path.exists(scratch):
         shutil.rmtree(scratch)
@@ -575,12 +883,19 @@ def main():
     parser.add_argument("--doc", default="doc/integration.rst")
     parser.add_argument("--frozen", default="flow/settings.tcl")
     parser.add_argument("--selftest", action="store_true")
+    parser.add_argument("--break-model", metavar="FOLDER", help="write the broken model copy of the parent's negative case")
     parser.add_argument("--scratch", default="build/handoff/work/selftest")
     arguments = parser.parse_args()
+    if arguments.break_model:
+        try:
+            break_model(arguments.handoff, arguments.break_model)
+        except (Mismatch, KeyError, ValueError) as error:
+            print(f"views: no broken model ({error})")
+            return 1
+        return 0
     if arguments.selftest:
         return selftest(arguments.handoff, arguments.doc, arguments.frozen, arguments.scratch)
     failures, report = run_checks(arguments.handoff, arguments.doc, arguments.frozen)
-    print("Worst slacks (ps) of each SDC on the hand-off netlist and parasitics")
     for line in report:
         print(line)
     for failure in failures:
@@ -588,7 +903,8 @@ def main():
     if failures:
         print(f"VIEWS FAIL: {len(failures)} mismatches")
         return 1
-    print(f"VIEWS PASS: pin table, LEF, {len(MODELS)} models, 2 netlists, 2 SDCs and GDS agree")
+    print(f"VIEWS PASS: pin table, LEF, {len(MODELS)} models, 2 netlists, 2 SDCs and GDS agree; the models lie "
+          f"within {MODEL_BOUND_PS} ps of block STA and {PARENT_BOUND_PS} ps of flat timing, never optimistic")
     return 0
 
 

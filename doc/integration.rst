@@ -35,17 +35,19 @@ copy of another run's final files, give its folder as ``HANDOFF_SOURCE``.
    * - ``fcp_pg.v``
      - netlist for LVS, every cell with its VDD and VSS pins, fill, decap and tap cells included
    * - ``fcp_ss.lib``, ``fcp_ff.lib``
-     - timing models of mode ``func`` at SS and FF
+     - timing models of mode ``func`` at SS and FF, latest arcs
+   * - ``fcp_ss_early.lib``, ``fcp_ff_early.lib``
+     - timing models of mode ``func`` at SS and FF, earliest arcs
    * - ``fcp_shift_ss.lib``, ``fcp_shift_ff.lib``
-     - timing models of mode ``shift`` at SS and FF
+     - timing models of mode ``shift`` at SS and FF, latest arcs
+   * - ``fcp_shift_ss_early.lib``, ``fcp_shift_ff_early.lib``
+     - timing models of mode ``shift`` at SS and FF, earliest arcs
    * - ``fcp_ss.spef``, ``fcp_ff.spef``
      - parasitics of the final layout
    * - ``fcp_func.sdc``, ``fcp_shift.sdc``
      - the block's constraints of each mode, standing alone (ps, fF)
-   * - ``arcs.txt``
-     - model arcs of a few ports beside block-level STA
    * - ``views.txt``
-     - result of the view check, with the worst slacks of both SDCs
+     - result of the view check: the worst slacks of both SDCs, and how far the models lie from block STA and from flat timing in a test parent
 
 The LEF and the two functional models are also committed in ``views/`` as
 reference copies. The sign-off run compares them with the ones just built, so
@@ -60,11 +62,8 @@ puts one obstruction over the whole block on every layer. On M9 that
 obstruction would cover the supply pins, so the hand-off script cuts it down to
 the gaps between the supply straps. The netlists are written by
 ``write_verilog``, and their port lists are put in the order of the pin table
-below. The models are written by ``write_timing_model``, one session for each
-corner with only that corner's libraries loaded, from the hand-off SDC without
-its driving cells and loads. The tool would count the driving cell's delay
-into every arc and the SDC's 10 fF into every output arc. It also writes the
-supply ports as signal inputs, which the script turns into supply pins.
+below. The timing models are characterized from block STA, as the section
+Timing models below describes.
 
 The hand-off SDC is the project's SDC with every helper call, variable and
 loop resolved, its comments kept and the clocks propagated. Read alone in a
@@ -102,7 +101,7 @@ south end of the east edge.
 The table is written from the final database by ``flow/handoff_abstract.tcl``
 (``build/handoff/pins.tsv``). ``checks/views.py`` holds it against that file,
 the LEF pins (edge, place, layer, direction), the Liberty pins and buses of all
-four models, and the port order of both netlists, and fails on any difference.
+eight models, and the port order of both netlists, and fails on any difference.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -357,17 +356,102 @@ The ``shift`` models are therefore written with the gates' ``SE`` pins held at
 OpenSTA run of ``fcp_shift.sdc`` has the same gap and times only the ungated
 registers.
 
-The models are nominal. ``write_timing_model`` writes every arc without the
-5% on-chip variation and without clock uncertainty, which the block's own
-sign-off includes. ``arcs.txt`` sets the arcs of a few ports beside STA on the
-same database. The input arcs equal STA without derates, and the outputs agree
-within 2 ps. With the 5% derate, the setup and hold requirements at the inputs
-and the latest output change move by the margins in the table of run figures,
-so the parent must add those margins to its own uncertainty on the block's
-ports. The margins come from the ports in ``arcs.txt`` only. An output has one
-clock-to-output arc in the models, the latest one. The earliest output change
-comes sooner by the earliest-output margin in that table, and hold checks on
-paths from ``m_axis_*`` and ``ring_out_*`` need it on top.
+Timing models
+=============
+
+Each mode and corner has a pair of models. The late model (``fcp_ss.lib``)
+holds the latest change of every output bit after its clock edge, and the early
+model (``fcp_ss_early.lib``) the earliest one. Both hold the setup and the hold
+requirement of every input bit. Every arc carries the block's own on-chip
+variation as its sign-off applies it, 5% early and late on cells and nets and
+10% on the SRAMs, and none carries clock uncertainty. The parent adds its own
+uncertainty on the block's pins as on any other register. The clock pins carry
+the earliest and the latest clock arrival at the block's registers and SRAMs,
+with the same derates, as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+The reset pins have a setup arc only, which holds the block's own bound of
+889 ps from the pin to the synchronizer, without clock latency.
+
+The models are loaded in pairs, the late model for setup and the early model
+for hold. In OpenSTA and OpenROAD, with the kit's libraries of the same corner
+already read:
+
+::
+
+    read_liberty -max fcp_ss.lib
+    read_liberty -min fcp_ss_early.lib
+    set_timing_derate -early 1.0 -cell_delay [get_cells u_fcp]
+    set_timing_derate -late 1.0 -cell_delay [get_cells u_fcp]
+
+The two derate lines keep the parent's own derates off the block's instance
+(here ``u_fcp``), since the models carry the block's variation already. With
+scenes, the pair goes into ``define_scene`` as ``-liberty_max`` and
+``-liberty_min``. A session that loads only the late model times hold paths
+from the outputs with the latest arcs, which can hide hold misses, and one
+that loads both corners at once mixes them. Time one corner a session, as
+sign-off does.
+
+The models are characterized from block STA of the final database, one session
+for each mode and corner with only that corner's libraries loaded. Each input
+is launched at its clock's edge at the pin, and each output delay is taken
+from that edge. The arcs are tables against the slew at the clock pin (5 to
+160 ps), the slew at the input pin (2.5 to 320 ps) and the load on the output
+pin (0.5 to 64 fF), and OpenSTA extrapolates beyond them. The clock slew acts
+only on the clock trees, and the input slew and output load only on the port
+nets, so their effects add. Each is swept with the other at one point, and the
+tables hold the sums (they differ from a full sweep by 0.002 ps at most).
+Every arc is then moved 2 ps to the pessimistic side, which covers the error
+of linear interpolation between the table points.
+
+Several pins have long nets inside the block, whose resistance shields part of
+their capacitance from a driver in the parent. A Liberty pin has one
+capacitance, so the late model gives each input pin the whole capacitance of
+its net and the early model only the part ahead of the net's resistance (the
+near capacitance of its pi model). A driver's delay then comes out late enough
+for setup and early enough for hold, whatever the driver, but the gap grows
+with the shielded capacitance and with a weaker driver. The parent must drive
+the four pins below with a ``BUFx12f_ASAP7_75t_L`` or a stronger cell at the
+pin, and every other input with at least a ``BUFx2_ASAP7_75t_L``, the
+sign-off's driving cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin (SS)
+     - whole net (fF, late model)
+     - near part (fF, early model)
+   * - ``clk``
+     - 20.6
+     - 4.0
+   * - ``s_axis_tvalid``
+     - 18.0
+     - 2.6
+   * - ``ring_clk``
+     - 9.4
+     - 1.0
+   * - ``ring_in_valid``
+     - 6.4
+     - 1.9
+
+On every other input at most 2.3 fF lies behind the net's resistance.
+
+The models are never more optimistic than block STA or flat timing. Against
+block STA on the same database they are at most 5 ps pessimistic, the guard
+and the interpolation error. In a parent that drives the pins as above, the
+pin capacitances add to a check the driver's delay across the shielded
+capacitance of its data pin and of its clock pin. By the kit's tables that is
+at most 17 ps at SS, since a ``BUFx12f_ASAP7_75t_L`` takes 0.48 to 0.55 ps/fF
+between 5.8 and 23 fF and ``clk`` and ``s_axis_tvalid`` shield 16.6 and
+15.4 fF. The slew that the driver gives the pin moves the arcs much less. A
+slack with the models therefore lies at most 22 ps below flat timing. The worst
+check of the test parent lies 14.4 ps below it, and nine checks in ten lie 5
+to 9 ps below it at SS and 3.5 to 5.6 ps at FF (table of run figures).
+The hand-off check (``checks/views.py``) holds both bounds. It sets
+every arc of every port bit in all eight models beside block STA at two
+points between the table points, and it times a test parent
+(``tests/cases/handoff_parent.v``, with a register at every signal pin of the
+block and the drivers above) once with the models and once flat with
+``fcp.v`` and the SPEF, in both modes at both corners. Flat timing of the
+block in a parent remains the sign-off of its boundary paths.
 
 Scan
 ====
@@ -463,11 +547,11 @@ What was not checked
   the power and drop figures are estimates.
 - Sign-off ran DRC on 92 of the die's 459 windows, as the sign-off command
   draws them. The other windows were not checked.
-- The models are nominal and carry one clock-to-output arc for each output
-  (see Port budgets). No flat timing of the block in a parent has been run.
-- The ``shift`` models were not compared with STA, and the hand-off SDC of
-  ``shift`` was compared only on the registers that OpenSTA clocks in that
-  mode.
+- The models were timed in one test parent only, with the drivers of the
+  section Timing models. A weaker driver at one of the four long pins is not
+  covered by the 22 ps bound.
+- The hand-off SDC of ``shift`` was compared only on the registers that
+  OpenSTA clocks in that mode.
 - ``fcp_pg.v`` was not run through LVS against ``fcp.gds``. The sign-off LVS
   ran on the same database.
 - The SS and FF parasitics are one extraction, because the kit has one set of
@@ -478,8 +562,8 @@ Run figures
 ===========
 
 These figures are read from the final database of run r10 (``make handoff``
-on that run's final files, ``arcs.txt`` and ``views.txt``) and from the
-sign-off run of r10.
+on that run's final files, ``views.txt`` and the models) and from the sign-off
+run of r10.
 
 .. list-table::
    :header-rows: 1
@@ -487,36 +571,27 @@ sign-off run of r10.
    * - figure
      - SS
      - FF
-   * - ``clk`` tree, shortest to longest path (model, rise)
-     - 247.9 to 466.2 ps
-     - 161.3 to 302.4 ps
-   * - ``ring_clk`` tree, shortest to longest path (model, rise)
-     - 84.8 to 98.5 ps
-     - 55.0 to 63.7 ps
+   * - ``clk`` tree, earliest to latest arrival with derates (models, rise, 20 ps at the pin)
+     - 238.1 to 492.1 ps
+     - 154.4 to 318.7 ps
+   * - ``ring_clk`` tree, earliest to latest arrival with derates (models, rise, 20 ps at the pin)
+     - 85.0 to 108.3 ps
+     - 54.6 to 69.4 ps
    * - mean ``clk`` arrival at the registers (``views.txt``)
      - 398.6 ps
      - 240.0 ps
    * - mean ``ring_clk`` arrival at the registers (``views.txt``)
      - 123.0 ps
      - 71.3 ps
-   * - setup and hold margin, ``s_axis_*`` (``arcs.txt``)
-     - 22.7 ps
-     - 14.5 ps
-   * - setup and hold margin, ``ring_in_*`` (``arcs.txt``)
-     - 33.8 ps
-     - 18.3 ps
-   * - latest-output margin, ``m_axis_*`` (``arcs.txt``)
-     - 25.0 ps
-     - 14.6 ps
-   * - earliest-output margin, ``m_axis_*`` (``arcs.txt``)
-     - 52.8 ps
-     - 28.8 ps
-   * - latest-output margin, ``ring_out_*`` (``arcs.txt``)
-     - 16.9 ps
-     - 8.9 ps
-   * - earliest-output margin, ``ring_out_*`` (``arcs.txt``)
-     - 27.2 ps
-     - 13.8 ps
+   * - models less block STA, every arc of both modes (``views.txt``)
+     - +1.3 to +2.7 ps
+     - +1.7 to +2.3 ps
+   * - test parent, flat less with the models, inputs (``views.txt``)
+     - +4.5 to +14.4 ps
+     - +3.4 to +8.8 ps
+   * - test parent, flat less with the models, outputs (``views.txt``)
+     - +4.1 to +7.1 ps
+     - +3.1 to +4.5 ps
    * - worst setup slack of ``fcp_func.sdc`` (``views.txt``)
      - +20.07 ps
      - +296.81 ps

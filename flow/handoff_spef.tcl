@@ -23,4 +23,42 @@ foreach corner {ss ff} {
   puts -nonewline $handle $spef
   close $handle
 }
+
+# Port nets alone
+# OpenSTA times a load that is set after the parasitics wrongly until they are read again, so
+# the model characterization reads these nets again after every change of the output load.
+# Flat timing in the test parent joins them to the parent's nets. The name map keeps only
+# the names that these nets use.
+set start [string first "\n*D_NET " $spef]
+set nets ""
+set count 0
+while {$start >= 0} {
+  set next [string first "\n*D_NET " $spef [expr {$start + 1}]]
+  set net [string range $spef [expr {$start + 1}] [expr {$next < 0 ? "end" : $next}]]
+  if {[regexp {\n\*P \S+ [IO]\M} $net]} {
+    append nets $net
+    incr count
+  }
+  set start $next
+}
+set used {}
+foreach key [regexp -all -inline {\*\d+(?=[: \n])} $nets] {
+  dict set used $key 1
+}
+set header {}
+set section header
+foreach line [split [string range $spef 0 [string first "\n*D_NET " $spef]] "\n"] {
+  if {$line eq "*NAME_MAP"} {
+    set section map
+  } elseif {$line eq "*PORTS"} {
+    set section ports
+  }
+  if {$section ne "map" || $line eq "*NAME_MAP" || ([regexp {^(\*\d+) } $line -> key] && [dict exists $used $key])} {
+    lappend header $line
+  }
+}
+set handle [open $handoff/work/fcp_ports.spef w]
+puts -nonewline $handle "[join $header "\n"]\n$nets"
+close $handle
+puts "spef: $count port nets in work/fcp_ports.spef"
 file delete $handoff/work/fcp.spef
