@@ -21,6 +21,7 @@ colours = {
     "u_control": "#8c6d31",
     "other": "#d9d9d9",
     "pins": "#000000",
+    "spares": "#ff00ff",
 }
 
 layout = db.Layout()
@@ -28,6 +29,7 @@ layout.dbu = 0.001
 top = layout.create_cell("fcp")
 layers = {name: layout.layer(index, 0) for index, name in enumerate(colours)}
 outline = layout.layer(100, 0)
+clusters = {}
 
 with open(table_file) as table:
     for line in table:
@@ -44,11 +46,21 @@ with open(table_file) as table:
             continue
         name, master = fields[0], fields[1]
         x0, y0, x1, y1 = (int(value) for value in fields[2:6])
+        # Spare cells are drawn in one colour, and each cluster gets a frame 1 um outside its cells.
+        if name.startswith("spare_"):
+            cluster = name.split("_")[1]
+            box = db.Box(x0, y0, x1, y1)
+            clusters[cluster] = clusters[cluster] + box if cluster in clusters else box
+            top.shapes(layers["spares"]).insert(box)
+            continue
         if master.startswith("fakeram"):
             group = "macro"
         else:
             group = fields[6] if fields[6] in colours else "other"
         top.shapes(layers[group]).insert(db.Box(x0, y0, x1, y1))
+
+for box in clusters.values():
+    top.shapes(outline).insert(box.enlarged(1000, 1000))
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")

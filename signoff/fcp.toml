@@ -111,3 +111,11 @@ built = "build/handoff/fcp_ss.lib"
 [[rebuilt]]
 committed = "views/fcp_ff.lib"
 built = "build/handoff/fcp_ff.lib"
+
+[[rebuilt]]
+committed = "views/fcp_ss_early.lib"
+built = "build/handoff/fcp_ss_early.lib"
+
+[[rebuilt]]
+committed = "views/fcp_ff_early.lib"
+built = "build/handoff/fcp_ff_early.lib"

@@ -8,47 +8,70 @@ pixels, tracks the beam center, crops a window around it, bins it 2 x 2 and send
 arrive on a 16-bit register ring clocked at 200 MHz. Seven SRAM macros hold the
 mask map, four gain-code maps and the binning row.
 
-![final placement by unit](runs/r08_units.png)
+![final placement by unit, spare clusters framed](runs/r11_units.png)
 
-Final placement of run r08 by unit: frame checker dark blue, map slices cyan,
+Final placement of run r11 by unit: frame checker dark blue, map slices cyan,
 gain green, interpolation orange, centroid red, crop purple, bin brown, square
 root pink, output olive, register ring and register file ochre, cells of no
-unit light grey. The five map SRAMs (grey, outlined) stand along the north edge,
-the two bin SRAMs in the east part of the logic band. Black marks are pins:
-pixels enter on the west edge, bins leave on the east edge, and the clocks,
-resets, ring and scan ports are on the south edge. The routed metals are in
-`runs/r08_route.png`.
+unit light grey. The 66 clusters of spare cells are magenta, each in a black
+frame. The five map SRAMs (grey, outlined) stand along the north edge, the two
+bin SRAMs in the east part of the logic band. Black marks are pins: pixels
+enter on the west edge, bins leave on the east edge, and the clocks, resets,
+ring and scan ports are on the south edge.
 
 ## Status
 
-This is **release 1.0** of the block, commit 86ce410, and it is **signed off**:
-the release run r10 built that commit from a fresh clone with an empty build
-folder, `make signoff` ended in `SIGNOFF PASS fcp: 30 passed` with the own
-scripts passing, `signoff run signoff/fcp.toml --release` passed its release
-bars, and `make handoff` built every view (record `runs/r10_release.rst`).
-The RTL is frozen (see the specification, section Pipeline and latency, for
-the exact latencies, and section Physical plan for the outline).
+This is **release 1.1** of the block. The figures below are those of run r11
+(flow inputs of commit 62e8479, records `runs/r11_clock_tree.rst`), whose
+sign-off run passed every check but the comparison with the reference views,
+which this commit renews. The release run builds this commit from a fresh
+clone. Two clock-tree targets and the setup margin before the Vt stage stay
+open (see Open items). The RTL is frozen (see the specification, section
+Pipeline and latency, for the exact latencies, and section Physical plan for
+the outline), apart from the read-back address register of this release.
 
-| target | specification | measured (r10, commit 86ce410) | state |
+| target | specification | measured (r11) | state |
 |---|---|---|---|
-| compute clock | 889 ps at SS, 5% OCV, 27 ps uncertainty | setup +20.1 ps at SS, +216.3 ps at TT | met |
+| compute clock | 889 ps at SS, 5% OCV, 27 ps uncertainty | setup +20.5 ps at SS | met |
 | hold, every corner and mode | not negative | +4.9 ps (FF) | met |
+| setup before the Vt stage | every path group +10 ps at SS | -6.1 ps (`u_map.tag_s1` to `u_map.out_codes`), read-back legs +135.3 ps and more | missed |
 | frame interval, sustained workload | at most 8,224 cycles | 8,224 | met |
 | pixel latency | exactly 25 cycles, the longest bin (frozen) | 25; 24 for a bin, 25 for the earlier bins of a split beat | met |
 | tracked origin after a frame's last beat | at most 30 cycles | exactly 23, RTL assertion in every bench run | met |
+| read-back response | as the interface states | header after `ring_clk` edge k+6 (k+7 in silicon) | met (bench) |
 | die area | 43,397 to 43,398 um2 (frozen outline) | 43,397.5 um2 | met |
-| placed cells | about 65,000 (corrected plan; 50,000 in the first plan) | 68,843 with the clock tree and hold buffers, plus taps | met |
-| power, SS, sustained workload | (estimate; 4 mW assumed per map SRAM, 1 mW per bin SRAM) | 29.3 mW, of it 24.3 mW in the SRAMs | estimate |
-| SLVT share | at most 28% of cells | 6.56% (own check) | met |
-| flop fanout after routing | at most 24 | 19 (own check) | met |
-| clock-pin slew at the typical corner | at most 60 ps | 58.1 ps | met |
-| static IR drop | at most 3% per rail | 1.02% | met |
+| placed cells | about 65,000 (corrected plan; 50,000 in the first plan) | 63,727 synthesized, 1,056 spares | met |
+| spare cells | every register within 24 um of a cluster | 66 clusters, farthest register 22.1 um | met |
+| register latency spread | at most 60 ps at SS | 66.5 ps (151.0 in release 1.0) | missed |
+| SRAM clock lead on its feeding registers | ahead at SS and FF, at most 40 ps at SS | 25.1 to 50.3 ps at SS, 8.1 to 24.8 ps at FF | missed (one SRAM) |
+| clock-pin slew at the typical corner | at most 54 ps (limit 60 ps) | 44.0 ps | met |
+| hold buffers | falling with the spread | 2,118 (2,746 in release 1.0) | met |
+| power, SS, sustained workload | (estimate; 4 mW assumed per map SRAM, 1 mW per bin SRAM) | 29.5 mW | estimate |
+| SLVT share | at most 28% of cells | own check, in the release run | not yet read |
+| flop fanout after routing | at most 24 | own check, in the release run | not yet read |
+| static IR drop | at most 3% per rail | sign-off ir check | met |
 | routing, DRC, LVS | clean | no router marker, no judged DRC marker, LVS clean | met |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% (two arms excluded with reasons); 28 of 30 and 19 of 20 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars passed | met |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% (two arms excluded with reasons); mutant bars passed | met |
+| timing models | never optimistic, within a stated bound | within 5 ps of block STA, within 22 ps of flat timing in a test parent | met |
 
-The table of runs is `runs/runs.rst`. Run r08 (`runs/r08_closure.rst`) gives
-the read-back paths, the clock tree reading and the tests behind this release.
+The table of runs is `runs/runs.rst`.
+
+### Changes since release 1.0
+
+Release 1.0 is commit 86ce410 (run r10) and stays buildable from it.
+
+- The gain table registers the register file's address beside it, so every
+  response leaves one compute cycle later. The interface states the response
+  timing exactly, and the bench checks it at the pins.
+- Spare cells: 66 clusters of 16 tied cells over the core and beside the
+  register file and ring node, and an own check that counts them.
+- The clock tree stage gives the small groups' gates a tree of their own and
+  trims groups and leaves to the register mean (spread 151 to 66.5 ps, hold
+  buffers 2,746 to 2,118, clock-pin slew at TT 58.1 to 44.0 ps).
+- The hand-off models carry the block's own on-chip variation and an earliest
+  and a latest clock-to-output for every output, and a test parent holds them
+  to flat timing.
+- Test inputs of the project's own negative cases live in `tests/cases/`.
 
 Outline (frozen): die 260.928 x 166.32 um, core 256.608 x 162.0 um.
 
@@ -69,7 +92,8 @@ with every check and then the project's own scripts (`checks/own.sh`): flop
 fanout after routing, SLVT share, outline and utilization, the floorplan and
 chain check, the four-state reset run, the scan shift simulation of all 16
 chains on the final netlist, the clock-tree figures with the SRAM clock lead,
-the latency figures against the specification, and the negative case of each.
+the latency figures against the specification, the spare cells, and the
+negative case of each.
 An own miss passes only under its key in `signoff/pending`. The thread count
 is pinned by `NUM_THREADS` (8), at which a run repeats exactly: the release
 run's netlists equal those of run r08b. In the release run it took 1 hour 53 minutes at 8 threads,
@@ -92,12 +116,14 @@ cases).
 | layout, with fill | `fcp.gds` |
 | abstract | `fcp.lef` |
 | netlist for timing and simulation, and with supply pins for LVS | `fcp.v`, `fcp_pg.v` |
-| timing models of `func` at SS and FF, and of `shift` | `fcp_ss.lib`, `fcp_ff.lib`, `fcp_shift_ss.lib`, `fcp_shift_ff.lib` |
+| timing models of `func` at SS and FF, and of `shift`: latest arcs, and earliest arcs for hold | `fcp_ss.lib`, `fcp_ff.lib`, `fcp_shift_ss.lib`, `fcp_shift_ff.lib`; `fcp_ss_early.lib`, `fcp_ff_early.lib`, `fcp_shift_ss_early.lib`, `fcp_shift_ff_early.lib` |
 | parasitics at SS and FF | `fcp_ss.spef`, `fcp_ff.spef` |
 | constraints of each mode, standing alone | `fcp_func.sdc`, `fcp_shift.sdc` |
 
-The LEF and the two functional models are committed in `views/` as reference
-copies, and the sign-off run holds the ones just built to them. The
+`make handoff` also times a test parent with a register on every port bit,
+once with the models and once flat with the netlist and parasitics. The LEF
+and the four functional models are committed in `views/` as reference copies,
+and the sign-off run holds the ones just built to them. The
 integration notes (`doc/integration.rst`) give the pins, clocks, resets, port
 budgets, scan, power and routing rules for the chip team.
 
@@ -113,6 +139,7 @@ budgets, scan, power and routing rules for the chip team.
 | `checks/` | the project's own sign-off scripts and their negative cases |
 | `signoff/` | sign-off configuration and the locked limits |
 | `views/` | reference copies of the LEF and the functional Liberty models |
+| `tests/cases/` | the project's own test inputs: the broken inputs of the negative cases and the test parent of the hand-off models |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and run records |
 
@@ -125,10 +152,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 ## Open items
 
-- The register file's read-back of the gain table is still the block's worst path before the Vt swaps, met by only 3.4 ps at SS on the ECO's database of the release (-0.4 ps in r08): the address crosses about 100 um of the band and the table's 64-entry multiplexer in one cycle. The answer leg now has 390 ps to spare; registering the address beside the table is the next step (run r09, +23.6 ps on that leg).
-- The register latencies spread over 151 ps at SS (r08 and r10), all of it in the 64 gain-entry groups; the other groups lie within 30 ps. Two SRAM gates lead their feeding registers by up to 108 ps, past the 40 ps target.
-- Clock-pin slew at TT is 58.1 ps against the 60 ps limit (42.9 ps in r07), since the small gated groups are now driven straight from their gates.
+- The register latency spread is 66.5 ps at SS against 60 ps, and the clock of `u_map.u_gain_ram3` leads its feeding registers by 50.3 ps at SS against 40 ps (run r11, six attempts in `runs/r11_clock_tree.rst`). The small gates' tree ends about 12 ps behind the register mean because no earlier tap lies within reach, the spare flops' leaves stay up to 30 ps late, and a finer SRAM adjustment than one buffer step was not found. Listed under `clock_tree` in `signoff/pending`.
+- Setup before the Vt stage misses its +10 ps by 16 ps on the tile select of the map slices (`u_map.tag_s1[2]` to `u_map.out_codes[25]`, -6.1 ps), which fans out to all eight lanes; the ECO's full reroute took the margin its repair had left. The Vt stage (3 swaps) brings it to +20.5 ps, and sign-off reads +20.5 ps.
+- A new mutant survives, number 30 (`answer_gain` in `fcp_regs` inverted), beside 15 and 96; it has no sharper test yet, and why the ring test's read-backs miss it has not been found.
 - The SRAM macros have typical-only timing views, so their paths carry 10% derate and the power and drop figures are estimates.
 - DRC ran on the windows that the sign-off command draws; the others are not checked.
-- Three mutants survive (15, 21, 96); `runs/r08_closure.rst` gives for each why no test at the pins can catch it.
-- The hand-off models are nominal (no on-chip variation, one clock-to-output arc for each output) and `fcp_pg.v` has not been through LVS against `fcp.gds`; the integration notes list the margins the parent must add.
+- The hand-off models hold within 22 ps of flat timing only when the parent drives `clk`, `ring_clk`, `s_axis_tvalid` and `ring_in_valid` with a `BUFx12f` or stronger (integration notes, section Timing models). `fcp_pg.v` has not been through LVS against `fcp.gds`.
