@@ -214,6 +214,6 @@ attempt 6. A make of the hand-off views at 6 threads rebuilt the build
 folder's stages from synthesis to placement (the stage keys hash the thread
 count). It was stopped before scan stitching and the keys were written again
 at 8 threads, so the stages from scan stitching on, the final database and
-every figure here are of the 8-thread run, while the synthesized netlist that
-the sign-off run of r11 compared with is the 6-thread one. The release run
-r12 rebuilt everything at 8 threads.
+every figure here are of the 8-thread run. The 6-thread synthesis gave a
+netlist byte-identical to the one that the release run r12 synthesized at 8
+threads, whose stitched placement also equals r11's.

@@ -83,7 +83,8 @@ installed tools. It runs the sign-off command's function checks
 the flow from synthesis through scan stitching with the design, floorplan and
 negative checks (`make flow-ci`), `signoff run --early` on the stitched
 placement and the four-state reset run. On a clean clone with an empty HOME
-it took 11 minutes at 4 threads (commit 86ce410). `tb/run.sh` builds and runs
+it took 17.5 minutes at 4 threads (commit f4241ca, while the machine also ran
+the release build at 8 threads). `tb/run.sh` builds and runs
 the bench alone.
 
 `make signoff` builds everything from a clean checkout to GDS, builds the
@@ -154,7 +155,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 - The register latency spread is 66.5 ps at SS against 60 ps, and the clock of `u_map.u_gain_ram3` leads its feeding registers by 50.3 ps at SS against 40 ps (run r11, six attempts in `runs/r11_clock_tree.rst`). The small gates' tree ends about 12 ps behind the register mean because no earlier tap lies within reach, the spare flops' leaves stay up to 30 ps late, and a finer SRAM adjustment than one buffer step was not found. Listed under `clock_tree` in `signoff/pending`.
 - Setup before the Vt stage misses its +10 ps by 16 ps on the tile select of the map slices (`u_map.tag_s1[2]` to `u_map.out_codes[25]`, -6.1 ps), which fans out to all eight lanes; the ECO's full reroute took the margin its repair had left. The Vt stage (3 swaps) brings it to +20.5 ps, and sign-off reads +20.5 ps.
-- A new mutant survives, number 30 (`answer_gain` in `fcp_regs` inverted), beside 15 and 96; it has no sharper test yet, and why the ring test's read-backs miss it has not been found.
+- Three mutants survive: 15 and 96 (reasons in `runs/r08_closure.rst`) and, new with this netlist, 30. Mutant 30 inverts the output of `answer_gain` in `fcp_regs` including the register's own hold path, so the register flips every cycle after decode and shows the right value again at the edge where the answer is formed; no output changes. A proof on `fcp_regs` alone (Yosys and ABC's pdr, clock gates as pass-through) shows it equal to the RTL, and the sign-off command's own proof of it ran out of time. No test at the pins can catch it.
 - The SRAM macros have typical-only timing views, so their paths carry 10% derate and the power and drop figures are estimates.
 - DRC ran on the windows that the sign-off command draws; the others are not checked.
 - The hand-off models hold within 22 ps of flat timing only when the parent drives `clk`, `ring_clk`, `s_axis_tvalid` and `ring_in_valid` with a `BUFx12f` or stronger (integration notes, section Timing models). `fcp_pg.v` has not been through LVS against `fcp.gds`.
