@@ -12,7 +12,8 @@ markers in the rules that the sign-off judges). Run r09 is a trial of an RTL
 change in a scratch checkout, described in its record, and its figures are
 OpenROAD's own, before the Vt swaps. Run r10 is the release run of commit
 86ce410. Run r11 is the flow of release 1.1 in the working checkout, and its
-WNS before the Vt swaps was -6.1 ps (OpenROAD's extraction).
+WNS before the Vt swaps was -6.1 ps (OpenROAD's extraction). Run r12 is the
+release run of commit f4241ca, whose databases equal r11's.
 
 .. list-table::
    :header-rows: 1
@@ -139,6 +140,16 @@ WNS before the Vt swaps was -6.1 ps (OpenROAD's extraction).
      - 55.9%
    * - r11
      - release 1.1 flow, sign-off passes but for the reference views it renews
+     - +20.5
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 63,727 synthesized, 1,056 spares
+     - 9,073
+     - not read
+   * - r12
+     - release 1.1 from a fresh clone, SIGNOFF PASS
      - +20.5
      - 0
      - +4.9
