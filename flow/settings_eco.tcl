@@ -2,8 +2,11 @@
 
 source [file join [file dirname [info script]] settings_route.tcl]
 
-# Setup is repaired to 15 ps, so that every path group keeps 10 ps before the Vt stage.
-set eco_setup_margin_ps 15
+# Setup is repaired to 45 ps, so that every path group keeps 10 ps before the Vt stage. The
+# full reroute after the repair changes the routed wires of every net: it moved the worst path
+# (the tile select's repeater net in the map unit) by 34.6 ps in run r11, from +28.5 ps, which
+# the repair at 15 ps had left alone, to -6.1 ps.
+set eco_setup_margin_ps 45
 set eco_hold_margin_ps 5
 
 # The full reroute after the repair moves slews by a few picoseconds, and one pin whose driver
