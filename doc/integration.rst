@@ -69,9 +69,10 @@ The hand-off SDC is the project's SDC with every helper call, variable and
 loop resolved, its comments kept and the clocks propagated. Read alone in a
 fresh OpenSTA session on ``fcp.v`` and the SPEF, it gives the same worst slacks
 as the project SDC at SS. At FF a port path's slack can differ by a few
-picoseconds (2.3 ps in run r10), because the sign-off helper picks the register
-nearest the mean clock arrival anew in each session, and the hand-off SDC names
-the one picked at SS, which lies 2.1 ps off the mean at FF. The hand-off check
+picoseconds (2.3 ps in run r10, 1.25 ps in shift in run r13), because the
+sign-off helper picks the register nearest the mean clock arrival anew in each
+session, and the hand-off SDC names the one picked at SS, which lay 2.1 ps off
+the mean at FF in run r10. The hand-off check
 measures that offset and allows it. ``views.txt`` lists both sets of slacks.
 
 Outline and pins
@@ -460,8 +461,8 @@ Every flop except the first stage of a synchronizer is a scan flop, in 16
 chains, each inside one clock domain. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``. In mode ``shift``, ``scan_en`` is 1, which selects every scan
 input and opens every clock gate, and both clocks shift at 100 MHz (10 ns).
-The chain lengths below are those of run r10. The compute chains differ by at
-most one flop.
+The chain lengths below are those of run r13, whose scan stitching is that of
+run r11. The compute chains differ by at most one flop.
 
 .. list-table::
    :header-rows: 1
@@ -470,14 +471,14 @@ most one flop.
      - clock
      - length (flops)
      - pattern at ``scan_out``
-   * - 0 to 8
+   * - 0
+     - ``clk``
+     - 456
+     - true
+   * - 1 to 14
      - ``clk``
      - 455
      - inverted
-   * - 9 to 14
-     - ``clk``
-     - 454
-     - true
    * - 15
      - ``ring_clk``
      - 239
@@ -561,9 +562,9 @@ What was not checked
 Run figures
 ===========
 
-These figures are read from the final database of run r10 (``make handoff``
+These figures are read from the final database of run r13 (``make handoff``
 on that run's final files, ``views.txt`` and the models) and from the sign-off
-run of r10.
+run of r13.
 
 .. list-table::
    :header-rows: 1
@@ -572,35 +573,35 @@ run of r10.
      - SS
      - FF
    * - ``clk`` tree, earliest to latest arrival with derates (models, rise, 20 ps at the pin)
-     - 238.1 to 492.1 ps
-     - 154.4 to 318.7 ps
+     - 259.8 to 392.7 ps
+     - 167.4 to 248.9 ps
    * - ``ring_clk`` tree, earliest to latest arrival with derates (models, rise, 20 ps at the pin)
-     - 85.0 to 108.3 ps
-     - 54.6 to 69.4 ps
+     - 84.3 to 110.0 ps
+     - 53.4 to 71.9 ps
    * - mean ``clk`` arrival at the registers (``views.txt``)
-     - 398.6 ps
-     - 240.0 ps
+     - 371.0 ps
+     - 221.6 ps
    * - mean ``ring_clk`` arrival at the registers (``views.txt``)
-     - 123.0 ps
-     - 71.3 ps
+     - 128.3 ps
+     - 74.5 ps
    * - models less block STA, every arc of both modes (``views.txt``)
-     - +1.3 to +2.7 ps
-     - +1.7 to +2.3 ps
+     - +1.3 to +2.6 ps
+     - +1.6 to +2.4 ps
    * - test parent, flat less with the models, inputs (``views.txt``)
-     - +4.5 to +14.4 ps
-     - +3.4 to +8.8 ps
+     - +5.1 to +10.7 ps
+     - +3.4 to +6.2 ps
    * - test parent, flat less with the models, outputs (``views.txt``)
-     - +4.1 to +7.1 ps
-     - +3.1 to +4.5 ps
+     - +4.7 to +7.2 ps
+     - +3.5 to +4.4 ps
    * - worst setup slack of ``fcp_func.sdc`` (``views.txt``)
-     - +20.07 ps
-     - +296.81 ps
+     - +34.02 ps
+     - +297.32 ps
    * - worst hold slack of ``fcp_func.sdc`` (``views.txt``)
-     - +17.19 ps
-     - +4.86 ps
+     - +11.10 ps
+     - +4.54 ps
    * - block power (sign-off, SS)
-     - 29.3 mW
+     - 29.5 mW
      -
    * - static drop inside the block (sign-off)
-     - 1.02% of the supply
+     - 0.53% on VDD, 0.73% on VSS
      -

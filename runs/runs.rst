@@ -13,7 +13,9 @@ change in a scratch checkout, described in its record, and its figures are
 OpenROAD's own, before the Vt swaps. Run r10 is the release run of commit
 86ce410. Run r11 is the flow of release 1.1 in the working checkout, and its
 WNS before the Vt swaps was -6.1 ps (OpenROAD's extraction). Run r12 is the
-release run of commit f4241ca, whose databases equal r11's.
+release run of commit f4241ca, whose databases equal r11's. Run r13 is the
+flow of release 1.2 in the working checkout, from r11's routed database on,
+and its WNS before the Vt swaps was +34.0 ps (OpenROAD's extraction).
 
 .. list-table::
    :header-rows: 1
@@ -157,4 +159,14 @@ release run of commit f4241ca, whose databases equal r11's.
      - 0
      - 63,727 synthesized, 1,056 spares
      - 9,073
+     - not read
+   * - r13
+     - release 1.2 flow, SIGNOFF PASS with the views renewed and the record written
+     - +34.0
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 63,727 synthesized, 1,056 spares
+     - 9,076
      - not read

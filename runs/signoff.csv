@@ -1,16 +1,16 @@
 name,figure,value
 fcp,bench_frame_cycles,8224
 fcp,bench_latency_cycles,25
-fcp,cell_area_um2,9073.15
+fcp,cell_area_um2,9075.69
 fcp,core_area_um2,41570.5
 fcp,die_area_um2,43397.5
 fcp,excepted_endpoints,232
 fcp,exceptions,18
-fcp,hold_slack_ns,0.004924
+fcp,hold_slack_ns,0.004535
 fcp,max_delays_ns,0.889
 fcp,period_ns,0.889
-fcp,power_mw,29.5025
-fcp,setup_slack_ns,0.020475
+fcp,power_mw,29.5408
+fcp,setup_slack_ns,0.034022
 fcp,synth_cells,63727
 fcp,timed_endpoints,31518
-fcp,wire_length_um,514841
+fcp,wire_length_um,514826

@@ -8,9 +8,9 @@ pixels, tracks the beam center, crops a window around it, bins it 2 x 2 and send
 arrive on a 16-bit register ring clocked at 200 MHz. Seven SRAM macros hold the
 mask map, four gain-code maps and the binning row.
 
-![final placement by unit, spare clusters framed](runs/r11_units.png)
+![final placement by unit, spare clusters framed](runs/r13_units.png)
 
-Final placement of run r11 by unit: frame checker dark blue, map slices cyan,
+Final placement of run r13 by unit: frame checker dark blue, map slices cyan,
 gain green, interpolation orange, centroid red, crop purple, bin brown, square
 root pink, output olive, register ring and register file ochre, cells of no
 unit light grey. The 66 clusters of spare cells are magenta, each in a black
@@ -21,47 +21,59 @@ ring and scan ports are on the south edge.
 
 ## Status
 
-This is **release 1.1** of the block, commit f4241ca, and it is **signed off**:
-the release run r12 built that commit from a fresh clone with an empty build
-folder, `make signoff` ended in `SIGNOFF PASS fcp: 30 passed` with the own
-scripts passing (one open row, `clock_tree`, under its key in
-`signoff/pending`), `signoff run signoff/fcp.toml --release` passed its release
-bars, and `make handoff` built and checked every view (record
-`runs/r12_release.rst`). Its databases equal those of run r11
-(`runs/r11_clock_tree.rst`), which gives the clock-tree reading. Two
-clock-tree targets and the setup margin before the Vt stage stay open (see
-Open items). The RTL is frozen (see the specification, section Pipeline and
-latency, for the exact latencies, and section Physical plan for the outline),
-apart from the read-back address register of this release. Every figure below
-is of run r12 (commit f4241ca) unless it names r11, whose flow inputs are the
-same.
+This is **release 1.2** of the block. The figures below are those of run r13
+(flow inputs of commit 36645c7, record `runs/r13_eco_margin.rst`), whose
+sign-off run passed every check (`SIGNOFF PASS fcp: 29 passed`, the figures
+recorded into `runs/signoff.csv`) once the reference views that this commit
+renews were in place. The release run builds this commit from a fresh clone.
+Two clock-tree targets stay open (see Open items). The RTL is frozen (see the
+specification, section Pipeline and latency, for the exact latencies, and
+section Physical plan for the outline), apart from the read-back address
+register of release 1.1.
 
-| target | specification | measured (r12, commit f4241ca) | state |
+| target | specification | measured (r13) | state |
 |---|---|---|---|
-| compute clock | 889 ps at SS, 5% OCV, 27 ps uncertainty | setup +20.5 ps at SS | met |
-| hold, every corner and mode | not negative | +4.9 ps (FF) | met |
-| setup before the Vt stage | every path group +10 ps at SS | r11: -6.1 ps (`u_map.tag_s1` to `u_map.out_codes`), read-back legs +135.3 ps and more | missed |
+| compute clock | 889 ps at SS, 5% OCV, 27 ps uncertainty | setup +34.0 ps at SS | met |
+| hold, every corner and mode | not negative | +4.5 ps (FF) | met |
+| setup before the Vt stage | every path group +10 ps at SS | +34.0 ps (`u_centroid.sign_generate` to `u_centroid.tracked_x`), read-back legs +136.0 ps and more; the Vt stage swaps no cell | met |
 | frame interval, sustained workload | at most 8,224 cycles | 8,224 | met |
 | pixel latency | exactly 25 cycles, the longest bin (frozen) | 25; 24 for a bin, 25 for the earlier bins of a split beat | met |
 | tracked origin after a frame's last beat | at most 30 cycles | exactly 23, RTL assertion in every bench run | met |
 | read-back response | as the interface states | header after `ring_clk` edge k+6 (k+7 in silicon) | met (bench) |
 | die area | 43,397 to 43,398 um2 (frozen outline) | 43,397.5 um2 | met |
-| placed cells | about 65,000 (corrected plan; 50,000 in the first plan) | 69,172 standard cells with the tree, repair and 1,056 spares (63,727 synthesized), plus taps | met |
-| spare cells | every register within 24 um of a cluster | 66 clusters, farthest register 22.1 um | met |
-| register latency spread | at most 60 ps at SS | 66.5 ps (own check) (151.0 in release 1.0) | missed |
-| SRAM clock lead on its feeding registers | ahead at SS and FF, at most 40 ps at SS | 25.1 to 50.3 ps at SS, 8.1 to 24.8 ps at FF | missed (one SRAM) |
-| clock-pin slew at the typical corner | at most 54 ps (limit 60 ps) | 44.0 ps | met |
+| placed cells | about 65,000 (corrected plan; 50,000 in the first plan) | 69,174 standard cells with the tree, repair and 1,056 spares (63,727 synthesized), plus taps | met |
+| spare cells | every register within 24 um of a cluster | 66 clusters, farthest register 22.1 um (r11; placement unchanged) | met |
+| register latency spread | at most 60 ps at SS | 68.0 ps (own check) (151.0 in release 1.0) | missed |
+| SRAM clock lead on its feeding registers | ahead at SS and FF, at most 40 ps at SS | 25.7 to 49.9 ps at SS, 9.0 to 24.6 ps at FF | missed (one SRAM) |
+| clock-pin slew at the typical corner | at most 54 ps (limit 60 ps) | 44.1 ps | met |
 | hold buffers | falling with the spread | 2,118 (2,746 in release 1.0) | met |
 | power, SS, sustained workload | (estimate; 4 mW assumed per map SRAM, 1 mW per bin SRAM) | 29.5 mW | estimate |
-| SLVT share | at most 28% of cells | 6.60% (own check) | met |
+| SLVT share | at most 28% of cells | 6.97% (own check) | met |
 | flop fanout after routing | at most 24 | 19 (own check) | met |
 | static IR drop | at most 3% per rail | 0.53% on VDD, 0.73% on VSS | met |
 | routing, DRC, LVS | clean | no router marker, no judged DRC marker, LVS clean | met |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% (two arms excluded with reasons); 28 of 30 and 19 of 20 | met |
 | timing models | never optimistic, within a stated bound | 1.3 to 2.6 ps over block STA (bound 5 ps), 3.4 to 10.7 ps under flat timing in a test parent (bound 22 ps) | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars passed | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks and the record written | met |
 
 The table of runs is `runs/runs.rst`.
+
+### Changes since release 1.1
+
+Release 1.1 is commit f4241ca (run r12) and stays buildable from it.
+
+- The ECO repairs setup to 45 ps in place of 15 ps, since its full reroute
+  moved the worst path by 34.6 ps in run r11. Every path group now keeps
+  +34.0 ps at SS before the Vt stage (r11: -6.1 ps), the Vt stage swaps no
+  cell, and sign-off setup rises from +20.5 to +34.0 ps. The ECO resizes 389
+  cells (310 of them to a faster Vt): the SLVT share rises from 6.60% to
+  6.97%, the power by 0.04 mW, and hold at FF falls from +4.9 to +4.5 ps.
+  Synthesis, placement, the clock tree and the first routing are those of
+  release 1.1.
+- The reference views and `runs/signoff.csv` are renewed, and the
+  integration notes' scan chain table and run figures, which release 1.1 left
+  at release 1.0's, now give run r13's (chain 0 holds 456 flops and shifts its
+  pattern out true).
 
 ### Changes since release 1.0
 
@@ -161,8 +173,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 ## Open items
 
-- The register latency spread is 66.5 ps at SS against 60 ps, and the clock of `u_map.u_gain_ram3` leads its feeding registers by 50.3 ps at SS against 40 ps (run r11, six attempts in `runs/r11_clock_tree.rst`). The small gates' tree ends about 12 ps behind the register mean because no earlier tap lies within reach, the spare flops' leaves stay up to 30 ps late, and a finer SRAM adjustment than one buffer step was not found. Listed under `clock_tree` in `signoff/pending`.
-- Setup before the Vt stage misses its +10 ps by 16 ps on the tile select of the map slices (`u_map.tag_s1[2]` to `u_map.out_codes[25]`, -6.1 ps), which fans out to all eight lanes; the ECO's full reroute took the margin its repair had left. The Vt stage (3 swaps) brings it to +20.5 ps, and sign-off reads +20.5 ps.
+- The register latency spread is 68.0 ps at SS against 60 ps, and the clock of `u_map.u_gain_ram3` leads its feeding registers by 49.9 ps at SS against 40 ps (run r13, with the clock tree of run r11 after six attempts in `runs/r11_clock_tree.rst`). The tree is balanced on the placement estimate at the clock tree stage (57.8 ps there), and on the routed extraction the pipeline registers come about 31 ps earlier than that estimate while the gain-table entries on the small gates' tree come 2 ps later, so groups balanced at the stage drift about 35 ps apart (`runs/r13_eco_margin.rst`). A balancing on parasitics nearer the routed wires was not tried. Listed under `clock_tree` in `signoff/pending`.
 - Three mutants survive in the release run, 15, 21 and 96, as in release 1.0 (reasons in `runs/r08_closure.rst`). In run r11 a fourth survived, 30, which inverts the output of `answer_gain` in `fcp_regs` together with the register's own hold path: the register then flips every cycle after decode and shows the right value again at the edge where the answer is formed, so no output changes. The sign-off command's proof of it ran out of time in r11, and a proof on `fcp_regs` alone (Yosys and ABC's pdr, clock gates as pass-through) shows it equal to the RTL. No test at the pins can catch it.
 - The SRAM macros have typical-only timing views, so their paths carry 10% derate and the power and drop figures are estimates.
 - DRC ran on the windows that the sign-off command draws; the others are not checked.
