@@ -198,6 +198,26 @@ global routes' parasitics, or on an estimate whose clock wire resistance and
 capacitance are fitted per tree level to an extraction. It was not tried in
 this run, which kept the clock tree of r11.
 
+Two readings after the release build of r13's flow narrow that down (scratch
+sessions on the same databases, nothing written back):
+
+- Global-route parasitics do not foresee the drift. On the clock tree stage's
+  database after a global route with the flow's settings, the latencies at SS
+  on the global routes' parasitics are 9 to 10 ps later than the estimate for
+  the pipeline registers and 17.8 ps later for the gain-table entries, a
+  difference of about 9 ps between them where the routed extraction shows
+  about 33 ps. A balancing at global route would thus undo only a quarter of
+  it.
+- A correction on the routed database would reach the spread target. On r13's
+  ECO database with the routed extraction, one ``BUFx12f`` put in front of
+  the clock pin of ``u_pipeline_gate.u_icg`` (the gate of 4,389 registers,
+  its own wires unextracted) takes the register spread at SS from 68.0 to
+  56.3 ps (least 348.5 to 360.2 ps, greatest 416.5 ps unchanged), and a
+  second one to 52.8 ps. The map SRAMs stay where they are, so their feeding
+  registers move away from them: ``u_map.u_gain_ram3``'s lead would grow by
+  up to the same 12 ps unless its gate is delayed as well. Such a step needs
+  its own hold repair and reroute in the ECO stage, and was not built.
+
 Not checked here
 ================
 

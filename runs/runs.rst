@@ -15,7 +15,8 @@ OpenROAD's own, before the Vt swaps. Run r10 is the release run of commit
 WNS before the Vt swaps was -6.1 ps (OpenROAD's extraction). Run r12 is the
 release run of commit f4241ca, whose databases equal r11's. Run r13 is the
 flow of release 1.2 in the working checkout, from r11's routed database on,
-and its WNS before the Vt swaps was +34.0 ps (OpenROAD's extraction).
+and its WNS before the Vt swaps was +34.0 ps (OpenROAD's extraction). Run r14
+is the release run of commit 686e29b, whose databases equal r13's.
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +163,16 @@ and its WNS before the Vt swaps was +34.0 ps (OpenROAD's extraction).
      - not read
    * - r13
      - release 1.2 flow, SIGNOFF PASS with the views renewed and the record written
+     - +34.0
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 63,727 synthesized, 1,056 spares
+     - 9,076
+     - not read
+   * - r14
+     - release 1.2 from a fresh clone, SIGNOFF PASS
      - +34.0
      - 0
      - +4.5

@@ -21,21 +21,26 @@ ring and scan ports are on the south edge.
 
 ## Status
 
-This is **release 1.2** of the block. The figures below are those of run r13
-(flow inputs of commit 36645c7, record `runs/r13_eco_margin.rst`), whose
-sign-off run passed every check (`SIGNOFF PASS fcp: 29 passed`, the figures
-recorded into `runs/signoff.csv`) once the reference views that this commit
-renews were in place. The release run builds this commit from a fresh clone.
-Two clock-tree targets stay open (see Open items). The RTL is frozen (see the
-specification, section Pipeline and latency, for the exact latencies, and
-section Physical plan for the outline), apart from the read-back address
-register of release 1.1.
+This is **release 1.2** of the block, commit 686e29b, and it is **signed off**:
+the release run r14 built that commit from a fresh clone with an empty build
+folder, `make signoff` ended in `SIGNOFF PASS fcp: 30 passed` with the own
+scripts passing (one open row, `clock_tree`, under its key in
+`signoff/pending`), `signoff run signoff/fcp.toml --release` passed its release
+bars, and `make handoff` built and checked every view (record
+`runs/r14_release.rst`). Its databases equal those of run r13
+(`runs/r13_eco_margin.rst`), which gives the reading of the setup margin and of
+the clock tree. Two clock-tree targets stay open (see Open items). The RTL is
+frozen (see the specification, section Pipeline and latency, for the exact
+latencies, and section Physical plan for the outline), apart from the
+read-back address register of release 1.1. Every figure below is of run r14
+(commit 686e29b) unless it names r11 or r13, whose flow inputs for those
+figures are the same.
 
-| target | specification | measured (r13) | state |
+| target | specification | measured (r14, commit 686e29b) | state |
 |---|---|---|---|
 | compute clock | 889 ps at SS, 5% OCV, 27 ps uncertainty | setup +34.0 ps at SS | met |
 | hold, every corner and mode | not negative | +4.5 ps (FF) | met |
-| setup before the Vt stage | every path group +10 ps at SS | +34.0 ps (`u_centroid.sign_generate` to `u_centroid.tracked_x`), read-back legs +136.0 ps and more; the Vt stage swaps no cell | met |
+| setup before the Vt stage | every path group +10 ps at SS | r13: +34.0 ps (`u_centroid.sign_generate` to `u_centroid.tracked_x`), read-back legs +136.0 ps and more; the Vt stage swaps no cell | met |
 | frame interval, sustained workload | at most 8,224 cycles | 8,224 | met |
 | pixel latency | exactly 25 cycles, the longest bin (frozen) | 25; 24 for a bin, 25 for the earlier bins of a split beat | met |
 | tracked origin after a frame's last beat | at most 30 cycles | exactly 23, RTL assertion in every bench run | met |
@@ -54,13 +59,14 @@ register of release 1.1.
 | routing, DRC, LVS | clean | no router marker, no judged DRC marker, LVS clean | met |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% (two arms excluded with reasons); 28 of 30 and 19 of 20 | met |
 | timing models | never optimistic, within a stated bound | 1.3 to 2.6 ps over block STA (bound 5 ps), 3.4 to 10.7 ps under flat timing in a test parent (bound 22 ps) | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks and the record written | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars passed | met |
 
 The table of runs is `runs/runs.rst`.
 
 ### Changes since release 1.1
 
-Release 1.1 is commit f4241ca (run r12) and stays buildable from it.
+Release 1.1 is commit f4241ca (run r12) and stays buildable from it. Release
+1.2 is commit 686e29b (run r14).
 
 - The ECO repairs setup to 45 ps in place of 15 ps, since its full reroute
   moved the worst path by 34.6 ps in run r11. Every path group now keeps
@@ -103,8 +109,8 @@ installed tools. It runs the sign-off command's function checks
 the flow from synthesis through scan stitching with the design, floorplan and
 negative checks (`make flow-ci`), `signoff run --early` on the stitched
 placement and the four-state reset run. On a clean clone with an empty HOME
-it took 17.5 minutes at 4 threads (commit f4241ca, while the machine also ran
-the release build at 8 threads). `tb/run.sh` builds and runs
+it took 16.3 minutes at 4 threads (commit 686e29b, with an emptied
+environment, while the machine also ran the release build at 8 threads). `tb/run.sh` builds and runs
 the bench alone.
 
 `make signoff` builds everything from a clean checkout to GDS, builds the
@@ -117,9 +123,9 @@ the latency figures against the specification, the spare cells, and the
 negative case of each.
 An own miss passes only under its key in `signoff/pending`. The thread count
 is pinned by `NUM_THREADS` (8), at which a run repeats exactly: the release
-run's databases equal those of run r11. In the release run it took 2 hours
-35 minutes at 8 threads, 16.2 GB at the peak (`runs/r12_release.rst`). `make pictures` draws the layout
-pictures.
+run's databases equal those of run r13. In the release run it took 3 hours
+6 minutes at 8 threads, with the release bars beside it, and 16.2 GB at the
+peak (`runs/r14_release.rst`). `make pictures` draws the layout pictures.
 
 The build folder's stages are keyed by the content of their inputs, not by
 dates, so a stage is redone only when a script, a setting or its input
@@ -173,7 +179,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 ## Open items
 
-- The register latency spread is 68.0 ps at SS against 60 ps, and the clock of `u_map.u_gain_ram3` leads its feeding registers by 49.9 ps at SS against 40 ps (run r13, with the clock tree of run r11 after six attempts in `runs/r11_clock_tree.rst`). The tree is balanced on the placement estimate at the clock tree stage (57.8 ps there), and on the routed extraction the pipeline registers come about 31 ps earlier than that estimate while the gain-table entries on the small gates' tree come 2 ps later, so groups balanced at the stage drift about 35 ps apart (`runs/r13_eco_margin.rst`). A balancing on parasitics nearer the routed wires was not tried. Listed under `clock_tree` in `signoff/pending`.
+- The register latency spread is 68.0 ps at SS against 60 ps, and the clock of `u_map.u_gain_ram3` leads its feeding registers by 49.9 ps at SS against 40 ps (run r13, with the clock tree of run r11 after six attempts in `runs/r11_clock_tree.rst`). The tree is balanced on the placement estimate at the clock tree stage (57.8 ps there), and on the routed extraction the pipeline registers come about 31 ps earlier than that estimate while the gain-table entries on the small gates' tree come 2 ps later, so groups balanced at the stage drift about 35 ps apart (`runs/r13_eco_margin.rst`). Global-route parasitics foresee only about 9 ps of that drift, and a trial on r13's routed database (not in the flow) put one `BUFx12f` ahead of `u_pipeline_gate` for a spread of 56.3 ps, which would also need the map SRAMs' gates delayed to keep their lead; a clock correction on the routed extraction in the ECO stage is the next step and was not built. Listed under `clock_tree` in `signoff/pending`.
 - Three mutants survive in the release run, 15, 21 and 96, as in release 1.0 (reasons in `runs/r08_closure.rst`). In run r11 a fourth survived, 30, which inverts the output of `answer_gain` in `fcp_regs` together with the register's own hold path: the register then flips every cycle after decode and shows the right value again at the edge where the answer is formed, so no output changes. The sign-off command's proof of it ran out of time in r11, and a proof on `fcp_regs` alone (Yosys and ABC's pdr, clock gates as pass-through) shows it equal to the RTL. No test at the pins can catch it.
 - The SRAM macros have typical-only timing views, so their paths carry 10% derate and the power and drop figures are estimates.
 - DRC ran on the windows that the sign-off command draws; the others are not checked.
