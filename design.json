@@ -66,7 +66,8 @@
       "+test=reset_compute",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=reset_release"
+      "+test=reset_release",
+      "+test=status"
     ]
   },
   "spec": "doc/spec.rst",

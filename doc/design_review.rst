@@ -6,7 +6,8 @@ The plan was reviewed before design work by reviewers who had no part in it and
 worked concrete cases through it. Each row is a fault that a case showed, with
 the fix that the specification now carries and the test or run that covers it.
 Bench runs are named by their plusargs in ``design.json``. R14 to R17 came from a
-second reading of the plan against the requirements.
+second reading of the plan against the requirements. R18 came from the interface
+review of release 1.2 and changes the RTL after freeze.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +103,8 @@ second reading of the plan against the requirements.
      - medium
      - Every request, writes too, gets a response once carried out; those outstanding at a compute reset get an error; requests unanswered at a ring reset are repeated by the master.
      - bench ``test=reset_compute`` and ``test=reset_ring``
+   * - R18
+     - ``STATUS.under_floor`` shows only the last frame-end decision. At full rate a frame ends every 7.3 us and the controller polls ``STATUS`` over the ring far less often, so a frame under the floor between two polls (beam off, shutter closed) cannot be seen.
+     - medium
+     - ``STATUS`` bit 3 ``under_floor_seen``, set by every decision that keeps the origin, cleared by a ``STATUS`` read after it is sampled, with a decision at the read's decode edge winning; a compute reset clears it, a ring reset does not. Release 1.3 builds it into the taped-out base as a metal-only ECO from spare cells.
+     - bench ``test=status`` (set, held, cleared, decision at the decode edge, aborted frame, each reset alone), every STATUS read of the other runs, and ``checks/mutants_status.sh`` (nine mutants of the new logic)

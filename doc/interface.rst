@@ -276,7 +276,7 @@ the pipeline is disabled and empty.
      - ``STATUS``
      - RO
      - 0x0001
-     - bit 0 ``drained``, bit 1 ``in_frame``, bit 2 ``under_floor``
+     - bit 0 ``drained``, bit 1 ``in_frame``, bit 2 ``under_floor``, bit 3 ``under_floor_seen`` (below)
    * - 0x02
      - ``CROP``
      - RW
@@ -373,6 +373,46 @@ start of frame, ``CROP``, ``ORIGIN`` and the floor are copied by each frame at
 its start (see the specification), and ``CROP`` is also read at the frame-end
 decision.
 
+Status bits. ``STATUS`` holds the bits below, all read-only. A ring reset
+leaves every one of them as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - value
+     - after a compute reset
+   * - 0
+     - ``drained``
+     - 1 while the pipeline is disabled and empty (specification, Enable and drain)
+     - 1
+   * - 1
+     - ``in_frame``
+     - 1 while a frame is in progress at the framer
+     - 0
+   * - 2
+     - ``under_floor``
+     - 1 when the last frame-end decision kept the origin, because the sum was zero or under the floor (specification, Beam center and crop origin)
+     - 0
+   * - 3
+     - ``under_floor_seen``
+     - 1 when a frame-end decision has kept the origin since the last ``STATUS`` read
+     - 0
+
+``under_floor_seen`` is set by every frame-end decision that keeps the origin,
+the same decision that sets ``under_floor``, at the same edge. An aborted frame
+makes no decision and leaves it as it is. A ``STATUS`` read that the register
+file carries out clears it at the edge that ends its decode cycle (``C+3`` under
+Response timing), and returns the value sampled there, from before the clear.
+A decision at that same edge wins over the clear (see Where requests meet). A
+write to ``STATUS`` is refused and clears nothing.
+
+The bit is there because ``under_floor`` shows only the last decision. At full
+rate a frame ends every 7.3 us, while a controller polls ``STATUS`` over the
+ring far less often, and a frame under the floor between two polls (beam off,
+shutter closed) would otherwise leave no trace.
+
 Error responses. The register file answers with ``error`` = 1, changing nothing,
 when a request
 
@@ -421,6 +461,8 @@ Where requests meet
      - ``CENTER_Y`` returns the ``cy`` that belongs with the ``cx`` read
    * - ``FRAMES_LO`` read, count carry, ``FRAMES_HI`` read
      - ``FRAMES_HI`` returns the high half that belongs with the low half read
+   * - a frame-end decision under the floor at the decode edge of a ``STATUS`` read
+     - the read returns the bits as they were before the decision, and ``under_floor_seen`` stays 1, so the next ``STATUS`` read returns 1
    * - a fifth request while four are outstanding
      - passed on unchanged (refused)
    * - a request during a compute reset, or before the handshake ends
@@ -429,5 +471,7 @@ Where requests meet
      - error response
    * - a request outstanding at a ring reset
      - never answered; the master repeats it
+   * - a ``STATUS`` read outstanding at a ring reset
+     - it may have been carried out and cleared ``under_floor_seen``, so the repeated read can return 0 after a frame under the floor
    * - a write to the same register as an outstanding one
      - carried out after it, in order of acceptance

@@ -149,7 +149,8 @@ At the end of a complete frame (see Framing) it decides:
 
 - If ``S = 0`` or ``S >> 2`` is below the frame's copy of the floor (a 32-bit
   count in whole photons), the center and the tracked origin keep their values
-  and the status bit ``under_floor`` is set.
+  and the status bits ``under_floor`` and ``under_floor_seen`` are set. The
+  second one holds until a ``STATUS`` read (see Register file).
 - Otherwise ``cx = floor(16*Sx/S)`` and ``cy = floor(16*Sy/S)`` (U8.4, 1/16 pixel,
   truncated) become the center, ``under_floor`` is cleared, and the tracked origin
   becomes ``ox = clamp(floor(cx/16) - W/2, 0, 256 - W)`` and likewise ``oy``, with
@@ -259,8 +260,8 @@ that ended after beat ``q-1``, with the right-hand search of that beat cut at it
 last column. Every output beat whose pixels all lie in those beats is sent,
 with the ordinary framing bits, and no other. Such a frame has no complete last
 binned row, so its output ends without a final ``tlast`` of the frame. The
-aborted frame changes no center, origin, ``under_floor`` or frame count, and
-``FRAME_ERRORS`` counts it.
+aborted frame changes no center, origin, ``under_floor``, ``under_floor_seen``
+or frame count, and ``FRAME_ERRORS`` counts it.
 
 Frames that start fewer than 32 idle cycles after the previous frame are
 processed normally. Only the tracked origin of the previous frame may then be
@@ -287,6 +288,33 @@ idle, the request right behind the ``CTRL`` write is carried out. With ``W`` =
 256 the last output beat leaves at ``L+24``, so ``drained`` rises at ``L+32``.
 For a smaller window that ends above the frame's last rows it rises at
 ``L+28``.
+
+Register file
+=============
+
+The register file (``fcp_regs``) sits in the compute domain. It takes one
+request at a time from the request FIFO and decodes it in the next ``clk``
+cycle, the decode cycle. Decode judges the error rules, samples the read value
+and the shadow copies (``CENTER_Y``, ``FRAMES_HI``) and registers the write
+strobes, and the writes land one cycle later. The timing of the response on the
+ring is given in the interface document (Response timing). Status bits arrive
+from the pipeline as levels, while the counters and ``under_floor_seen`` are
+driven by one-cycle strobes.
+
+``fcp_centroid`` raises the strobe ``under_decided`` (``ev_under_floor`` at the
+register file) in the cycle of every frame-end decision that keeps the origin,
+so the flag ``under_floor_seen`` is set at the edge that writes
+``under_floor``. A ``STATUS`` read clears the flag at the edge that ends its
+decode cycle, the edge at which the read value is sampled, so the read returns
+the flag from before the clear. When the strobe and the clear meet at one edge
+the strobe wins and the flag stays 1. That read has returned the old value, and
+the next one must still report the frame. Apart from a read, only a compute
+reset clears the flag. A ring reset stops decoding and empties the FIFOs but
+leaves the flag as it is.
+
+The flag is clocked by ``clk`` directly rather than behind the register-file
+clock gate, because that gate opens only for requests and would miss a strobe
+that arrives between them.
 
 Pipeline and latency
 ====================
@@ -331,7 +359,10 @@ figures in this section are those of the frozen RTL.
 Conditioned pixels leaving ``fcp_interp`` also feed ``fcp_centroid``, which keeps
 the sums and runs the frame-end divider and the clamp. The divider normalizes
 both moments by the leading zeros of ``S`` and then forms two quotient bits a
-cycle for x and y side by side (carry-save radix-2 digits, two a cycle).
+cycle for x and y side by side (carry-save radix-2 digits, two a cycle). The
+decision writes the center, the tracked origin and ``under_floor``, and for a
+frame under the floor it also strobes the register file (see Register file).
+The strobe is formed in the decision cycle itself and adds no stage.
 
 The pixel latency of a bin is counted from the cycle in which the last input
 beat holding one of its pixels is at the pins to the cycle in which its output
@@ -719,3 +750,12 @@ of the cluster's cell middles. A detour of twice that is about 8 fF of wire at
 the flow's wire estimate. The spare check holds the final database to the
 cluster count, the kinds, the ties, the open outputs, the placement and this
 bound.
+
+After a metal-only ECO the check reads the ECO's table of used spares. Each
+used spare must have every input on a logic net and a loaded output, and the
+remaining spares keep the rules above. A cluster that has lost the last spare
+of a kind no longer counts for the reach, so every register is measured to the
+nearest cluster that still holds every kind, and the registers whose nearest
+cluster changed are listed. Release 1.3 used eight spares, seven of them in the
+cluster beside the register file (see the integration notes, section
+Metal-only ECO).

@@ -99,6 +99,7 @@ module fcp #(
   logic [7:0]   tracked_x;
   logic [7:0]   tracked_y;
   logic         under_floor;
+  logic         under_decided;
   logic         frame_done;
 
   logic         crop_valid;
@@ -311,6 +312,7 @@ module fcp #(
     .tracked_x  (tracked_x),
     .tracked_y  (tracked_y),
     .under_floor(under_floor),
+    .under_decided(under_decided),
     .frame_done (frame_done)
   );
 
@@ -408,6 +410,7 @@ module fcp #(
     .st_center_x    (center_x),
     .st_center_y    (center_y),
     .ev_frame_done  (frame_done),
+    .ev_under_floor (under_decided),
     .ev_frame_abort (ev_frame_abort),
     .ev_stray_beat  (ev_stray_beat),
     .gain_we        (gain_we),

@@ -19,6 +19,7 @@ module fcp_centroid (
   output logic [7:0]   tracked_x,
   output logic [7:0]   tracked_y,
   output logic         under_floor,
+  output logic         under_decided,
   output logic         frame_done
 );
 
@@ -584,6 +585,9 @@ module fcp_centroid (
   end
 
   // Decision
+  // under_decided marks the decision that keeps the origin, for the register file's STATUS.under_floor_seen.
+  assign under_decided = deciding && under;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       center_x <= '0;

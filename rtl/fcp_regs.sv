@@ -35,6 +35,7 @@ module fcp_regs #(
   input  logic [11:0]  st_center_x,
   input  logic [11:0]  st_center_y,
   input  logic         ev_frame_done,
+  input  logic         ev_under_floor,
   input  logic         ev_frame_abort,
   input  logic         ev_stray_beat,
   output logic         gain_we,
@@ -84,6 +85,7 @@ module fcp_regs #(
   logic [31:0]  frames;
   logic [15:0]  frame_errors;
   logic [15:0]  stray_beats;
+  logic         under_floor_seen;
 
   // Decode
   logic        is_ctrl;
@@ -222,7 +224,7 @@ module fcp_regs #(
     end else begin
       case (command_address)
         8'h00: local_value = {14'd0, track, enable};
-        8'h01: local_value = {13'd0, st_under_floor, st_in_frame, st_drained};
+        8'h01: local_value = {12'd0, under_floor_seen, st_under_floor, st_in_frame, st_drained};
         8'h02: local_value = {12'd0, crop};
         8'h03: local_value = {origin_y, origin_x};
         8'h04: local_value = floor[31:16];
@@ -256,6 +258,23 @@ module fcp_regs #(
   end
 
   assign response_word = {response_error, response_data};
+
+  // Under-floor flag
+  // STATUS.under_floor_seen is set by every frame-end decision that keeps the origin and cleared by a STATUS
+  // read, which samples it at the same decode edge and so returns the value before the clear. A decision in
+  // the same cycle wins, so no under-floor frame is lost. A compute reset clears it; a ring reset does not.
+  logic status_read;
+  assign status_read = command_valid && !command_write && command_address == 8'h01;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      under_floor_seen <= 1'b0;
+    end else if (ev_under_floor) begin
+      under_floor_seen <= 1'b1;
+    end else if (status_read) begin
+      under_floor_seen <= 1'b0;
+    end
+  end
 
   // Strobes
   always_ff @(posedge clk) begin

@@ -151,6 +151,22 @@ package fcp_bench_pkg;
     endfunction
   endclass
 
+  // A set or clear of STATUS.under_floor_seen in some cycle of [first, last]. One that is not certain may
+  // not have happened at all. An ordered clear is a checked read, which comes before every later one.
+  class flag_event;
+    longint first;
+    longint last;
+    bit     certain;
+    bit     ordered;
+
+    function new(longint first, longint last, bit certain, bit ordered);
+      this.first = first;
+      this.last = last;
+      this.certain = certain;
+      this.ordered = ordered;
+    endfunction
+  endclass
+
   // One request of the ring master and its outcome
   class ring_request;
     int        number;
@@ -319,6 +335,7 @@ package fcp_bench_pkg;
     int          compute_low = 0;
     int          ring_high = 0;
     reset_span_t compute_resets [$];
+    longint      ring_release_edge = -1;
     longint      ring_suppress_from = 0;
     longint      ring_suppress_to = NEVER;
     bit          output_checks = 1'b0;
@@ -362,6 +379,8 @@ package fcp_bench_pkg;
     value_history under_history = new("under_floor", 0);
     value_history in_frame_history = new("in_frame", 0);
     value_history drained_history = new("drained", 1);
+    flag_event    seen_sets [$];
+    flag_event    seen_clears [$];
     longint       center_y_shadow [$];
     longint       frames_high_shadow [$];
     ring_request  deferred_reads [$];
@@ -595,10 +614,18 @@ package fcp_bench_pkg;
         if (!record.ended || record.end_cycle >= at - 80) begin
           record.prefix_ok = 1'b1;
         end
+        // A decision not yet judged may have come before the reset
+        if (record.ended && record.frame.complete && !record.frame.dropped && !record.decided && !record.cancelled
+            && record.end_cycle + 1 < at) begin
+          longint last;
+          last = record.end_cycle + DECISION_CYCLES < at - 1 ? record.end_cycle + DECISION_CYCLES : at - 1;
+          seen_set(record.end_cycle + 1, last, 1'b0);
+        end
         if (!record.decided) begin
           record.cancelled = 1'b1;
         end
       end
+      seen_clear(at, at + COPY_CYCLES, 1'b1, 1'b0);
       maps.reset_tables();
       reset_shadows(at);
       deferred_reads.push_back(null);
@@ -768,6 +795,11 @@ package fcp_bench_pkg;
       tracked_history.set_any(first, last, tracked);
       center_history.set_any(first, last, centers);
       under_history.set_any(first, last, unders);
+      foreach (unders[i]) begin
+        if (unders[i] == 1) begin
+          seen_set(first, last, unders.size() == 1);
+        end
+      end
       frames_history.set_any(first, last, counts);
       record.decided = 1'b1;
     endfunction
@@ -1070,6 +1102,67 @@ package fcp_bench_pkg;
       end
     endfunction
 
+    // Sets and clears of STATUS.under_floor_seen
+    function void seen_set(longint first, longint last, bit certain);
+      flag_event event_entry;
+      event_entry = new(first, last, certain, 1'b0);
+      seen_sets.push_back(event_entry);
+    endfunction
+
+    function void seen_clear(longint first, longint last, bit certain, bit ordered);
+      flag_event event_entry;
+      event_entry = new(first, last, certain, ordered);
+      seen_clears.push_back(event_entry);
+    endfunction
+
+    // STATUS.under_floor_seen as read in decode cycle d, somewhere in [a, b]. It is 1 exactly when a set came
+    // before d and no earlier than the last clear, since a set wins at the clear's own edge. The clears that
+    // surely came before d are the reads checked so far and the compute resets before a.
+    function void check_seen(ring_request request, bit value);
+      longint a;
+      longint b;
+      longint boundary;
+      bit     may_be_set;
+      bit     must_be_set;
+      a = request.window_clk;
+      b = request.response_clk;
+      boundary = -NEVER;
+      foreach (seen_clears[i]) begin
+        if (seen_clears[i].certain && (seen_clears[i].ordered || seen_clears[i].first < a)
+            && seen_clears[i].first > boundary) begin
+          boundary = seen_clears[i].first;
+        end
+      end
+      may_be_set = 1'b0;
+      must_be_set = 1'b0;
+      foreach (seen_sets[i]) begin
+        flag_event set;
+        bit        kept;
+        set = seen_sets[i];
+        if (set.last < boundary || set.first >= b) begin
+          continue;
+        end
+        may_be_set = 1'b1;
+        if (!set.certain || set.last >= a) begin
+          continue;
+        end
+        kept = 1'b1;
+        foreach (seen_clears[k]) begin
+          if (seen_clears[k].last > set.first && seen_clears[k].first < b) begin
+            kept = 1'b0;
+          end
+        end
+        must_be_set |= kept;
+      end
+      if (must_be_set && !value) begin
+        fail($sformatf("STATUS.under_floor_seen read 0 after a frame under the floor (cycles %0d to %0d)", a, b));
+      end
+      if (!may_be_set && value) begin
+        fail($sformatf("STATUS.under_floor_seen read 1 after no frame under the floor (cycles %0d to %0d)", a, b));
+      end
+      seen_clear(a, b, 1'b1, 1'b1);
+    endfunction
+
     function void check_status_read(ring_request request);
       longint    first;
       longint    last;
@@ -1079,12 +1172,13 @@ package fcp_bench_pkg;
       value = request.value;
       case (request.address)
         STATUS: begin
-          if (value[15:3] != 0) begin
-            fail($sformatf("STATUS read 0x%04h has bits set above bit 2", value));
+          if (value[15:4] != 0) begin
+            fail($sformatf("STATUS read 0x%04h has bits set above bit 3", value));
           end
           check_history(drained_history, request, value[0]);
           check_history(in_frame_history, request, value[1]);
           check_history(under_history, request, value[2]);
+          check_seen(request, value[3]);
         end
         TRACKED: check_history(tracked_history, request, value);
         APPLIED: check_history(applied_history, request, value);
@@ -1456,6 +1550,9 @@ package fcp_bench_pkg;
       ring_suppress_to = NEVER;
       foreach (active_requests[i]) begin
         if (!active_requests[i].done && (active_requests[i].in_flight || active_requests[i].accepted)) begin
+          if (status_read(active_requests[i])) begin
+            seen_clear(active_requests[i].send_clk, cycle + 40, 1'b0, 1'b0);
+          end
           request_lost(active_requests[i]);
         end
       end
@@ -1463,6 +1560,10 @@ package fcp_bench_pkg;
       data_owed = null;
       response_open = 1'b0;
       response_request = null;
+    endfunction
+
+    function bit status_read(ring_request request);
+      return !request.write && request.node == NODE_ID && request.address == STATUS;
     endfunction
 
     function void compute_reset_asserted();
@@ -1550,6 +1651,9 @@ package fcp_bench_pkg;
       if (affected) begin
         if (request.address == CENTER_X || request.address == FRAMES_LO) begin
           deferred_reads.push_back(null);
+        end
+        if (status_read(request)) begin
+          seen_clear(request.window_clk, request.response_clk, 1'b0, 1'b0);
         end
         return;
       end
@@ -1998,6 +2102,7 @@ package fcp_bench_pkg;
           ring_high++;
         end
         if (ring_high == 1) begin
+          ring_release_edge = ring_cycle;
           ring_suppress_to = ring_cycle + PASS_DELAY;
           if (release_probe) begin
             ring_request request;

@@ -1963,6 +1963,146 @@ module fcp_tb;
     finish_test();
   endtask
 
+  // STATUS read with under_floor_seen (bit 3) and, where given, under_floor (bit 2) held to the values named
+  task automatic expect_status(ring_request request, bit seen, int under, string when);
+    string expected;
+    expected = $sformatf("under_floor_seen %0d", seen);
+    if (under >= 0) begin
+      expected = $sformatf("%s and under_floor %0d", expected, under);
+    end
+    if (request.value[3] != seen || (under >= 0 && request.value[2] != under[0])) begin
+      bench.fail($sformatf("STATUS %s reads %04h, expected %s", when, request.value, expected));
+    end
+  endtask
+
+  task automatic read_status(bit seen, int under, string when);
+    ring_request request;
+    request = bench.ring_issue(1'b0, STATUS, 16'h0000);
+    request.expect_error = 0;
+    ring_wait(request);
+    expect_status(request, seen, under, when);
+  endtask
+
+  // STATUS.under_floor_seen: set by a frame under the floor, held, cleared by a STATUS read, a decision at the
+  // read's decode edge, an aborted frame and each reset alone. A blank frame is under any floor, since its sum is 0.
+  task automatic test_status();
+    map_t        mask;
+    bit [11:0]   tile_factor [4];
+    longint      start;
+    longint      estimate;
+    longint      last_beat;
+    bit          under_before;
+    bit          under_after;
+    ring_request request;
+
+    start_run();
+    read_status(1'b0, 0, "after the power-up reset");
+    bench.gap_mask(mask, 5);
+    bench.start_map_load(0, mask);
+    ring_quiet();
+    tile_factor = '{12'h800, 12'h7F9, 12'h80A, 12'h800};
+    set_uniform_tables(tile_factor);
+    ring_write(CROP, 16'h0000);
+    ring_write(CTRL, 16'h0001);
+
+    // Frames under, above, under and above the floor, back to back
+    start = bench.stream_cycle_after(0);
+    estimate = bench.stream_cycle_after(3 * FRAME_BEATS + 2 * 32 - 1);
+    bench.push_frame(bench.blank_frame());
+    bench.push_idle(32);
+    bench.push_frame(bench.spot_frame(90, 150, 1500, 8, 2, 3));
+    bench.push_idle(32);
+    bench.push_frame(bench.blank_frame());
+    bench.push_idle(32);
+    bench.push_frame(bench.spot_frame(170, 60, 1500, 8, 2, 3));
+    bench.push_idle(40);
+
+    // Other reads and a refused STATUS write leave the flag set
+    wait_until_cycle(start + FRAME_BEATS + 200);
+    bench.ring_check(CTRL);
+    bench.ring_check(TRACKED);
+    bench.ring_check(CENTER_X);
+    bench.ring_check(FRAMES_LO);
+    request = bench.ring_issue(1'b1, STATUS, 16'h0008);
+    request.expect_error = 1;
+    ring_quiet();
+
+    // So does a ring reset in the third frame. The first STATUS read goes out during the reset, so its header
+    // is the first word taken after it. It returns the flag through the decision above the floor, and the
+    // next read returns 0.
+    wait_until_cycle(start + 2 * (FRAME_BEATS + 32) + 3000);
+    ring_rst_n = 1'b0;
+    bench.ring_reset_asserted();
+    request = bench.ring_issue(1'b0, STATUS, 16'h0000);
+    request.expect_error = 0;
+    #(40.0);
+    ring_rst_n = 1'b1;
+    ring_wait(request);
+    if (request.attempts != 1 || request.header_ring != bench.ring_release_edge + 2) begin
+      bench.fail($sformatf("first STATUS read after the ring reset sent %0d times, last header at R0 + %0d",
+                           request.attempts, request.header_ring - bench.ring_release_edge));
+    end
+    expect_status(request, 1'b1, 0, "first read after a ring reset, after frames under and above the floor");
+    read_status(1'b0, 0, "after the read that returned the flag");
+
+    // Decision and read at one edge. The decision of a frame whose last beat is in cycle L comes at the edge
+    // that ends cycle L + 22, where a read decoded in that cycle is sampled. under_floor changes at that edge
+    // too, so it shows that the two met: old in this read, and new in the read decoded at L + 23 after the
+    // next frame, which is above the floor.
+    frame_end_after(estimate, last_beat);
+    request_at(last_beat + DECISION_READABLE - 1, 1'b0, STATUS, 16'h0000, 0, request);
+    under_before = request.value[2];
+    expect_status(request, 1'b0, -1, "decoded at the edge of a decision under the floor");
+    read_status(1'b1, 1, "after the read at the decision edge");
+
+    estimate = last_beat + 32 + FRAME_BEATS;
+    frame_end_after(estimate, last_beat);
+    request_at(last_beat + DECISION_READABLE, 1'b0, STATUS, 16'h0000, 0, request);
+    under_after = request.value[2];
+    expect_status(request, 1'b0, -1, "decoded one cycle after the decision of a frame above the floor");
+    if (under_before != 1'b0 || under_after != 1'b0) begin
+      bench.fail($sformatf("bench: the STATUS read meant for the decision edge missed it (under_floor %0d, then %0d)",
+                           under_before, under_after));
+    end
+    wait_settled();
+
+    // A blank frame aborted by a gap makes no decision
+    bench.push_frame(bench.blank_frame(), 2000);
+    bench.push_idle(40);
+    wait_settled();
+    read_status(1'b0, 0, "after an aborted blank frame");
+    bench.ring_check(FRAME_ERRORS);
+
+    // A compute reset in the next frame clears it. The first STATUS read is sent once the ring node has
+    // learned of the reset, three ring cycles after rst_n falls, and is refused until the compute domain
+    // can take it.
+    start = bench.stream_cycle_after(FRAME_BEATS + 32);
+    bench.push_frame(bench.blank_frame());
+    bench.push_idle(32);
+    bench.push_frame(bench.spot_frame(40, 40, 1500, 8, 2, 3));
+    bench.push_idle(40);
+    wait_until_cycle(start + 500);
+    ring_quiet();
+    rst_n = 1'b0;
+    bench.compute_reset_asserted();
+    #(3.5 * ring_period);
+    request = bench.ring_issue(1'b0, STATUS, 16'h0000);
+    request.expect_error = 0;
+    #(40.0 - 3.5 * ring_period);
+    rst_n = 1'b1;
+    ring_wait(request);
+    if (request.error) begin
+      bench.fail("first STATUS read after a compute reset answered with an error");
+    end else if (request.value != bench.register_default(STATUS)) begin
+      bench.fail($sformatf("first STATUS read after a compute reset reads %04h, not %04h", request.value,
+                           bench.register_default(STATUS)));
+    end
+    wait_recovered();
+    wait_settled();
+    bench.read_status_registers();
+    finish_test();
+  endtask
+
   // Run selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1990,6 +2130,7 @@ module fcp_tb;
       "reset_ring": test_reset_ring();
       "reset_both": test_reset_both();
       "reset_release": test_reset_release();
+      "status": test_status();
       default: begin
         bench.fail($sformatf("unknown test %s", test_name));
         bench.finish_requested = 1'b1;
