@@ -3,11 +3,14 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/flow
+# The final database is the metal-only ECO's; the stage databases, the scan chain table
+# and the floorplan are release 1.2's base, which the ECO leaves as they were.
+build=build/eco
+base=build/base/build/flow
 database=$build/6_final.odb
 report=${1:-build/signoff/full/report.json}
 logs=build/checks
-mkdir -p "$logs"
+mkdir -p "$logs" "$build/reports"
 openroad_run=(openroad -no_init -no_splash -threads 2 -exit)
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} FLOW_DIR=$build NUM_THREADS=2
 
@@ -17,14 +20,15 @@ checks=(
   "fanout|env CHECK_DB=$database ${openroad_run[*]} checks/fanout.tcl"
   "cell_mix|env CHECK_DB=$database ${openroad_run[*]} checks/cell_mix.tcl"
   "outline|env CHECK_DB=$database CHECK_SETTINGS=flow/settings.tcl ${openroad_run[*]} checks/outline.tcl"
-  "floorplan|env CHECK_DB=$build/5_2_route.odb CHECK_SETTINGS=flow/settings.tcl ${openroad_run[*]} flow/check_floorplan.tcl"
+  "floorplan|env CHECK_DB=$base/5_2_route.odb CHECK_SETTINGS=flow/settings.tcl ${openroad_run[*]} flow/check_floorplan.tcl"
   "fourstate|./checks/fourstate.sh"
-  "scan_shift|./checks/scan_shift.sh $build/6_final.v $build/reports/scan_chains.tsv"
-  "spares|env CHECK_DB=$database ${openroad_run[*]} checks/spares.tcl"
-  "clock_tree|env CHECK_DB=$database CHECK_SPEF=$build/5_4_vt.spef CHECK_STAGE_DBS='$build/5_cts.odb $build/5_1_grt.odb $build/5_2_route.odb $build/5_3_eco.odb $build/5_4_vt.odb' CHECK_REPORT=$build/reports/clock_tree.txt ${openroad_run[*]} checks/clock_tree.tcl"
+  "scan_shift|./checks/scan_shift.sh $build/6_final.v $base/reports/scan_chains.tsv"
+  "spares|env CHECK_DB=$database CHECK_SPARES_USED=$build/eco_spares.tsv ${openroad_run[*]} checks/spares.tcl"
+  "clock_tree|env CHECK_DB=$database CHECK_SPEF=$base/5_4_vt.spef CHECK_STAGE_DBS='$base/5_cts.odb $base/5_1_grt.odb $base/5_2_route.odb $base/5_3_eco.odb $base/5_4_vt.odb' CHECK_REPORT=$build/reports/clock_tree.txt ${openroad_run[*]} checks/clock_tree.tcl"
   "latency|./checks/latency.sh $report"
-  "selftest|env CHECK_DB=$database CHECK_SCRATCH=$logs/selftest ./checks/selftest.sh"
-  "scan_shift_selftest|./checks/scan_shift.sh --selftest $build/6_final.v $build/reports/scan_chains.tsv"
+  "eco_timing|python3 checks/eco_timing.py --base $build/timing/base --eco $build/timing/eco"
+  "selftest|env CHECK_DB=$database CHECK_SPEF=$base/5_4_vt.spef CHECK_SPARES_USED=$build/eco_spares.tsv CHECK_SCRATCH=$logs/selftest ./checks/selftest.sh"
+  "scan_shift_selftest|./checks/scan_shift.sh --selftest $build/6_final.v $base/reports/scan_chains.tsv"
 )
 
 pending_keys=$(grep -v '^\s*#' signoff/pending 2>/dev/null | awk '$1 !~ /:/ {print $1}')

@@ -87,8 +87,10 @@ expect_failure latency_report "LATENCY FAIL: no report" \
   env CHECK_SPEC="$cases/latency_spec.rst" "$checks/latency.sh" "$scratch/missing.json"
 
 # Spares
-# A copy of the database loses the cluster nearest the core's middle. A reach under the
-# grid pitch fails the database as it is.
+# CHECK_SPARES_USED must name the used-spares table of a database patched from spares, and
+# every case reads it. A copy of the database loses the cluster nearest the core's middle. A
+# reach under the grid pitch fails the database as it is. A copy of the used-spares table
+# lists one spare more, which is still tied, and without a table that spare is listed alone.
 env CHECK_DB="$database" SCRATCH_DB="$scratch/no_cluster.odb" "${openroad_run[@]}" "$cases/spare_cluster_removed.tcl" >"$scratch/break_spares.log" 2>&1
 expect_failure spares_cluster "SPARES FAIL: [0-9]* clusters found" \
   env CHECK_DB="$scratch/no_cluster.odb" CHECK_SETTINGS="$settings" "${openroad_run[@]}" "$checks/spares.tcl"
@@ -96,6 +98,25 @@ expect_failure spares_reach "SPARES FAIL: registers farther than 10 um" \
   env CHECK_DB="$database" CHECK_SETTINGS="$settings" CHECK_SPARE_REACH=10 "${openroad_run[@]}" "$checks/spares.tcl"
 expect_failure spares_database "SPARES FAIL: no database" \
   env CHECK_DB="$scratch/missing.odb" CHECK_SETTINGS="$settings" "${openroad_run[@]}" "$checks/spares.tcl"
+
+{
+  if [ -n "${CHECK_SPARES_USED:-}" ]; then
+    cat "$CHECK_SPARES_USED"
+  else
+    printf 'spare\tcell\tfunction\n'
+  fi
+  cat "$cases/spare_used_tied.tsv"
+} >"$scratch/spares_used_tied.tsv" || missed+=("spares_used_tied input not built")
+expect_failure spares_used_tied "SPARES FAIL: spare_c17_nand1 is listed as used but its [A-Z0-9]* is still on a tie" \
+  env CHECK_DB="$database" CHECK_SETTINGS="$settings" CHECK_SPARES_USED="$scratch/spares_used_tied.tsv" "${openroad_run[@]}" "$checks/spares.tcl"
+
+# ECO timing
+# A patch margin beyond any slack fails the ECO's tables as they are, and so does a missing table.
+timing=${CHECK_ECO_TIMING:-$root/build/eco/timing}
+expect_failure eco_timing_margin "ECO_TIMING FAIL: setup through" \
+  python3 "$checks/eco_timing.py" --base "$timing/base" --eco "$timing/eco" --patch-setup-ps 10000
+expect_failure eco_timing_table "ECO_TIMING FAIL: no table" \
+  python3 "$checks/eco_timing.py" --base "$scratch/missing" --eco "$timing/eco"
 
 # Verdict
 if [ ${#missed[@]} -gt 0 ]; then

@@ -490,6 +490,30 @@ chain are in the flow's scan report (``build/flow/reports/scan_chains.txt``).
 Each chain lies inside one clock domain, so a parent that joins a ``clk``
 chain to a ``ring_clk`` chain needs a lockup latch between them.
 
+Metal-only ECO
+==============
+
+Release 1.3 is release 1.2 with one metal-only ECO: ``STATUS`` bit 3
+``under_floor_seen`` (interface document, section Registers) is built from
+spare cells, and the base layers, pins and outline of release 1.2 stay as they
+were. A chip that has taken release 1.2 changes only its metal masks M1 to M4
+and the vias V1 to V3 for it. The LEF and the pin table are those of
+release 1.2.
+
+The new register is a spare flop (``DFFHQNx1``) beside the register file,
+clocked by ``clk`` on the leaf of the tree that release 1.2 gave it, and the
+logic around it uses six more spare gates. The flop is in no scan chain, so
+the chains, their lengths and their patterns are those of release 1.2 (section
+Scan). In ``shift`` mode the flop keeps capturing its functional next state
+from whatever the chains hold, so after a scan test its value is arbitrary: a
+compute reset or a ``STATUS`` read clears it before use. A scan test neither
+sets nor observes it. The four gates in front of it are observed only through
+it, so scan capture does not test them, while the two gates behind it feed
+``read_local[3]``, which is in a chain.
+
+The cells and nets of the patch, the masks it changed and the slack of its
+paths are in the run record ``runs/r15_metal_eco.rst``.
+
 Power
 =====
 
@@ -562,9 +586,11 @@ What was not checked
 Run figures
 ===========
 
-These figures are read from the final database of run r13 (``make handoff``
-on that run's final files, ``views.txt`` and the models) and from the sign-off
-run of r13.
+These figures are read from the final database of run r15, release 1.2 with
+the metal-only ECO (``make handoff`` on that run's final files, ``views.txt``
+and the models), and from the sign-off run of r15. The two rows of clock tree
+arrivals were read from run r13's models and not read again, since the
+``[frozen]`` check holds the tree as it was.
 
 .. list-table::
    :header-rows: 1
@@ -594,14 +620,14 @@ run of r13.
      - +4.7 to +7.2 ps
      - +3.5 to +4.4 ps
    * - worst setup slack of ``fcp_func.sdc`` (``views.txt``)
-     - +34.02 ps
+     - +34.13 ps
      - +297.32 ps
    * - worst hold slack of ``fcp_func.sdc`` (``views.txt``)
      - +11.10 ps
-     - +4.54 ps
+     - +4.53 ps
    * - block power (sign-off, SS)
      - 29.5 mW
      -
    * - static drop inside the block (sign-off)
-     - 0.53% on VDD, 0.73% on VSS
+     - 0.73% on the worse rail
      -

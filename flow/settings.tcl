@@ -68,3 +68,10 @@ set spare_pitch 20.0
 set spare_beside {regs u_control.u_regs.* ring u_control.u_ring.*}
 set spare_clusters 66
 set spare_reach 24.0
+
+# Metal-only ECO
+# Patch nets route on M2 to M4, so that M5 to M9 and their vias stay as released. Ten
+# detailed routing iterations mend the patch; more only revisit the base's own markers.
+set eco_signal_layers M2-M4
+set eco_top_level 4
+set eco_route_iterations 10

@@ -16,7 +16,9 @@ WNS before the Vt swaps was -6.1 ps (OpenROAD's extraction). Run r12 is the
 release run of commit f4241ca, whose databases equal r11's. Run r13 is the
 flow of release 1.2 in the working checkout, from r11's routed database on,
 and its WNS before the Vt swaps was +34.0 ps (OpenROAD's extraction). Run r14
-is the release run of commit 686e29b, whose databases equal r13's.
+is the release run of commit 686e29b, whose databases equal r13's. Run r15 is
+the metal-only ECO of release 1.3 on release 1.2's final database, rebuilt
+from commit 686e29b; its cells are release 1.2's.
 
 .. list-table::
    :header-rows: 1
@@ -179,5 +181,15 @@ is the release run of commit 686e29b, whose databases equal r13's.
      - 0
      - 0
      - 63,727 synthesized, 1,056 spares
+     - 9,076
+     - not read
+   * - r15
+     - metal-only ECO on release 1.2, SIGNOFF PASS with ``[frozen]``
+     - +34.1
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - release 1.2's placement, 7 of its 1,056 spares used
      - 9,076
      - not read

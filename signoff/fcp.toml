@@ -2,10 +2,18 @@ include = "signoff/fcp.limits.toml"
 design = "design.json"
 patience = 4
 
+# The layout is release 1.2's base with the metal-only ECO of release 1.3; the netlist
+# synthesized from the new RTL is what the patched layout must equal.
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/eco/6_final.odb"
+gds = "build/eco/6_final.gds"
+
+[frozen]
+start = "build/base/build/flow/6_final.odb"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "release 1.2 is taped out: the ECO of release 1.3 wires spare cells into it and routes only the patch's nets, on M2 to M4"
 
 [[mode]]
 name = "func"

@@ -21,47 +21,78 @@ ring and scan ports are on the south edge.
 
 ## Status
 
-This is **release 1.2** of the block, commit 686e29b, and it is **signed off**:
-the release run r14 built that commit from a fresh clone with an empty build
-folder, `make signoff` ended in `SIGNOFF PASS fcp: 30 passed` with the own
-scripts passing (one open row, `clock_tree`, under its key in
-`signoff/pending`), `signoff run signoff/fcp.toml --release` passed its release
-bars, and `make handoff` built and checked every view (record
-`runs/r14_release.rst`). Its databases equal those of run r13
-(`runs/r13_eco_margin.rst`), which gives the reading of the setup margin and of
-the clock tree. Two clock-tree targets stay open (see Open items). The RTL is
-frozen (see the specification, section Pipeline and latency, for the exact
-latencies, and section Physical plan for the outline), apart from the
-read-back address register of release 1.1. Every figure below is of run r14
-(commit 686e29b) unless it names r11 or r13, whose flow inputs for those
-figures are the same.
+This checkout holds **release 1.3 in preparation**: release 1.2 (commit
+686e29b, signed off by its release run r14) with one metal-only ECO, `STATUS`
+bit 3 `under_floor_seen` built from spare cells. The last signed-off release
+is still **release 1.2**. The ECO's development run is r15
+(`runs/r15_metal_eco.rst`), and release 1.3 has not yet been built from a
+fresh clone. Run r15 ended in `SIGNOFF PASS fcp: 31 passed`, with the
+`[frozen]`, equivalence and RTL checks applied, and the own scripts passed with
+two open rows under their keys in `signoff/pending`: `clock_tree`, as in
+release 1.2, and `eco_timing`, whose target of at most 5 ps of loss on the
+paths that the ECO does not pass through is missed (see Open items).
 
-| target | specification | measured (r14, commit 686e29b) | state |
+`make signoff` now rebuilds release 1.2's final database from that commit's
+own files (`make base`, checked against release run r14's checksum), wires
+the patch into it (`flow/eco_patch.tcl`), routes only the patch's nets
+(`flow/eco_route.sh`), and signs off the result against the netlist
+synthesized from the new RTL, with a `[frozen]` table that holds the base
+layers, pins, pin order, outline, clock tree and every layer from V4 up to
+release 1.2. Every figure below is of run r15 unless it names r13 or r14,
+which built the same base.
+
+| target | specification | measured (r15; base of r13/r14, commit 686e29b) | state |
 |---|---|---|---|
-| compute clock | 889 ps at SS, 5% OCV, 27 ps uncertainty | setup +34.0 ps at SS | met |
+| compute clock | 889 ps at SS, 5% OCV, 27 ps uncertainty | setup +34.1 ps at SS | met |
 | hold, every corner and mode | not negative | +4.5 ps (FF) | met |
-| setup before the Vt stage | every path group +10 ps at SS | r13: +34.0 ps (`u_centroid.sign_generate` to `u_centroid.tracked_x`), read-back legs +136.0 ps and more; the Vt stage swaps no cell | met |
+| setup before the Vt stage (base) | every path group +10 ps at SS | r13: +34.0 ps, base unchanged by the ECO | met |
 | frame interval, sustained workload | at most 8,224 cycles | 8,224 | met |
 | pixel latency | exactly 25 cycles, the longest bin (frozen) | 25; 24 for a bin, 25 for the earlier bins of a split beat | met |
 | tracked origin after a frame's last beat | at most 30 cycles | exactly 23, RTL assertion in every bench run | met |
-| read-back response | as the interface states | header after `ring_clk` edge k+6 (k+7 in silicon) | met (bench) |
+| `STATUS.under_floor_seen` | set, held, cleared as the interface states | `+test=status` at the pins; 9 of 9 mutants of the new lines caught | met (bench) |
+| metal-only ECO: base layers, pins, outline, clock tree | as release 1.2 | `[frozen]` PASS: 0 cells added, removed, resized or moved; 17 nets rerouted | met |
+| metal-only ECO: masks | M1 to M4 and V1 to V3 only | V4 to M9 and their vias unchanged (`[frozen]` layers) | met |
+| metal-only ECO: paths through the patch | +20 ps setup at SS and FF, hold not negative | setup +100.1 ps at SS and +466.2 ps at FF, hold +33.7 ps (FF) | met |
+| metal-only ECO: every other path | loses at most 5 ps against release 1.2 | up to 33.1 ps at SS, through the tapped flops' QN nets (own check `eco_timing`) | missed |
 | die area | 43,397 to 43,398 um2 (frozen outline) | 43,397.5 um2 | met |
-| placed cells | about 65,000 (corrected plan; 50,000 in the first plan) | 69,174 standard cells with the tree, repair and 1,056 spares (63,727 synthesized), plus taps | met |
-| spare cells | every register within 24 um of a cluster | 66 clusters, farthest register 22.1 um (r11; placement unchanged) | met |
+| placed cells | about 65,000 (corrected plan; 50,000 in the first plan) | 69,174 standard cells with the tree, repair and 1,056 spares (unchanged by the ECO), plus taps | met |
+| spare cells | every register within 24 um of a complete cluster | 7 used, 1,049 remaining; 65 of 66 clusters hold every kind; farthest register 22.1 um; 165 registers have a new nearest cluster (own check) | met |
 | register latency spread | at most 60 ps at SS | 68.0 ps (own check) (151.0 in release 1.0) | missed |
-| SRAM clock lead on its feeding registers | ahead at SS and FF, at most 40 ps at SS | 25.7 to 49.9 ps at SS, 9.0 to 24.6 ps at FF | missed (one SRAM) |
+| SRAM clock lead on its feeding registers | ahead at SS and FF, at most 40 ps at SS | 25.7 to 49.9 ps at SS, 9.0 to 24.6 ps at FF (own check) | missed (one SRAM) |
 | clock-pin slew at the typical corner | at most 54 ps (limit 60 ps) | 44.1 ps | met |
-| hold buffers | falling with the spread | 2,118 (2,746 in release 1.0) | met |
+| hold buffers | falling with the spread | 2,118 (base) | met |
 | power, SS, sustained workload | (estimate; 4 mW assumed per map SRAM, 1 mW per bin SRAM) | 29.5 mW | estimate |
 | SLVT share | at most 28% of cells | 6.97% (own check) | met |
 | flop fanout after routing | at most 24 | 19 (own check) | met |
-| static IR drop | at most 3% per rail | 0.53% on VDD, 0.73% on VSS | met |
-| routing, DRC, LVS | clean | no router marker, no judged DRC marker, LVS clean | met |
+| static IR drop | at most 3% per rail | 0.73% at most | met |
+| routing, DRC, LVS | clean | no router marker, no judged DRC marker (92 of 459 windows), LVS clean | met |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% (two arms excluded with reasons); 28 of 30 and 19 of 20 | met |
 | timing models | never optimistic, within a stated bound | 1.3 to 2.6 ps over block STA (bound 5 ps), 3.4 to 10.7 ps under flat timing in a test parent (bound 22 ps) | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars passed | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with `[frozen]`, equivalence and RTL applied (run r15, not yet from a fresh clone) | met |
 
 The table of runs is `runs/runs.rst`.
+
+### Changes since release 1.2
+
+Release 1.2 is commit 686e29b (run r14) and stays buildable from it;
+`make base` builds it from that commit inside this checkout.
+
+- `STATUS` bit 3 `under_floor_seen` (interface document, section Registers):
+  set by every frame-end decision under the floor, cleared by a `STATUS` read
+  after it is sampled (a decision at the same edge wins) and by a compute
+  reset. The reason is in the design review table (R18). The bench's register
+  model follows it on every `STATUS` read, the new run `+test=status` checks
+  the eight cases at the pins, and `checks/mutants_status.sh` catches nine
+  mutants of the new lines (in `make ci`).
+- The metal-only ECO stage: seven spare cells (six gates and a flop, six of
+  them in the cluster beside the register file), six tapped nets branched and
+  four nets routed again, on M2 to M4 only (`runs/r15_metal_eco.rst`,
+  picture `runs/r15_patch.png`). No cell is added, removed, moved or resized.
+- The spare check holds the final database to the ECO's table of used spares,
+  and the new own check `eco_timing` compares every pin's slack with
+  release 1.2's and holds the patch's paths to +20 ps.
+- The integration notes have a section Metal-only ECO: the masks that
+  change, and the unscanned flop.
 
 ### Changes since release 1.1
 
@@ -106,26 +137,30 @@ Outline (frozen): die 260.928 x 166.32 um, core 256.608 x 162.0 um.
 The test command is `make ci`, which `.ci/run` calls after it has checked the
 installed tools. It runs the sign-off command's function checks
 (`signoff run signoff/fcp.toml --only lock,design,bench,mutants,coverage`),
-the flow from synthesis through scan stitching with the design, floorplan and
-negative checks (`make flow-ci`), `signoff run --early` on the stitched
-placement and the four-state reset run. On a clean clone with an empty HOME
-it took 16.3 minutes at 4 threads (commit 686e29b, with an emptied
-environment, while the machine also ran the release build at 8 threads). `tb/run.sh` builds and runs
-the bench alone.
+the flow from synthesis through scan stitching on the current RTL with the
+design, floorplan and negative checks (`make flow-ci`), `signoff run --early`
+on the stitched placement, the four-state reset run, and the mutants of
+`STATUS.under_floor_seen` with their negative case (`make mutants-status`).
+On a clean clone with an empty HOME the checks without the last took 16.3
+minutes at 4 threads (commit 686e29b); the mutant script took 5 minutes at 4
+threads in the working checkout. `tb/run.sh` builds and runs the bench alone.
 
-`make signoff` builds everything from a clean checkout to GDS, builds the
-hand-off views (`make handoff`), runs `signoff run signoff/fcp.toml`
-with every check and then the project's own scripts (`checks/own.sh`): flop
-fanout after routing, SLVT share, outline and utilization, the floorplan and
-chain check, the four-state reset run, the scan shift simulation of all 16
-chains on the final netlist, the clock-tree figures with the SRAM clock lead,
-the latency figures against the specification, the spare cells, and the
-negative case of each.
-An own miss passes only under its key in `signoff/pending`. The thread count
-is pinned by `NUM_THREADS` (8), at which a run repeats exactly: the release
-run's databases equal those of run r13. In the release run it took 3 hours
-6 minutes at 8 threads, with the release bars beside it, and 16.2 GB at the
-peak (`runs/r14_release.rst`). `make pictures` draws the layout pictures.
+`make signoff` builds release 1.2's final database from commit 686e29b
+(`make base`, about 2 hours 15 minutes at 8 threads, checked against release
+run r14's checksum), synthesizes the current RTL for the equivalence check,
+applies the metal-only ECO (`make metal-eco`, 16.5 minutes in run r15), times
+it against the base (`make eco-timing`), builds the hand-off views
+(`make handoff`), runs `signoff run signoff/fcp.toml` with every check and
+then the project's own scripts (`checks/own.sh`): flop fanout after routing,
+SLVT share, outline and utilization, the floorplan and chain check, the
+four-state reset run, the scan shift simulation of all 16 chains on the final
+netlist, the spare cells against the ECO's table of used spares, the
+clock-tree figures with the SRAM clock lead, the latency figures against the
+specification, the ECO's timing against release 1.2, and the negative case of
+each. An own miss passes only under its key in `signoff/pending`. The thread
+count is pinned by `NUM_THREADS` (8), at which a run repeats exactly. `make
+eco-picture` draws the patch (`runs/r15_patch.png`), and `make pictures` the
+whole block.
 
 The build folder's stages are keyed by the content of their inputs, not by
 dates, so a stage is redone only when a script, a setting or its input
@@ -162,7 +197,7 @@ budgets, scan, power and routing rules for the chip team.
 | `model/` | the bit-exact frame-level reference model |
 | `tb/` | the self-checking top-level bench and its SRAM models |
 | `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | Yosys and OpenROAD stage scripts, the flow settings and the hand-off stages |
+| `flow/` | Yosys and OpenROAD stage scripts, the flow settings, the metal-only ECO stage (`eco_*`) and the hand-off stages |
 | `checks/` | the project's own sign-off scripts and their negative cases |
 | `signoff/` | sign-off configuration and the locked limits |
 | `views/` | reference copies of the LEF and the functional Liberty models |
@@ -179,8 +214,13 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 ## Open items
 
-- The register latency spread is 68.0 ps at SS against 60 ps, and the clock of `u_map.u_gain_ram3` leads its feeding registers by 49.9 ps at SS against 40 ps (run r13, with the clock tree of run r11 after six attempts in `runs/r11_clock_tree.rst`). The tree is balanced on the placement estimate at the clock tree stage (57.8 ps there), and on the routed extraction the pipeline registers come about 31 ps earlier than that estimate while the gain-table entries on the small gates' tree come 2 ps later, so groups balanced at the stage drift about 35 ps apart (`runs/r13_eco_margin.rst`). Global-route parasitics foresee only about 9 ps of that drift, and a trial on r13's routed database (not in the flow) put one `BUFx12f` ahead of `u_pipeline_gate` for a spread of 56.3 ps, which would also need the map SRAMs' gates delayed to keep their lead; a clock correction on the routed extraction in the ECO stage is the next step and was not built. Listed under `clock_tree` in `signoff/pending`.
-- Three mutants survive in the release run, 15, 21 and 96, as in release 1.0 (reasons in `runs/r08_closure.rst`). In run r11 a fourth survived, 30, which inverts the output of `answer_gain` in `fcp_regs` together with the register's own hold path: the register then flips every cycle after decode and shows the right value again at the edge where the answer is formed, so no output changes. The sign-off command's proof of it ran out of time in r11, and a proof on `fcp_regs` alone (Yosys and ABC's pdr, clock gates as pass-through) shows it equal to the RTL. No test at the pins can catch it.
+- Release 1.3 has not been built from a fresh clone with an empty build folder, so it is not released: `make signoff`, `signoff run signoff/fcp.toml --release` and `make handoff` from a fresh clone, the commit "Release 1.3" and its run record are still to come. Run r15 is the working checkout's run of the same flow.
+- The ECO's other paths lose up to 33.1 ps at SS against release 1.2, against a target of 5 ps (own check `eco_timing`, listed in `signoff/pending`): the taps are QN outputs of `DFFHQNx1` flops and x1 gates, and the nearest spares lie 10 to 20 um away, while no cell may be resized. Every such path keeps +186 ps or more. Taps on buffered copies, or a spare buffer at the nearest cluster, were not tried (`runs/r15_metal_eco.rst`).
+- The own timing check counts five registers whose paths into bit 3 of the read value now run through the patch as losses, since its classifier misses a path through the patch from a register's clock pin.
+- The register latency spread is 68.0 ps at SS against 60 ps, and the clock of `u_map.u_gain_ram3` leads its feeding registers by 49.9 ps at SS against 40 ps (run r13, with the clock tree of run r11 after six attempts in `runs/r11_clock_tree.rst`; the ECO leaves the tree as it was). The tree is balanced on the placement estimate at the clock tree stage (57.8 ps there), and on the routed extraction the pipeline registers come about 31 ps earlier than that estimate while the gain-table entries on the small gates' tree come 2 ps later, so groups balanced at the stage drift about 35 ps apart (`runs/r13_eco_margin.rst`). A clock correction on the routed extraction is the next step and was not built. Listed under `clock_tree` in `signoff/pending`.
+- Three mutants survive in run r15, 15, 30 and 96. Mutants 15 and 96 survived in every release (reasons in `runs/r08_closure.rst`). Mutant 30 inverts the output of `answer_gain` in `fcp_regs` together with the register's own hold path: the register then flips every cycle after decode and shows the right value again at the edge where the answer is formed, so no output changes; a proof on `fcp_regs` alone (Yosys and ABC's pdr, clock gates as pass-through) showed it equal to the RTL in release 1.1. No test at the pins can catch it.
+- The new flop `under_floor_seen` is in no scan chain, and the four spare gates in front of it are not covered by scan capture (integration notes, section Metal-only ECO).
+- The bench's 11 runs took 41.7 s together by `tb/run.sh` on a loaded machine, over the sign-off's 40 s guide; the sign-off command's own figure was 32.5 s in run r15.
 - The SRAM macros have typical-only timing views, so their paths carry 10% derate and the power and drop figures are estimates.
 - DRC ran on the windows that the sign-off command draws; the others are not checked.
 - The hand-off models hold within 22 ps of flat timing only when the parent drives `clk`, `ring_clk`, `s_axis_tvalid` and `ring_in_valid` with a `BUFx12f` or stronger (integration notes, section Timing models). `fcp_pg.v` has not been through LVS against `fcp.gds`.
