@@ -6,11 +6,11 @@ fcp,core_area_um2,41570.5
 fcp,die_area_um2,43397.5
 fcp,excepted_endpoints,232
 fcp,exceptions,18
-fcp,hold_slack_ns,0.004535
+fcp,hold_slack_ns,0.004533
 fcp,max_delays_ns,0.889
 fcp,period_ns,0.889
-fcp,power_mw,29.5408
-fcp,setup_slack_ns,0.034022
-fcp,synth_cells,63727
-fcp,timed_endpoints,31518
-fcp,wire_length_um,514826
+fcp,power_mw,29.5416
+fcp,setup_slack_ns,0.034134
+fcp,synth_cells,63811
+fcp,timed_endpoints,31520
+fcp,wire_length_um,514985

@@ -25,8 +25,8 @@ This checkout holds **release 1.3 in preparation**: release 1.2 (commit
 686e29b, signed off by its release run r14) with one metal-only ECO, `STATUS`
 bit 3 `under_floor_seen` built from spare cells. The last signed-off release
 is still **release 1.2**. The ECO's development run is r15
-(`runs/r15_metal_eco.rst`), and release 1.3 has not yet been built from a
-fresh clone. Run r15 ended in `SIGNOFF PASS fcp: 31 passed`, with the
+(`runs/r15_metal_eco.rst`, the flow of commit 6fda068 in the working
+checkout), and release 1.3 has not yet been built from a fresh clone. Run r15 ended in `SIGNOFF PASS fcp: 31 passed`, with the
 `[frozen]`, equivalence and RTL checks applied, and the own scripts passed with
 two open rows under their keys in `signoff/pending`: `clock_tree`, as in
 release 1.2, and `eco_timing`, whose target of at most 5 ps of loss on the
@@ -141,9 +141,9 @@ the flow from synthesis through scan stitching on the current RTL with the
 design, floorplan and negative checks (`make flow-ci`), `signoff run --early`
 on the stitched placement, the four-state reset run, and the mutants of
 `STATUS.under_floor_seen` with their negative case (`make mutants-status`).
-On a clean clone with an empty HOME the checks without the last took 16.3
-minutes at 4 threads (commit 686e29b); the mutant script took 5 minutes at 4
-threads in the working checkout. `tb/run.sh` builds and runs the bench alone.
+On a clean clone with an empty HOME and an emptied environment (PATH only),
+`.ci/run` passed in 22.4 minutes at 4 threads (commit 6fda068). `tb/run.sh`
+builds and runs the bench alone.
 
 `make signoff` builds release 1.2's final database from commit 686e29b
 (`make base`, about 2 hours 15 minutes at 8 threads, checked against release
