@@ -199,9 +199,14 @@ The own check also lists five registers that feed bit 3 of the read value
 ``read_local[3]`` only through the read mux, whose bit 3 now runs through
 ``spare_regs_oai0`` and ``spare_regs_inverter0`` and the rerouted
 ``_010996_``, so these are paths through the patch (+487 ps and more). The
-check's classifier does not catch a path through the patch when the pin is
-the register's clock pin, so it counts them as losses. It is listed as a
-weakness below.
+check's classifier of r15 did not catch a path through the patch when the pin
+is the register's clock pin, since a clock pin's slack property is not that of
+the worst path that the register launches (``center_x[3]``: 512.6 ps against
+471.7 ps), and so counted them as losses. ``flow/eco_timing.tcl`` now finds the
+worst path from a clock pin and compares that with the worst through the
+patch. Run again on r15's databases, it moves the five registers among the
+pin checks through the patch (224 of them, up from 214) and leaves 66 listed
+losses at SS and 38 at FF, the worst still 33.1 ps.
 
 The loss comes from the taps: the ECO may not resize a cell, and the nearest
 spare of each kind lies 10 to 20 um from the weak flop outputs that it taps.
@@ -216,7 +221,5 @@ Not checked
   ran on the working checkout only.
 - The DRC deck ran on 92 of the die's 459 windows, as the sign-off draws them.
   The patch's region was checked whole by the router's checker only.
-- The own timing check's classifier misses paths through the patch that are
-  launched at a register's clock pin (five registers, above).
 - The four gates in front of the new flop are not covered by scan capture
   (integration notes, section Metal-only ECO).

@@ -216,7 +216,6 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 - Release 1.3 has not been built from a fresh clone with an empty build folder, so it is not released: `make signoff`, `signoff run signoff/fcp.toml --release` and `make handoff` from a fresh clone, the commit "Release 1.3" and its run record are still to come. Run r15 is the working checkout's run of the same flow.
 - The ECO's other paths lose up to 33.1 ps at SS against release 1.2, against a target of 5 ps (own check `eco_timing`, listed in `signoff/pending`): the taps are QN outputs of `DFFHQNx1` flops and x1 gates, and the nearest spares lie 10 to 20 um away, while no cell may be resized. Every such path keeps +186 ps or more. Taps on buffered copies, or a spare buffer at the nearest cluster, were not tried (`runs/r15_metal_eco.rst`).
-- The own timing check counts five registers whose paths into bit 3 of the read value now run through the patch as losses, since its classifier misses a path through the patch from a register's clock pin.
 - The register latency spread is 68.0 ps at SS against 60 ps, and the clock of `u_map.u_gain_ram3` leads its feeding registers by 49.9 ps at SS against 40 ps (run r13, with the clock tree of run r11 after six attempts in `runs/r11_clock_tree.rst`; the ECO leaves the tree as it was). The tree is balanced on the placement estimate at the clock tree stage (57.8 ps there), and on the routed extraction the pipeline registers come about 31 ps earlier than that estimate while the gain-table entries on the small gates' tree come 2 ps later, so groups balanced at the stage drift about 35 ps apart (`runs/r13_eco_margin.rst`). A clock correction on the routed extraction is the next step and was not built. Listed under `clock_tree` in `signoff/pending`.
 - Three mutants survive in run r15, 15, 30 and 96. Mutants 15 and 96 survived in every release (reasons in `runs/r08_closure.rst`). Mutant 30 inverts the output of `answer_gain` in `fcp_regs` together with the register's own hold path: the register then flips every cycle after decode and shows the right value again at the edge where the answer is formed, so no output changes; a proof on `fcp_regs` alone (Yosys and ABC's pdr, clock gates as pass-through) showed it equal to the RTL in release 1.1. No test at the pins can catch it.
 - The new flop `under_floor_seen` is in no scan chain, and the four spare gates in front of it are not covered by scan capture (integration notes, section Metal-only ECO).
