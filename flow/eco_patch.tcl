@@ -58,6 +58,36 @@ set under_n [pin_net [find_inst {u_centroid.under_reg}] QN]
 set valid_n [pin_net [find_inst {u_control.u_regs.command_valid_reg}] QN]
 set write_n [pin_net [find_inst {u_control.u_regs.command_write_reg}] QN]
 
+# Buffered copies
+# A register's QN is an x1 output, and a branch of 10 to 20 um to a spare slows every path
+# that it launches. Where the QN net drives a non-inverting buffer with room for a load,
+# the buffer's output carries the same value from a stronger driver, and the patch taps
+# that instead: the branch then loads the buffer, not the register.
+proc buffered_copy {name net} {
+  global max_fanout
+  set best $net
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set copy [pin_net $inst Y]
+      if {[llength [loads $copy]] < $max_fanout - 1} {
+        set best $copy
+        break
+      }
+    }
+  }
+  if {$best ne $net} {
+    puts "Tap $name moves from [$net getName] to the buffered copy [$best getName] ([[driver $best] getName])"
+  } else {
+    puts "Tap $name has no buffered copy and stays on [$net getName]"
+  }
+  return $best
+}
+set phase_n [buffered_copy phase_n $phase_n]
+set under_n [buffered_copy under_n $under_n]
+set valid_n [buffered_copy valid_n $valid_n]
+set write_n [buffered_copy write_n $write_n]
+
 set net [pin_net [find_inst {u_centroid.under_floor_reg}] QN]
 set inversions 0
 while {1} {
