@@ -511,8 +511,16 @@ sets nor observes it. The four gates in front of it are observed only through
 it, so scan capture does not test them, while the two gates behind it feed
 ``read_local[3]``, which is in a chain.
 
+The patch reads four register outputs. Three of them (``u_centroid.under``,
+``command_valid``, ``command_write``) are taken at the output of a repair
+buffer that each register already drives, so their branches load the buffer
+and not the flop; ``u_centroid.phase[6]`` has no such copy and is tapped at
+its ``QN``. Paths inside the block that start at these registers are slower
+than in release 1.2 by up to 27.9 ps at SS, with +212 ps or more left; no port
+timing changes.
+
 The cells and nets of the patch, the masks it changed and the slack of its
-paths are in the run record ``runs/r15_metal_eco.rst``.
+paths are in the release run's record ``runs/r17_release.rst``.
 
 Power
 =====
@@ -586,9 +594,9 @@ What was not checked
 Run figures
 ===========
 
-These figures are read from the final database of run r15, release 1.2 with
-the metal-only ECO (``make handoff`` on that run's final files, ``views.txt``
-and the models), and from the sign-off run of r15. The two rows of clock tree
+These figures are read from the final database of the release run r17,
+release 1.2 with the metal-only ECO (``make handoff`` on that run's final
+files, ``views.txt`` and the models), and from the sign-off run of r17. The two rows of clock tree
 arrivals were read from run r13's models and not read again, since the
 ``[frozen]`` check holds the tree as it was.
 
@@ -620,7 +628,7 @@ arrivals were read from run r13's models and not read again, since the
      - +4.7 to +7.2 ps
      - +3.5 to +4.4 ps
    * - worst setup slack of ``fcp_func.sdc`` (``views.txt``)
-     - +34.13 ps
+     - +34.14 ps
      - +297.32 ps
    * - worst hold slack of ``fcp_func.sdc`` (``views.txt``)
      - +11.10 ps

@@ -18,7 +18,10 @@ flow of release 1.2 in the working checkout, from r11's routed database on,
 and its WNS before the Vt swaps was +34.0 ps (OpenROAD's extraction). Run r14
 is the release run of commit 686e29b, whose databases equal r13's. Run r15 is
 the metal-only ECO of release 1.3 on release 1.2's final database, rebuilt
-from commit 686e29b; its cells are release 1.2's.
+from commit 686e29b; its cells are release 1.2's. Run r16 is the same ECO
+with taps on buffered copies (commit 8be9449) at 4 threads in a checkout of
+its own, timed by the own check only; its WNS is the own check's at SS. Run
+r17 is the release run of commit 8be9449, whose ECO database equals r16's.
 
 .. list-table::
    :header-rows: 1
@@ -185,6 +188,26 @@ from commit 686e29b; its cells are release 1.2's.
      - not read
    * - r15
      - metal-only ECO on release 1.2, SIGNOFF PASS with ``[frozen]``
+     - +34.1
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - release 1.2's placement, 7 of its 1,056 spares used
+     - 9,076
+     - not read
+   * - r16
+     - metal-only ECO with taps on buffered copies (4 threads), own timing only, no sign-off run
+     - +34.1 (own)
+     - 0
+     - not run
+     - not run
+     - not run
+     - release 1.2's placement, 7 of its 1,056 spares used
+     - 9,076
+     - not read
+   * - r17
+     - release 1.3 from a fresh clone, SIGNOFF PASS with ``[frozen]``
      - +34.1
      - 0
      - +4.5

@@ -9,8 +9,8 @@ fcp,exceptions,18
 fcp,hold_slack_ns,0.004533
 fcp,max_delays_ns,0.889
 fcp,period_ns,0.889
-fcp,power_mw,29.5416
-fcp,setup_slack_ns,0.034134
+fcp,power_mw,29.5415
+fcp,setup_slack_ns,0.034136
 fcp,synth_cells,63811
 fcp,timed_endpoints,31520
-fcp,wire_length_um,514985
+fcp,wire_length_um,514976

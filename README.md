@@ -21,27 +21,28 @@ ring and scan ports are on the south edge.
 
 ## Status
 
-This checkout holds **release 1.3 in preparation**: release 1.2 (commit
-686e29b, signed off by its release run r14) with one metal-only ECO, `STATUS`
-bit 3 `under_floor_seen` built from spare cells. The last signed-off release
-is still **release 1.2**. The ECO's development run is r15
-(`runs/r15_metal_eco.rst`, the flow of commit 6fda068 in the working
-checkout), and release 1.3 has not yet been built from a fresh clone. Run r15 ended in `SIGNOFF PASS fcp: 31 passed`, with the
-`[frozen]`, equivalence and RTL checks applied, and the own scripts passed with
-two open rows under their keys in `signoff/pending`: `clock_tree`, as in
-release 1.2, and `eco_timing`, whose target of at most 5 ps of loss on the
-paths that the ECO does not pass through is missed (see Open items).
+This is **release 1.3** of the block: release 1.2 (commit 686e29b, release
+run r14) with one metal-only ECO, `STATUS` bit 3 `under_floor_seen` built
+from seven spare cells. Every figure below is of the release run r17, which
+built commit 8be9449 from a fresh clone with an empty build folder (record
+`runs/r17_release.rst`), unless it names r13 or r14, which built the same
+base. `make signoff` ended in `SIGNOFF PASS fcp: 31 passed`, with the
+`[frozen]`, equivalence and RTL checks applied, `signoff run --release`
+passed, `make handoff` built and checked every view, and `runs/signoff.csv`
+was recorded from that run. The own scripts passed with two open rows under
+their keys in `signoff/pending`: `clock_tree`, as in release 1.2, and
+`eco_timing`, whose target of at most 5 ps of loss on the paths that the ECO
+does not pass through is missed after three attempts (see Open items).
 
-`make signoff` now rebuilds release 1.2's final database from that commit's
-own files (`make base`, checked against release run r14's checksum), wires
-the patch into it (`flow/eco_patch.tcl`), routes only the patch's nets
+`make signoff` rebuilds release 1.2's final database from that commit's own
+files (`make base`, checked against release run r14's checksum), wires the
+patch into it (`flow/eco_patch.tcl`), routes only the patch's nets
 (`flow/eco_route.sh`), and signs off the result against the netlist
 synthesized from the new RTL, with a `[frozen]` table that holds the base
 layers, pins, pin order, outline, clock tree and every layer from V4 up to
-release 1.2. Every figure below is of run r15 unless it names r13 or r14,
-which built the same base.
+release 1.2.
 
-| target | specification | measured (r15; base of r13/r14, commit 686e29b) | state |
+| target | specification | measured (r17, commit 8be9449; base of r13/r14, commit 686e29b) | state |
 |---|---|---|---|
 | compute clock | 889 ps at SS, 5% OCV, 27 ps uncertainty | setup +34.1 ps at SS | met |
 | hold, every corner and mode | not negative | +4.5 ps (FF) | met |
@@ -50,10 +51,10 @@ which built the same base.
 | pixel latency | exactly 25 cycles, the longest bin (frozen) | 25; 24 for a bin, 25 for the earlier bins of a split beat | met |
 | tracked origin after a frame's last beat | at most 30 cycles | exactly 23, RTL assertion in every bench run | met |
 | `STATUS.under_floor_seen` | set, held, cleared as the interface states | `+test=status` at the pins; 9 of 9 mutants of the new lines caught | met (bench) |
-| metal-only ECO: base layers, pins, outline, clock tree | as release 1.2 | `[frozen]` PASS: 0 cells added, removed, resized or moved; 17 nets rerouted | met |
+| metal-only ECO: base layers, pins, outline, clock tree | as release 1.2 | `[frozen]` PASS: 0 cells added, removed, resized or moved; 17 nets rerouted (7 new, 4 that lost a pin, 6 tapped nets that keep their wires and gain a branch) | met |
 | metal-only ECO: masks | M1 to M4 and V1 to V3 only | V4 to M9 and their vias unchanged (`[frozen]` layers) | met |
-| metal-only ECO: paths through the patch | +20 ps setup at SS and FF, hold not negative | setup +100.1 ps at SS and +466.2 ps at FF, hold +33.7 ps (FF) | met |
-| metal-only ECO: every other path | loses at most 5 ps against release 1.2 | up to 33.1 ps at SS, through the tapped flops' QN nets (own check `eco_timing`) | missed |
+| metal-only ECO: paths through the patch | +20 ps setup at SS and FF, hold not negative | setup +94.8 ps at SS and +463.9 ps at FF, hold +34.0 ps (FF) (own check `eco_timing`) | met |
+| metal-only ECO: every other path | loses at most 5 ps against release 1.2 | up to 27.9 ps at SS, the paths launched by `u_centroid.phase[6]`, whose QN is tapped; the response paths 5.9 to 6.8 ps (own check `eco_timing`) | missed |
 | die area | 43,397 to 43,398 um2 (frozen outline) | 43,397.5 um2 | met |
 | placed cells | about 65,000 (corrected plan; 50,000 in the first plan) | 69,174 standard cells with the tree, repair and 1,056 spares (unchanged by the ECO), plus taps | met |
 | spare cells | every register within 24 um of a complete cluster | 7 used, 1,049 remaining; 65 of 66 clusters hold every kind; farthest register 22.1 um; 165 registers have a new nearest cluster (own check) | met |
@@ -68,14 +69,15 @@ which built the same base.
 | routing, DRC, LVS | clean | no router marker, no judged DRC marker (92 of 459 windows), LVS clean | met |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% (two arms excluded with reasons); 28 of 30 and 19 of 20 | met |
 | timing models | never optimistic, within a stated bound | 1.3 to 2.6 ps over block STA (bound 5 ps), 3.4 to 10.7 ps under flat timing in a test parent (bound 22 ps) | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with `[frozen]`, equivalence and RTL applied (run r15, not yet from a fresh clone) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with `[frozen]`, equivalence and RTL applied; `--release` passed; record written (release run r17) | met |
 
 The table of runs is `runs/runs.rst`.
 
 ### Changes since release 1.2
 
 Release 1.2 is commit 686e29b (run r14) and stays buildable from it;
-`make base` builds it from that commit inside this checkout.
+`make base` builds it from that commit inside this checkout. Release 1.3's
+figures are of commit 8be9449 (release run r17).
 
 - `STATUS` bit 3 `under_floor_seen` (interface document, section Registers):
   set by every frame-end decision under the floor, cleared by a `STATUS` read
@@ -86,13 +88,18 @@ Release 1.2 is commit 686e29b (run r14) and stays buildable from it;
   mutants of the new lines (in `make ci`).
 - The metal-only ECO stage: seven spare cells (six gates and a flop, six of
   them in the cluster beside the register file), six tapped nets branched and
-  four nets routed again, on M2 to M4 only (`runs/r15_metal_eco.rst`,
-  picture `runs/r15_patch.png`). No cell is added, removed, moved or resized.
+  four nets routed again, on M2 to M4 only (`runs/r17_release.rst`, picture
+  `runs/r17_patch.png`). No cell is added, removed, moved or resized. Three
+  register outputs are tapped at the repair buffers that they already drive
+  (`runs/r16_buffered_taps.rst`), which cut the loss on the response paths
+  from 33.1 ps (run r15) to 6.8 ps.
 - The spare check holds the final database to the ECO's table of used spares,
   and the new own check `eco_timing` compares every pin's slack with
   release 1.2's and holds the patch's paths to +20 ps.
 - The integration notes have a section Metal-only ECO: the masks that
-  change, and the unscanned flop.
+  change, the taps, and the unscanned flop.
+- The hand-off views are rebuilt from the ECO's database (LEF and pin table
+  equal to release 1.2's), and `runs/signoff.csv` is recorded from run r17.
 
 ### Changes since release 1.1
 
@@ -142,13 +149,13 @@ design, floorplan and negative checks (`make flow-ci`), `signoff run --early`
 on the stitched placement, the four-state reset run, and the mutants of
 `STATUS.under_floor_seen` with their negative case (`make mutants-status`).
 On a clean clone with an empty HOME and an emptied environment (PATH only),
-`.ci/run` passed in 22.4 minutes at 4 threads (commit 6fda068). `tb/run.sh`
+`.ci/run` passed in 21.5 minutes at 4 threads (commit 8be9449, the release's). `tb/run.sh`
 builds and runs the bench alone.
 
 `make signoff` builds release 1.2's final database from commit 686e29b
-(`make base`, about 2 hours 15 minutes at 8 threads, checked against release
+(`make base`, 1 hour 49 minutes at 8 threads in release run r17, checked against release
 run r14's checksum), synthesizes the current RTL for the equivalence check,
-applies the metal-only ECO (`make metal-eco`, 16.5 minutes in run r15), times
+applies the metal-only ECO (`make metal-eco`, 16.4 minutes in the release run r17), times
 it against the base (`make eco-timing`), builds the hand-off views
 (`make handoff`), runs `signoff run signoff/fcp.toml` with every check and
 then the project's own scripts (`checks/own.sh`): flop fanout after routing,
@@ -159,7 +166,7 @@ clock-tree figures with the SRAM clock lead, the latency figures against the
 specification, the ECO's timing against release 1.2, and the negative case of
 each. An own miss passes only under its key in `signoff/pending`. The thread
 count is pinned by `NUM_THREADS` (8), at which a run repeats exactly. `make
-eco-picture` draws the patch (`runs/r15_patch.png`), and `make pictures` the
+eco-picture` draws the patch (`runs/r17_patch.png`), and `make pictures` the
 whole block.
 
 The build folder's stages are keyed by the content of their inputs, not by
@@ -214,12 +221,12 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 ## Open items
 
-- Release 1.3 has not been built from a fresh clone with an empty build folder, so it is not released: `make signoff`, `signoff run signoff/fcp.toml --release` and `make handoff` from a fresh clone, the commit "Release 1.3" and its run record are still to come. Run r15 is the working checkout's run of the same flow.
-- The ECO's other paths lose up to 33.1 ps at SS against release 1.2, against a target of 5 ps (own check `eco_timing`, listed in `signoff/pending`): the taps are QN outputs of `DFFHQNx1` flops and x1 gates, and the nearest spares lie 10 to 20 um away, while no cell may be resized. Every such path keeps +186 ps or more. Taps on buffered copies, or a spare buffer at the nearest cluster, were not tried (`runs/r15_metal_eco.rst`).
+- The ECO's other paths lose up to 27.9 ps at SS against release 1.2, against a target of 5 ps (own check `eco_timing`, listed in `signoff/pending`), after three attempts: a full reroute of the tapped nets (run r15a, 30 ps), branches on their kept wires (r15, 33.1 ps), and taps moved to the buffered copies of three register outputs (r16 and the release run r17, 27.9 ps). What limits it is `u_centroid.phase[6]`: its QN, the output of an x1 flop, has no buffered copy, and the nearest `NOR2` spare lies 12 um away, while no cell may be resized; the response paths lose 5.9 to 6.8 ps through the branch on `command_write`'s `BUFx2` copy. Every such path keeps +212 ps or more at SS (`runs/r16_buffered_taps.rst`, `runs/r17_release.rst`).
+- The own timing check compares a pin's slack property with the slack of its worst path through the patch, and the two can differ: at FF it lists pin `D` of the `OR4` `_068424_` with a loss of 23.1 ps, though that pin's worst path runs through the patch (+511.8 ps). Comparing path with path is the fix; it is not in this release.
 - The register latency spread is 68.0 ps at SS against 60 ps, and the clock of `u_map.u_gain_ram3` leads its feeding registers by 49.9 ps at SS against 40 ps (run r13, with the clock tree of run r11 after six attempts in `runs/r11_clock_tree.rst`; the ECO leaves the tree as it was). The tree is balanced on the placement estimate at the clock tree stage (57.8 ps there), and on the routed extraction the pipeline registers come about 31 ps earlier than that estimate while the gain-table entries on the small gates' tree come 2 ps later, so groups balanced at the stage drift about 35 ps apart (`runs/r13_eco_margin.rst`). A clock correction on the routed extraction is the next step and was not built. Listed under `clock_tree` in `signoff/pending`.
-- Three mutants survive in run r15, 15, 30 and 96. Mutants 15 and 96 survived in every release (reasons in `runs/r08_closure.rst`). Mutant 30 inverts the output of `answer_gain` in `fcp_regs` together with the register's own hold path: the register then flips every cycle after decode and shows the right value again at the edge where the answer is formed, so no output changes; a proof on `fcp_regs` alone (Yosys and ABC's pdr, clock gates as pass-through) showed it equal to the RTL in release 1.1. No test at the pins can catch it.
+- Three mutants survive in each sign-off run of the release run r17: 15, 21 and 96 in that of `make signoff`, as in releases 1.0 to 1.2 (reasons in `runs/r08_closure.rst`), and 15, 30 and 96 in the `--release` and `--record` runs of the same database, as in run r15; the draw differs from run to run. Mutant 30 inverts the output of `answer_gain` in `fcp_regs` together with the register's own hold path: the register then flips every cycle after decode and shows the right value again at the edge where the answer is formed, so no output changes; a proof on `fcp_regs` alone (Yosys and ABC's pdr, clock gates as pass-through) showed it equal to the RTL in release 1.1. No test at the pins can catch it.
 - The new flop `under_floor_seen` is in no scan chain, and the four spare gates in front of it are not covered by scan capture (integration notes, section Metal-only ECO).
-- The bench's 11 runs took 41.7 s together by `tb/run.sh` on a loaded machine, over the sign-off's 40 s guide; the sign-off command's own figure was 32.5 s in run r15.
+- The bench's 11 runs took 41.7 s together by `tb/run.sh` on a loaded machine in run r15, over the sign-off's 40 s guide; the sign-off command's own figure was 35.9 s in the release run r17.
 - The SRAM macros have typical-only timing views, so their paths carry 10% derate and the power and drop figures are estimates.
 - DRC ran on the windows that the sign-off command draws; the others are not checked.
 - The hand-off models hold within 22 ps of flat timing only when the parent drives `clk`, `ring_clk`, `s_axis_tvalid` and `ring_in_valid` with a `BUFx12f` or stronger (integration notes, section Timing models). `fcp_pg.v` has not been through LVS against `fcp.gds`.
