@@ -22,29 +22,40 @@ set_propagated_clock [all_clocks]
 read_spef $::env(ECO_TIMING_SPEF)
 
 # The slack of the worst path through a pin if that path runs through a patch cell, else "".
-# For a data pin the worst path through it is the pin's slack. A register's clock pin
-# stands for the paths that the register launches: its own slack property is not that of
-# a data path (center_x[3]'s clock pin read 512.6 ps where its worst launched path had
-# 471.7), so the worst path from it is found and compared with the worst through the patch.
-proc worst_through_patch {pin delay worst} {
-  if {[get_property $pin lib_pin_name] eq "CLK"} {
-    set paths [find_timing_paths -from $pin -path_delay $delay -group_path_count 1]
-    if {[llength $paths] == 0} {
-      return ""
+# Paths are compared with paths: a pin's slack property can differ from the slack of its
+# worst reported path (a register's clock pin, center_x[3], read 512.6 ps where its worst
+# launched path had 471.7; pin D of the OR4 _068424_ read 507.6 ps at FF where its worst
+# path had 511.8). A register's clock pin stands for the paths that the register launches.
+proc worst_path_slack {args} {
+  set worst ""
+  foreach path [find_timing_paths {*}$args -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
     }
-    set worst [get_property [lindex $paths 0] slack]
+  }
+  return $worst
+}
+
+proc worst_through_patch {pin delay} {
+  if {[get_property $pin lib_pin_name] eq "CLK"} {
+    set worst [worst_path_slack -from $pin -path_delay $delay]
     set orders [list [list -from $pin -through $::patch_outputs]]
   } else {
+    set worst [worst_path_slack -through $pin -path_delay $delay]
     set orders [list [list -through $pin -through $::patch_outputs] [list -through $::patch_outputs -through $pin]]
+  }
+  if {$worst eq "" || abs($worst) > 1e20} {
+    return ""
   }
   set through ""
   foreach order $orders {
-    set paths [find_timing_paths {*}$order -path_delay $delay -group_path_count 1]
-    if {[llength $paths] && ($through eq "" || [get_property [lindex $paths 0] slack] < $through)} {
-      set through [get_property [lindex $paths 0] slack]
+    set slack [worst_path_slack {*}$order -path_delay $delay]
+    if {$slack ne "" && ($through eq "" || $slack < $through)} {
+      set through $slack
     }
   }
-  if {$through ne "" && abs($through) < 1e20 && abs($through - $worst) < 0.01} {
+  if {$through ne "" && abs($through - $worst) < 0.01} {
     return $through
   }
   return ""
@@ -99,7 +110,7 @@ if {[info exists ::env(ECO_TIMING_SPARES)]} {
       if {$worst eq "" || abs($worst) > 1e20} {
         continue
       }
-      set through [worst_through_patch $pin $delay $worst]
+      set through [worst_through_patch $pin $delay]
       if {$through ne ""} {
         puts $handle [format "%s\t%s\t%.2f" [get_full_name $pin] $kind $through]
       }
@@ -152,7 +163,7 @@ if {[info exists ::env(ECO_TIMING_SPARES)] && [info exists ::env(ECO_TIMING_BASE
       if {abs($before) > 1e20 || abs($after) > 1e20 || $before - $after <= 1.0 || [string first / $name] < 0} {
         continue
       }
-      set through [worst_through_patch $object $delay $after]
+      set through [worst_through_patch $object $delay]
       if {$through ne ""} {
         puts $handle [format "%s\t%s\t%.2f" $name $kind $through]
       }

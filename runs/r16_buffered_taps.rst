@@ -103,4 +103,6 @@ Not checked
   with +511.8 ps, so it is a path through the patch. The pin's slack property
   reads 507.6 ps, and the classifier, which needs the two to agree within
   0.01 ps, counts it as a loss. Comparing path with path is the fix; it is
-  not in the release.
+  not in release 1.3. With it (the commit after the release), the same
+  databases give 413 pin checks through the patch and 57 listed losses at SS
+  and 32 at FF, ``_068424_`` no longer among them, the worst still 27.9 ps.

@@ -34,6 +34,14 @@ their keys in `signoff/pending`: `clock_tree`, as in release 1.2, and
 `eco_timing`, whose target of at most 5 ps of loss on the paths that the ECO
 does not pass through is missed after three attempts (see Open items).
 
+After the release, `flow/eco_timing.tcl` compares the slack of a pin's worst
+path with that of its worst path through the patch, where release 1.3
+compared the pin's slack property. Re-timed on run r16's databases (equal to
+the release's), it moves pin `D` of the `OR4` `_068424_` among the patch's
+paths (413 pin checks, up from 236) and leaves 57 listed losses at SS and 32
+at FF, the worst still 27.9 ps. The layout and every other figure are those
+of release 1.3.
+
 `make signoff` rebuilds release 1.2's final database from that commit's own
 files (`make base`, checked against release run r14's checksum), wires the
 patch into it (`flow/eco_patch.tcl`), routes only the patch's nets
@@ -222,7 +230,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 ## Open items
 
 - The ECO's other paths lose up to 27.9 ps at SS against release 1.2, against a target of 5 ps (own check `eco_timing`, listed in `signoff/pending`), after three attempts: a full reroute of the tapped nets (run r15a, 30 ps), branches on their kept wires (r15, 33.1 ps), and taps moved to the buffered copies of three register outputs (r16 and the release run r17, 27.9 ps). What limits it is `u_centroid.phase[6]`: its QN, the output of an x1 flop, has no buffered copy, and the nearest `NOR2` spare lies 12 um away, while no cell may be resized; the response paths lose 5.9 to 6.8 ps through the branch on `command_write`'s `BUFx2` copy. Every such path keeps +212 ps or more at SS (`runs/r16_buffered_taps.rst`, `runs/r17_release.rst`).
-- The own timing check compares a pin's slack property with the slack of its worst path through the patch, and the two can differ: at FF it lists pin `D` of the `OR4` `_068424_` with a loss of 23.1 ps, though that pin's worst path runs through the patch (+511.8 ps). Comparing path with path is the fix; it is not in this release.
+- In release 1.3 the own timing check compares a pin's slack property with the slack of its worst path through the patch, and the two can differ: at FF it lists pin `D` of the `OR4` `_068424_` with a loss of 23.1 ps, though that pin's worst path runs through the patch (+511.8 ps). The commit after the release compares path with path (see Status); the release itself keeps the old comparison.
 - The register latency spread is 68.0 ps at SS against 60 ps, and the clock of `u_map.u_gain_ram3` leads its feeding registers by 49.9 ps at SS against 40 ps (run r13, with the clock tree of run r11 after six attempts in `runs/r11_clock_tree.rst`; the ECO leaves the tree as it was). The tree is balanced on the placement estimate at the clock tree stage (57.8 ps there), and on the routed extraction the pipeline registers come about 31 ps earlier than that estimate while the gain-table entries on the small gates' tree come 2 ps later, so groups balanced at the stage drift about 35 ps apart (`runs/r13_eco_margin.rst`). A clock correction on the routed extraction is the next step and was not built. Listed under `clock_tree` in `signoff/pending`.
 - Three mutants survive in each sign-off run of the release run r17: 15, 21 and 96 in that of `make signoff`, as in releases 1.0 to 1.2 (reasons in `runs/r08_closure.rst`), and 15, 30 and 96 in the `--release` and `--record` runs of the same database, as in run r15; the draw differs from run to run. Mutant 30 inverts the output of `answer_gain` in `fcp_regs` together with the register's own hold path: the register then flips every cycle after decode and shows the right value again at the edge where the answer is formed, so no output changes; a proof on `fcp_regs` alone (Yosys and ABC's pdr, clock gates as pass-through) showed it equal to the RTL in release 1.1. No test at the pins can catch it.
 - The new flop `under_floor_seen` is in no scan chain, and the four spare gates in front of it are not covered by scan capture (integration notes, section Metal-only ECO).
