@@ -5,15 +5,18 @@ FLOW_HOME ?= /opt/orfs/flow
 YOSYS ?= yosys
 OPENROAD ?= openroad
 
-BUILD := build/flow
+# The 1.2 GHz grade: its own constraints and build folder
+GRADE := fcp_1200
+BUILD := build/$(GRADE)/flow
 KEYS := $(BUILD)/keys
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 SCRATCH := $(BUILD)/scratch
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-SDC_FUNC := constraints/fcp_func.sdc
-SDC_SHIFT := constraints/fcp_shift.sdc
+SDC_FUNC := constraints/$(GRADE)_func.sdc
+SDC_SHIFT := constraints/$(GRADE)_shift.sdc
+CLOCK_PERIOD_PS := $(shell sed -n 's/^set clk_period //p' $(SDC_FUNC))
 SETTINGS := flow/settings.tcl
 LIBRARIES := flow/libraries.tcl
 CORNERS := flow/corners.tcl
@@ -68,7 +71,7 @@ $(KEYS)/$(1).key: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call content_key,synth,flow/synth.tcl $(RTL_FILES)))
+$(eval $(call content_key,synth,flow/synth.tcl $(SDC_FUNC) $(RTL_FILES)))
 $(eval $(call content_key,floorplan,flow/floorplan.tcl $(SETTINGS) $(LIBRARIES) $(SDC_FUNC) $(BUILD)/1_synth.v))
 $(eval $(call content_key,pdn,flow/pdn.tcl $(SETTINGS) $(KEYS)/floorplan.key))
 $(eval $(call content_key,global,flow/global_place.tcl $(SETTINGS) $(LIBRARIES) $(KEYS)/pdn.key))
@@ -101,7 +104,7 @@ $(KEYS)/gds.key: $(KEYS)/final.key
 
 # Stages
 $(BUILD)/1_synth.v: $(KEYS)/synth.key
-	$(call run_logged,1_synth,RTL_FILES="$(RTL_FILES)" $(YOSYS) -c flow/synth.tcl,Yosys synthesis)
+	$(call run_logged,1_synth,RTL_FILES="$(RTL_FILES)" CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) $(YOSYS) -c flow/synth.tcl,Yosys synthesis)
 
 $(BUILD)/2_floorplan.odb: $(KEYS)/floorplan.key
 	$(call run_logged,2_floorplan,SDC_FILE=$(SDC_FUNC) $(OPENROAD_RUN) flow/floorplan.tcl,floorplan)
@@ -144,114 +147,21 @@ $(BUILD)/5_4_vt.odb: $(KEYS)/eco_vt.key $(BUILD)/5_3_eco.odb
 $(BUILD)/6_final.odb: $(KEYS)/final.key $(BUILD)/5_4_vt.odb
 	$(call run_logged,6_final,FINAL_SOURCE=5_4_vt $(OPENROAD_RUN) flow/final.tcl,fill and final views)
 
-# Metal-only ECO on release 1.2
-# Release 1.2 is taped out, so its base layers, pins and outline are fixed. Its final
-# database is rebuilt by its own flow from its commit, at the thread count of its release
-# run, and must match that run's checksum. The patch wires spare cells into it, and only
-# the patch's nets are routed: the logic change of release 1.3 reaches silicon in the metal
-# layers alone. The full flow above still builds the new RTL for a later base-layer spin.
-BASE_COMMIT := 686e29b
-BASE_THREADS := 8
-BASE_ODB_SHA256 := a6b2d88ce1457ea8a21262b7e8fc6a08e97dcd85b9857c98b277fd300b9510f0
-BASE := build/base
-BASE_BUILD := $(BASE)/build/flow
-ECO := build/eco
-ECO_KEYS := $(ECO)/keys
-ECO_RUN = ECO_BASE_DB=$(BASE_BUILD)/6_final.odb ECO_BASE_SDC=$(BASE_BUILD)/6_final.sdc ECO_DIR=$(ECO) FLOW_DIR=$(ECO)
+# Release 1.3
+# Release 1.3 is the 1.125 GHz part: release 1.2's base with a metal-only ECO. It is built
+# from its own commit, whose make signoff rebuilds release 1.2's base from commit 686e29b
+# inside it, so git must find this checkout's history from the extracted copy.
+RELEASE_13_COMMIT := c9fbb87
+RELEASE_13 := build/release_1.3
 
-.PHONY: base metal-eco
+.PHONY: release-1.3
 
-base: $(BASE_BUILD)/6_final.odb
-metal-eco: $(ECO)/6_final.gds
+$(RELEASE_13)/Makefile:
+	@rm -rf $(RELEASE_13) && mkdir -p $(RELEASE_13)
+	git archive $(RELEASE_13_COMMIT) | tar -x -C $(RELEASE_13)
 
-$(BASE)/Makefile:
-	@rm -rf $(BASE) && mkdir -p $(BASE)
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE)
-
-$(BASE_BUILD)/6_final.odb: $(BASE)/Makefile FORCE
-	@$(MAKE) --no-print-directory -C $(BASE) gds NUM_THREADS=$(BASE_THREADS)
-	@echo "$(BASE_ODB_SHA256)  $@" | sha256sum --check --quiet || { echo "base: $@ differs from release 1.2's final database"; exit 1; }
-	@echo "base: $@ equals release 1.2's final database (sha256 $(BASE_ODB_SHA256))"
-
-# The ECO's logs stay in its own folder.
-$(ECO)/%: private LOGS := $(ECO)/logs
-
-define eco_key
-$(ECO_KEYS)/$(1).key: FORCE
-	@mkdir -p $(ECO_KEYS)
-	@{ sha256sum $(2); echo "threads $(NUM_THREADS)"; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
-endef
-
-$(eval $(call eco_key,patch,flow/eco_patch.tcl $(SETTINGS) $(BASE_BUILD)/6_final.odb))
-$(eval $(call eco_key,route,flow/eco_route.sh flow/eco_route.tcl flow/eco_splice.tcl $(SETTINGS) $(ECO_KEYS)/patch.key))
-$(eval $(call eco_key,final,flow/eco_final.tcl $(ECO_KEYS)/route.key))
-$(eval $(call eco_key,gds,flow/gds.sh $(ECO_KEYS)/final.key))
-
-$(ECO_KEYS)/patch.key: $(BASE_BUILD)/6_final.odb
-$(ECO_KEYS)/route.key: $(ECO_KEYS)/patch.key
-$(ECO_KEYS)/final.key: $(ECO_KEYS)/route.key
-$(ECO_KEYS)/gds.key: $(ECO_KEYS)/final.key
-
-$(ECO)/eco_patch.odb: $(ECO_KEYS)/patch.key
-	$(call run_logged,7_1_eco_patch,$(ECO_RUN) $(OPENROAD_RUN) flow/eco_patch.tcl,metal-only ECO: patch from spare cells)
-	@tail -n 1 $(LOGS)/7_1_eco_patch.log
-
-$(ECO)/eco_route.odb: $(ECO_KEYS)/route.key $(ECO)/eco_patch.odb
-	$(call run_logged,7_2_eco_route,$(ECO_RUN) flow/eco_route.sh,metal-only ECO: routing rounds of the patch's nets)
-	@grep "^ECO route: clean" $(LOGS)/7_2_eco_route.log
-
-$(ECO)/6_final.odb: $(ECO_KEYS)/final.key $(ECO)/eco_route.odb
-	$(call run_logged,7_4_eco_final,$(ECO_RUN) $(OPENROAD_RUN) flow/eco_final.tcl,metal-only ECO: final views)
-
-$(ECO)/6_final.gds: $(ECO_KEYS)/gds.key $(ECO)/6_final.odb
-	$(call run_logged,7_5_eco_gds,FLOW_DIR=$(ECO) flow/gds.sh,metal-only ECO: GDS stream)
-	@grep -q "No orphan cells" $(LOGS)/7_5_eco_gds.log
-
-# Timing of the ECO against its base
-# Both databases are extracted with the kit's rules and timed at SS and FF, one corner a
-# session, so that checks/eco_timing.py can compare every endpoint and the patch's paths.
-ECO_TIMING := $(ECO)/timing
-ECO_TIMING_TABLES := $(foreach db,base eco,$(foreach corner,SS FF,$(ECO_TIMING)/$(db)/$(corner).slack.tsv))
-eco_timing_db = $(if $(filter base,$(1)),$(BASE_BUILD)/6_final.odb,$(ECO)/6_final.odb)
-
-.PHONY: eco-timing
-eco-timing: $(ECO)/reports/eco_timing.txt
-
-$(eval $(call eco_key,base,$(BASE_BUILD)/6_final.odb))
-$(ECO_KEYS)/base.key: $(BASE_BUILD)/6_final.odb
-$(ECO)/eco_nets.txt $(ECO)/eco_spares.tsv: $(ECO)/eco_patch.odb
-
-$(ECO_TIMING)/base.spef: flow/eco_extract.tcl $(ECO_KEYS)/base.key
-$(ECO_TIMING)/eco.spef: flow/eco_extract.tcl $(ECO_KEYS)/final.key
-$(ECO_TIMING)/%.spef:
-	@mkdir -p $(@D)
-	$(call run_logged,7_6_extract_$*,ECO_TIMING_DB=$(call eco_timing_db,$*) ECO_TIMING_SPEF=$@ $(OPENROAD_RUN) flow/eco_extract.tcl,ECO timing: extraction of $*)
-
-define eco_timing_rule
-$(ECO_TIMING)/$(1)/$(2).slack.tsv: $(ECO_TIMING)/$(1).spef flow/eco_timing.tcl $(SDC_FUNC) $(ECO)/eco_nets.txt $(ECO)/eco_spares.tsv \
-    $(if $(filter eco,$(1)),$(ECO_TIMING)/base/$(2).slack.tsv)
-	@mkdir -p $$(@D)
-	$$(call run_logged,7_7_timing_$(1)_$(2),ECO_TIMING_DB=$(call eco_timing_db,$(1)) ECO_TIMING_SPEF=$(ECO_TIMING)/$(1).spef \
-	  ECO_TIMING_SDC=$(SDC_FUNC) ECO_TIMING_CORNER=$(2) ECO_TIMING_OUT=$(ECO_TIMING)/$(1)/$(2) ECO_TIMING_NETS=$(ECO)/eco_nets.txt \
-	  $(if $(filter eco,$(1)),ECO_TIMING_SPARES=$(ECO)/eco_spares.tsv ECO_TIMING_BASE=$(ECO_TIMING)/base/$(2).slack.tsv) \
-	  $(OPENROAD_RUN) flow/eco_timing.tcl,ECO timing: $(1) at $(2))
-endef
-$(foreach db,base eco,$(foreach corner,SS FF,$(eval $(call eco_timing_rule,$(db),$(corner)))))
-
-# The report is the own check's; its verdict is judged by checks/own.sh with signoff/pending.
-$(ECO)/reports/eco_timing.txt: $(ECO_TIMING_TABLES) checks/eco_timing.py
-	@mkdir -p $(@D)
-	@python3 checks/eco_timing.py --base $(ECO_TIMING)/base --eco $(ECO_TIMING)/eco > $@; tail -n 1 $@
-
-# Picture of the patch: used spares, tapped cells and the patch's new wires by layer
-.PHONY: eco-picture
-eco-picture: $(ECO)/6_final.odb
-	@mkdir -p $(ECO)/reports $(ECO)/logs
-	PICTURE_DB=$(ECO)/6_final.odb PICTURE_BASE_DB=$(BASE_BUILD)/6_final.odb PICTURE_SPARES=$(ECO)/eco_spares.tsv PICTURE_NETS=$(ECO)/eco_nets.txt \
-	  PICTURE_TABLE=$(ECO)/reports/eco_patch_cells.txt $(OPENROAD_RUN) flow/eco_picture.tcl > $(ECO)/logs/eco_picture.log 2>&1
-	PICTURE_TABLE=$(ECO)/reports/eco_patch_cells.txt PICTURE_PNG=$(ECO)/reports/eco_patch.png PICTURE_WIDTH=1000 \
-	  $(PYTHON_EXE) flow/eco_picture.py
+release-1.3: $(RELEASE_13)/Makefile
+	GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(RELEASE_13) signoff NUM_THREADS=8
 
 # Pictures of the layout for the run records: final cells by unit with macro outlines and pins, routed metals
 pictures: $(BUILD)/6_final.gds
@@ -327,10 +237,10 @@ SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 .PHONY: ci function early fourstate mutants-status test
 
 function:
-	signoff run signoff/fcp.toml --only $(SIGNOFF_FUNCTION) --out $(SIGNOFF_OUT)/function
+	signoff run signoff/$(GRADE).toml --only $(SIGNOFF_FUNCTION) --out $(SIGNOFF_OUT)/$(GRADE)_function
 
 early: $(BUILD)/4_scan.odb
-	signoff run signoff/fcp.toml --early $(BUILD)/4_scan.odb --out $(SIGNOFF_OUT)/early
+	signoff run signoff/$(GRADE).toml --early $(BUILD)/4_scan.odb --out $(SIGNOFF_OUT)/$(GRADE)_early
 
 fourstate:
 	./checks/fourstate.sh
@@ -346,17 +256,15 @@ ci: function flow-ci early fourstate mutants-status
 test: ci
 
 # Sign-off
-# The release 1.2 base and the metal-only ECO to GDS, the new RTL's synthesis for the
-# equivalence check, every check of the sign-off command, then the project's own scripts on
-# the final database. The command's verdict stands as it is: OPEN passes only
-# when every miss is listed in signoff/pending, and so does an own script.
+# The grade's flow to GDS, the hand-off views, every check of the sign-off command, then the
+# project's own scripts on the final database. The command's verdict stands as it is: OPEN
+# passes only when every miss is listed in signoff/pending, and so does an own script.
 .PHONY: signoff own-checks
 
-signoff: $(ECO)/6_final.gds $(BUILD)/1_synth.v $(ECO)/reports/eco_timing.txt
-	signoff run signoff/fcp.toml --out $(SIGNOFF_OUT)/full
-	./checks/own.sh $(SIGNOFF_OUT)/full/report.json
+signoff: $(BUILD)/6_final.gds
+	signoff run signoff/$(GRADE).toml --out $(SIGNOFF_OUT)/$(GRADE)
+	./checks/own.sh $(SIGNOFF_OUT)/$(GRADE)/report.json
 
-own-checks: $(ECO)/6_final.gds
-	./checks/own.sh $(SIGNOFF_OUT)/full/report.json
-HANDOFF_SOURCE := $(ECO)
+own-checks: $(BUILD)/6_final.gds
+	./checks/own.sh $(SIGNOFF_OUT)/$(GRADE)/report.json
 include flow/handoff.mk

@@ -47,7 +47,7 @@ yosys rename -wire -suffix _reg {t:$_*DFF*}
 dfflibmap -liberty $flop_lib {*}$dont_use_args
 opt -purge
 
-# Logic, mapped for the 889 ps clock
+# Logic, mapped for the compute clock
 # ABC sees a BUFx2 driver and four BUFx2 input loads on every output.
 set constraints $out/abc.constr
 set handle [open $constraints w]
@@ -60,9 +60,12 @@ set liberty_args {}
 foreach lib $cell_libs {
   lappend liberty_args -liberty $lib
 }
-# ABC sees no clock-to-output, setup, uncertainty, derate or wire, so it is given
-# 750 ps of the 889 ps period; at 889 it relaxed the centroid sums into ripple adders.
-abc -D 750 -constr $constraints {*}$liberty_args {*}$dont_use_args
+# ABC sees no clock-to-output, setup, uncertainty, derate or wire, so it is given the
+# period less 139 ps for them (750 ps at 889). At the full period it relaxed the centroid
+# sums into ripple adders.
+set abc_reserve_ps 139
+set abc_delay_ps [expr {$::env(CLOCK_PERIOD_PS) - $abc_reserve_ps}]
+abc -D $abc_delay_ps -constr $constraints {*}$liberty_args {*}$dont_use_args
 opt_clean -purge
 
 # Per-module report
