@@ -190,6 +190,22 @@ module fcp_centroid (
     return result;
   endfunction
 
+  // Origin floor(center / 16) - W/2, clamped to 0 .. 256 - W
+  function automatic logic [7:0] clamped_origin(input logic [QUOTIENT_BITS-1:0] center, input logic [3:0] crop);
+    logic [4:0] half;
+    logic [7:0] limit;
+    logic [8:0] offset;
+    half = 5'(crop) + 5'd1;
+    limit = {~crop, 4'b0};
+    offset = {1'b0, center[QUOTIENT_BITS-1:4]} - {1'b0, half, 3'b0};
+    if (offset[8]) begin
+      return '0;
+    end else if (offset[7:0] > limit) begin
+      return limit;
+    end
+    return offset[7:0];
+  endfunction
+
   // Quotient Q in [1] and Q - 1 in [0], converted on the fly
   function automatic quotient_t convert(input quotient_t value, input logic plus, input logic minus);
     quotient_t                result;
@@ -548,12 +564,16 @@ module fcp_centroid (
     end
   end
 
-  // A negative remainder means the quotient is one too large
+  // A negative remainder means the quotient is one too large. Both quotients are clamped to
+  // an origin while the remainder's sign is found, so the sign only selects one of them.
   logic [QUOTIENT_BITS-1:0] result [2];
   logic [7:0]               origin [2];
 
   for (genvar axis = 0; axis < 2; axis++) begin : g_decide
-    logic carry_top;
+    logic       carry_top;
+    logic       negative;
+    logic [7:0] origin_low;
+    logic [7:0] origin_high;
 
     always_comb begin
       carry_top = sign_generate[axis][0];
@@ -562,26 +582,11 @@ module fcp_centroid (
       end
     end
 
-    assign result[axis] = (sign_top[axis] ^ carry_top) ? quotient[axis][0] : quotient[axis][1];
-
-    // Origin from floor(center / 16)
-    logic [4:0] half;
-    logic [7:0] limit;
-    logic [8:0] offset;
-
-    assign half = 5'(cfg_crop) + 5'd1;
-    assign limit = {~cfg_crop, 4'b0};
-    assign offset = {1'b0, result[axis][QUOTIENT_BITS-1:4]} - {1'b0, half, 3'b0};
-
-    always_comb begin
-      if (offset[8]) begin
-        origin[axis] = '0;
-      end else if (offset[7:0] > limit) begin
-        origin[axis] = limit;
-      end else begin
-        origin[axis] = offset[7:0];
-      end
-    end
+    assign negative = sign_top[axis] ^ carry_top;
+    assign result[axis] = negative ? quotient[axis][0] : quotient[axis][1];
+    assign origin_low = clamped_origin(quotient[axis][0], cfg_crop);
+    assign origin_high = clamped_origin(quotient[axis][1], cfg_crop);
+    assign origin[axis] = negative ? origin_low : origin_high;
   end
 
   // Decision
