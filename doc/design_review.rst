@@ -5,9 +5,11 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and
 worked concrete cases through it. Each row is a fault that a case showed, with
 the fix that the specification now carries and the test or run that covers it.
-Bench runs are named by their plusargs in ``design.json``. R14 to R17 came from a
-second reading of the plan against the requirements. R18 came from the interface
-review of release 1.2 and changes the RTL after freeze.
+Bench runs are named by their plusargs in ``design.json`` and
+``designs/fcp_1200.json``. R14 to R17 came from a second reading of the plan
+against the requirements. R18 came from the interface review of release 1.2 and
+changes the RTL after freeze. R19 to R23 came from a reading of the plan for the
+1.2 GHz grade against the requirements, release 1.3 and its run records.
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +110,28 @@ review of release 1.2 and changes the RTL after freeze.
      - medium
      - ``STATUS`` bit 3 ``under_floor_seen``, set by every decision that keeps the origin, cleared by a ``STATUS`` read after it is sampled, with a decision at the read's decode edge winning; a compute reset clears it, a ring reset does not. Release 1.3 builds it into the taped-out base as a metal-only ECO from spare cells.
      - bench ``test=status`` (set, held, cleared, decision at the decode edge, aborted frame, each reset alone), every STATUS read of the other runs, and ``checks/mutants_status.sh`` (nine mutants of the new logic)
+   * - R19
+     - The first cycle-exact RTL change for the grade lands in main while release 1.3 is still built from main. Its configuration then signs off release 1.2's base with the metal-only ECO against a netlist synthesized from the changed RTL, and the ``rtl`` and ``equiv`` checks fail. The two grades also shared ``constraints/fcp_func.sdc`` (the period and four ``set_max_delay`` of 889 ps), ``design.json`` (the testbench's period), the reference views and the function and early runs of CI.
+     - high
+     - The grade has its own design file (``designs/fcp_1200.json``), constraints whose period and one-period bounds all come from ``set clk_period 833``, build folder (``build/fcp_1200``), reference views (``views/fcp_1200/``) and runs, and CI runs ``signoff/fcp_1200.toml``. Release 1.3 is built from its own commit (c9fbb87), and its configuration has left ``make signoff``.
+     - ``signoff run signoff/fcp_1200.toml``, checks ``bench`` (testbench at 0.833 ns), ``rtl``, ``equiv`` and ``sdc``; CI's function and early runs on ``signoff/fcp_1200.toml``; ``make release-1.3`` builds release 1.3 from its commit
+   * - R20
+     - The floorplan check required the synthesized cells and macros to fill 53% of the core within one point. The frozen core left 389 um2 (4.9%) of growth in cell area, and synthesis at 833 ps with cloned registers can grow more.
+     - medium
+     - For the grade the floorplan check holds the frozen outline and the 70% ceiling on placed utilization, and reports the starting utilization with its reason in place of the 53% rule, which sized the outline at 1.125 GHz.
+     - the floorplan check and its negative case in ``make flow-ci``; the first synthesis at 833 ps (7,961 um2 of cells and 14,101 um2 of macros, 53.1% of the core)
+   * - R21
+     - The plan credited a stronger driver at the clock entry with setup, but the 120 ps from the ``clk`` pin to the root are common to every register pair and cancel after common-path pessimism removal. The ECO with its full reroute needs 45 ps of repair margin, which at 833 ps means lifting every endpoint to what would be +101 ps at 889 ps. Synthesis already picks SLVT, and the worst path (the centroid decision into ``tracked_x``) is bound by the frozen 23-cycle origin update.
+     - medium
+     - A trial at 833 ps through placement and the ECO's estimate gives each lever its budget in ps. The ECO routes only the nets that it touched, as the metal-only ECO of release 1.3 does. SLVT chosen in synthesis counts against the 28%. The centroid decision is restructured within its cycles.
+     - the trial run at 833 ps (endpoints by slack and class, the budget of each lever, the SLVT share at synthesis); the count of nets routed by the ECO stage; ``signoff run signoff/fcp_1200.toml``, check ``slack``; the own SLVT share check
+   * - R22
+     - Sign-off holds the registers on port paths within 5% of the period of the mean clock arrival, 41.65 ps at 833 ps, and release 1.3 had 39.0 ps. Shorter matching chains in front of the ungated registers move port registers such as that of ``s_axis_tvalid`` away from the mean.
+     - medium
+     - The clock tree stage holds the port registers within the bound, with margin, as a target of its own.
+     - ``signoff run signoff/fcp_1200.toml``, check ``clocks``; the own clock-tree check, which holds them 4 ps inside the bound (37.65 ps at 833 ps)
+   * - R23
+     - The interface promised a ring response after edge ``k+6`` or ``k+7``, which holds only for a ``clk`` period of at least one sixth of the ``ring_clk`` period (833.3 ps). At 833 ps six periods are 4,998 ps, so a response can leave after ``k+5``. The testbench derives its bound from the period and allows ``k+5``, but never exercises it.
+     - low
+     - The interface gives the response window of each grade with its derivation in cycles: ``k+6`` or ``k+7`` at 889 ps, ``k+5`` to ``k+7`` at 833 ps.
+     - interface document, section Register ring (Response window); bench ``test=ring`` at 0.833 ns, which allows ``k+5`` and passes

@@ -3,16 +3,19 @@ Frame conditioning pipeline (fcp): integration notes
 ==============================================================
 
 ``fcp`` is one flat hard macro in ASAP7, 260.928 x 166.32 um, clocked at
-1.125 GHz. Pixels enter on the west edge and bins leave on the east edge. The
-clocks, resets, the register ring and the scan ports are on the south edge, and
-the north edge has no pins. Inside, the five map SRAMs stand along the north
-edge and the pipeline runs west to east in the band below them (see the
-specification, *Frame conditioning pipeline (fcp): specification*, section
-Physical plan). Signals use M1 to M7 and the supplies M8 and M9, with the
+1.125 GHz in release 1.3 and at 1.2 GHz in the faster speed grade. Pixels
+enter on the west edge and bins leave on the east edge. The clocks, resets,
+the register ring and the scan ports are on the south edge, and the north edge
+has no pins. Inside, the five map SRAMs stand along the north edge and the
+pipeline runs west to east in the band below them (see the specification,
+*Frame conditioning pipeline (fcp): specification*, section Physical plan).
+Signals use M1 to M7 and the supplies M8 and M9, with the
 block's supply pins on M9.
 
 Every figure that a new run can change is in the table of run figures at the
-end, and names the run that made it.
+end, and names the run that made it. The figures and files in these notes are
+those of release 1.3, and the section Speed grade 1.2 GHz gives what differs in
+the faster grade.
 
 Views
 =====
@@ -49,7 +52,7 @@ copy of another run's final files, give its folder as ``HANDOFF_SOURCE``.
    * - ``views.txt``
      - result of the view check: the worst slacks of both SDCs, and how far the models lie from block STA and from flat timing in a test parent
 
-The LEF and the two functional models are also committed in ``views/`` as
+The LEF and the four functional models are also committed in ``views/`` as
 reference copies. The sign-off run compares them with the ones just built, so
 a run that changes them needs the copies renewed.
 
@@ -521,6 +524,89 @@ timing changes.
 
 The cells and nets of the patch, the masks it changed and the slack of its
 paths are in the release run's record ``runs/r17_release.rst``.
+
+Speed grade 1.2 GHz
+===================
+
+The 1.2 GHz grade (release 2.0) is the same block closed at a ``clk`` period of
+833 ps, and it drops in where release 1.3 stands. The footprint, the pins with
+their order, edges and layers, the register map and the function cycle for
+cycle are those of release 1.3. The pixel latency is 25 cycles for the earlier
+bins of a split beat, a frame takes 8,224 cycles, and the tracked origin is
+written 23 cycles after a frame's last beat. The ring and shift clocks, the port
+budgets in ps, the resets with their minimum length, the supply pins and the
+routing rules are unchanged. The view check holds the grade's LEF to release
+1.3's committed one in size, pins, pin shapes and obstructions, and the grade's
+pin table (``pins.tsv``) to release 1.3's pin places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3 (commit c9fbb87)
+     - 1.2 GHz grade
+   * - ``clk`` period in ``func``
+     - 889 ps
+     - 833 ps
+   * - bound from ``rst_n`` and ``ring_rst_n`` to their synchronizers
+     - 889 ps
+     - 833 ps
+   * - ``m_axis_*`` valid after the edge (355 ps left to the parent)
+     - 534 ps
+     - 478 ps
+   * - registers on port paths, from the mean clock arrival (sign-off)
+     - within 44.45 ps
+     - within 41.65 ps
+   * - ring response header after the request header's edge ``k``
+     - ``k+6`` or ``k+7``
+     - ``k+5``, ``k+6`` or ``k+7``
+   * - flop of ``STATUS.under_floor_seen``
+     - spare flop outside the scan chains
+     - built from the RTL, in a compute-domain chain
+   * - constraints
+     - ``constraints/fcp_func.sdc``, ``constraints/fcp_shift.sdc``
+     - ``constraints/fcp_1200_func.sdc``, ``constraints/fcp_1200_shift.sdc``
+   * - sign-off configuration
+     - ``signoff/fcp.toml``
+     - ``signoff/fcp_1200.toml``
+   * - design file
+     - ``design.json``
+     - ``designs/fcp_1200.json``
+   * - views built in
+     - ``build/handoff``
+     - ``build/fcp_1200/handoff``
+   * - reference views
+     - ``views/``
+     - ``views/fcp_1200/``
+
+In the grade's constraints the period is set once (``set clk_period 833``), and
+every one-period bound takes that value, on the reset pins, into the
+synchronizers and from the FIFO storage. The hand-off SDC writes the value out
+in each of them.
+
+Timing models and clock insertion. The grade's models, netlist, parasitics and
+SDC are written from the grade's final database, and its clock tree is built
+anew. Every arc, the clock insertion delays on the clock pins and the mean
+clock arrival at the registers, which is the reference of the port budgets,
+therefore differ from release 1.3's. A parent must time the grade with the grade's models and
+balance its tree against the grade's mean arrival, never against release 1.3's
+figures in the table of run figures. The rules of the section Timing models on
+loading the models and on the drivers of the four long pins apply unchanged.
+
+Power. The dynamic power rises with the clock, by about 7% at the same
+activity. The block keeps its 1% share of the static drop and the parent its
+2%, and the grade's sign-off checks the drop with the grade's power.
+
+Register ring. A response can leave one ``ring_clk`` cycle earlier than in
+release 1.3, because six periods of 833 ps are 2 ps short of one ``ring_clk``
+period. A master that expects no response header before edge ``k+6`` must also
+accept ``k+5`` (interface document, section Register ring).
+
+Scan. ``STATUS`` bit 3 is a scan flop like every other, so scan capture covers
+it and the gates in front of it, and the section Metal-only ECO does not apply
+to the grade. The grade's chain lengths are those of its scan report
+(``build/fcp_1200/flow/reports/scan_chains.txt``), not those of the section
+Scan.
 
 Power
 =====

@@ -24,7 +24,7 @@ Ports
      - 1
      -
      - south
-     - compute clock, 889 ps
+     - compute clock, 889 ps (release 1.3) or 833 ps (1.2 GHz grade)
    * - ``rst_n``
      - in
      - 1
@@ -135,7 +135,7 @@ Ports
      - chain outputs
 
 ``scan_en`` is 0 in functional operation. The parameters of ``fcp`` are ``REACH``
-(interpolation reach, default 6) and ``NODE_ID`` (ring node number, default 1).
+(interpolation reach, default 4) and ``NODE_ID`` (ring node number, default 1).
 
 Outputs are driven from flops. ``m_axis_tdata``, ``m_axis_tuser`` and
 ``m_axis_tlast`` are meaningful only while ``m_axis_tvalid`` is 1; they hold
@@ -149,8 +149,10 @@ Pixel streams
 The input and output follow AXI4-Stream without TREADY: every cycle with
 ``tvalid`` high is a transfer, and the receiver must take it. The framing rules
 and the outcome of a malformed frame are in the specification (Framing). The
-input budget is 400 ps of the 889 ps cycle before ``clk`` at the block and the
-output budget 355 ps after it.
+input data may arrive up to 400 ps after ``clk`` at the block, and the parent
+needs the output data 355 ps before the next edge. Both budgets are the same in
+ps in both speed grades, so the block has 489 ps for an input path and 534 ps
+for an output path at 889 ps, and 433 ps and 478 ps at 833 ps.
 
 Register ring
 =============
@@ -219,16 +221,60 @@ header appears at ``ring_out`` after the third ``ring_clk`` edge that follows
 ``MAP_CMD`` = 2 all keep this timing. A request that finds an earlier one
 outstanding is decoded no sooner than five ``clk`` cycles after the earlier one.
 
-With the 889 ps and 5 ns clocks, ``C+6`` comes more than 6 and at most 7 ``clk``
-periods (5.33 to 6.22 ns) after edge ``k+2``, so the response header appears
-after edge ``k+6``, four cycles behind the place of a passed word. Simulation
-has no metastability and gives ``k+6`` at every phase of the two clocks. In
-silicon either synchronizer may resolve one cycle late. On the compute side
-this moves ``C`` and the decode cycle one ``clk`` cycle later and leaves the
-response at ``k+6``, while on the ring side it delays the response to ``k+7``.
-The master must therefore expect the response header after edge ``k+6`` or
-``k+7``. These figures hold for a ``clk`` period of at least one sixth and less
-than one quarter of the ``ring_clk`` period (833 ps to 1.25 ns at 5 ns).
+Response window. ``C`` comes at most one ``clk`` period after edge ``k+2``, so
+``C+6`` comes more than 6 and at most 7 ``clk`` periods after it. In silicon
+either synchronizer may resolve one cycle late. A late compute-side synchronizer
+moves ``C``, the decode cycle and ``C+6`` one ``clk`` cycle later, to at most 8
+periods after edge ``k+2``, and a late ring-side synchronizer delays the header
+by one ``ring_clk`` cycle. For a ``clk`` period ``T`` and a ``ring_clk`` period
+``Tr`` the response header therefore appears after edge ``k+5+floor(6T/Tr)`` at
+the earliest and ``k+6+floor(8T/Tr)`` at the latest, when both slots are free.
+The two speed grades give these windows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk`` period
+     - ``C+6`` after edge ``k+2``
+     - with a late compute-side synchronizer
+     - response header after edge
+   * - release 1.3 (1.125 GHz)
+     - 889 ps
+     - 5.33 to 6.22 ns
+     - up to 7.11 ns
+     - ``k+6`` or ``k+7``
+   * - 1.2 GHz grade
+     - 833 ps
+     - 4.998 to 5.83 ns
+     - up to 6.66 ns
+     - ``k+5``, ``k+6`` or ``k+7``
+
+At 889 ps every ``C+6`` falls between edge ``k+3`` (5 ns after edge ``k+2``) and
+edge ``k+4`` (10 ns after it). The first ``ring_clk`` edge after it is then
+always ``k+4``, and the header appears after ``k+6``, four cycles behind the
+place of a passed word, or after ``k+7`` when the ring-side synchronizer is
+late. Simulation has no metastability and gives ``k+6`` at every phase of the
+two clocks.
+
+At 833 ps six ``clk`` periods are 4,998 ps, 2 ps short of one ``ring_clk``
+period. When ``C`` is at edge ``k+2`` or less than 2 ps after it, ``C+6`` falls
+before edge ``k+3``, and with both synchronizers on time the header appears
+after ``k+5``, three cycles behind a passed word. At every other phase the
+window is that of 889 ps. An offset of 2 ps lies deep inside the setup and
+hold window of the synchronizer's first flop, so in silicon the early case
+depends on how that flop resolves. The master must therefore accept the header
+after edge ``k+5``, ``k+6`` or ``k+7``. In simulation both clocks have their
+edges on a 1 ps grid, and ``k+5`` comes only when ``C`` falls 1 ps after edge
+``k+2``.
+
+The testbench derives both bounds from the ``clk`` period of the run by the
+rule above, ``k+6`` to ``k+7`` at 0.889 ns and ``k+5`` to ``k+7`` at 0.833 ns. It
+fails every response that leaves before the earliest edge, and in its sweep
+over clock phases (``test=ring``) it also holds each response to its exact edge
+and to the latest one. The sweep leaves out phases at which two edges lie
+within 2 ps of each other, so the ``k+5`` case is allowed by the testbench but
+not exercised.
 
 Resets. While the compute domain is in reset, requests are passed on. Every
 request outstanding when the ring node learns of a compute reset (within three
@@ -409,9 +455,9 @@ A decision at that same edge wins over the clear (see Where requests meet). A
 write to ``STATUS`` is refused and clears nothing.
 
 The bit is there because ``under_floor`` shows only the last decision. At full
-rate a frame ends every 7.3 us, while a controller polls ``STATUS`` over the
-ring far less often, and a frame under the floor between two polls (beam off,
-shutter closed) would otherwise leave no trace.
+rate a frame ends every 7.3 us (6.9 us at 833 ps), while a controller polls
+``STATUS`` over the ring far less often, and a frame under the floor between
+two polls (beam off, shutter closed) would otherwise leave no trace.
 
 Error responses. The register file answers with ``error`` = 1, changing nothing,
 when a request

@@ -7,7 +7,8 @@ the sensor deserializer, corrects every pixel for gain, fills masked pixels by
 interpolation, measures the beam center, crops a square window around the center
 of the previous frame, bins the window 2 x 2 and sends the variance-stabilized
 bins to the frame compressor. It is one flat hard macro in ASAP7, clocked at
-1.125 GHz, with about 65,000 placed standard cells and seven SRAM macros.
+1.125 GHz in release 1.3 and at 1.2 GHz in the faster speed grade (release
+2.0), with about 65,000 placed standard cells and seven SRAM macros.
 Settings, gain tables and maps are loaded over a daisy-chained register ring
 that runs on its own 200 MHz clock.
 
@@ -26,7 +27,8 @@ carrying eight 16-bit counts. Row ``r`` beat ``b`` carries columns ``8b`` to
 ``8b+7`` in lanes 0 to 7 (lane ``l`` in bits ``16l+15:16l``). The sensor is
 four tiles of 64 columns, and beat ``b`` lies in tile ``b / 8``, so the eight
 lanes of a beat always share one tile. At least 32 idle cycles follow the last
-beat, so frames arrive every 8,224 cycles or more (137,000 frames/s).
+beat, so frames arrive every 8,224 cycles or more (137,000 frames/s at
+1.125 GHz, 146,000 at 1.2 GHz).
 
 For every frame the block
 
@@ -446,7 +448,7 @@ Clocks and modes
      - uncertainty (setup, hold)
      - drives
    * - ``clk``
-     - 889 ps (1.125 GHz)
+     - 889 ps (1.125 GHz), 833 ps (1.2 GHz) in the faster grade
      - 27 ps, 8 ps
      - pipeline, register file, SRAMs, FIFO compute sides
    * - ``ring_clk``
@@ -465,6 +467,57 @@ The two clocks meet only in two asynchronous FIFOs with Gray-coded pointers
 (``fcp_cdc_fifo``) and in reset and status synchronizers (``fcp_sync``, two
 flops). Each FIFO path is bounded by a ``set_max_delay`` of one ``clk`` period
 without clock latency, with its hold check removed.
+
+Speed grade 1.2 GHz
+-------------------
+
+The 1.2 GHz grade (release 2.0) is the same block closed at a ``clk`` period of
+833 ps, and it can replace release 1.3 in the chip as it stands. Its function
+is that of release 1.3 cycle for cycle at the pins. The pixel latency is 25
+cycles for the earlier bins of a split beat, a frame takes 8,224 cycles, the
+tracked origin is written 23 cycles after a frame's last beat, and every
+register and reset behaves as the interface document states. The ring clock,
+the shift clock, the uncertainty, the on-chip variation, the corners and the
+port delays in ps are those of release 1.3, because the neighbours of the block
+are the same.
+
+The grade has the files below, and release 1.3 is built from its commit
+(c9fbb87), so that no change made for the grade reaches the released part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.2 GHz grade
+   * - sign-off configuration
+     - ``signoff/fcp_1200.toml``, which includes the locked limits ``signoff/fcp_1200.limits.toml``
+   * - design file, with the testbench's ``clk`` period of 0.833 ns
+     - ``designs/fcp_1200.json``
+   * - constraints
+     - ``constraints/fcp_1200_func.sdc``, ``constraints/fcp_1200_shift.sdc``
+   * - build folder
+     - ``build/fcp_1200``, the flow in ``build/fcp_1200/flow`` and the hand-off views in ``build/fcp_1200/handoff``
+   * - reference views
+     - ``views/fcp_1200/``
+
+Each constraints file sets the period once (``set clk_period 833``), and every
+one-period bound takes that value. These are the ``set_max_delay`` from the
+reset pins to their synchronizers, into the first stage of every ``fcp_sync``
+and from the storage of each FIFO to the clock that reads it. In ``shift`` the
+bounds stay at 833 ps although both clocks run at 10 ns.
+
+The clock tree is built anew for the grade, which gives it new insertion delays
+and a new spread. Sign-off holds the registers on port paths within 5% of the
+period of the mean clock arrival, which is 41.65 ps at 833 ps against 44.45 ps
+at 889 ps, so the clock tree stage treats that bound as a target.
+
+One thing at the pins moves with the period. Six periods of 833 ps are 2 ps
+short of one ``ring_clk`` period, so a ring response can leave one ``ring_clk``
+cycle earlier than in release 1.3 (interface document, section Register ring).
+
+``STATUS`` bit 3 (``under_floor_seen``) is built from the RTL in the grade, and
+its flop is a scan flop in a compute-domain chain like every other. In release
+1.3 the same logic is made from spare cells, and its flop is outside the chains.
 
 Resets
 ======
@@ -566,10 +619,21 @@ um2``, which at about 1.6:1 gives the frozen outline:
 The core is inset 2.16 um on every side. The outline is an input of the
 floorplan stage, taken from the flow settings, so later netlists keep it. The
 floorplan reports the starting utilization that results, 53.1% for the netlist
-of run r08 (63,798 cells, 7,958 um2 of standard cells), and the floorplan check
-fails when it leaves 53% by more than one point. Placed with scan flops and
-repair buffers, the design of run r03 held 65,084 cells and 4,243 taps (55% of
-the core).
+of run r08 (63,798 cells, 7,958 um2 of standard cells). In release 1.3 the
+floorplan check fails when it leaves 53% by more than one point. Placed with
+scan flops and repair buffers, the design of run r03 held 65,084 cells and
+4,243 taps (55% of the core).
+
+Floorplan of the 1.2 GHz grade. The grade keeps the frozen outline and the
+pins, with their edges and order. The 53% starting utilization is the figure
+that sized the outline at 1.125 GHz. It does not bind the grade,
+whose synthesis at the shorter period can need more cell area inside the same
+core. For the grade the floorplan check therefore holds the outline and the 70%
+ceiling on placed utilization, and it reports the starting utilization with
+its reason instead of failing when it leaves 53%. The first synthesis at 833 ps
+gave 7,961 um2 of standard cells and 14,101 um2 of macros, 53.1% of the core
+of 41,570 um2. At the 70% ceiling the core holds 29,099 um2, which leaves
+14,998 um2 for placed standard cells, 1.9 times the synthesized area.
 
 Floorplan. The five map macros stand in one row along the north edge, flush
 with it, in column order (mask, then tiles 0 to 3). They are paired so that pin
@@ -605,6 +669,8 @@ supply on each rail. Sign-off adds an assumed 4 mW for each 256 x 256 macro and
 1 mW for each 32 x 46 macro to the power that their typical-only Liberty gives,
 so the mesh is sized for about 7 mW at each map macro and 4 mW at each bin
 macro, with M9 straps over every macro. These power figures are estimates.
+In the 1.2 GHz grade the dynamic power rises with the clock, by about 7% at the
+same activity, and the grade's sign-off checks the drop with that power.
 
 Clock tree. The compute tree drives about 6,800 flops through 76 clock gates.
 The SRAM inputs need 50 ps of hold at every corner. Hold slack at an SRAM input
@@ -756,6 +822,6 @@ used spare must have every input on a logic net and a loaded output, and the
 remaining spares keep the rules above. A cluster that has lost the last spare
 of a kind no longer counts for the reach, so every register is measured to the
 nearest cluster that still holds every kind, and the registers whose nearest
-cluster changed are listed. Release 1.3 used eight spares, seven of them in the
+cluster changed are listed. Release 1.3 used seven spares, six of them in the
 cluster beside the register file (see the integration notes, section
 Metal-only ECO).
