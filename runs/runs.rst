@@ -22,6 +22,7 @@ from commit 686e29b; its cells are release 1.2's. Run r16 is the same ECO
 with taps on buffered copies (commit 8be9449) at 4 threads in a checkout of
 its own, timed by the own check only; its WNS is the own check's at SS. Run
 r17 is the release run of commit 8be9449, whose ECO database equals r16's.
+From r18 on the runs are of the 1.2 GHz grade at 833 ps (``signoff/fcp_1200.toml``).
 
 .. list-table::
    :header-rows: 1
@@ -216,3 +217,13 @@ r17 is the release run of commit 8be9449, whose ECO database equals r16's.
      - release 1.2's placement, 7 of its 1,056 spares used
      - 9,076
      - not read
+   * - r18
+     - 1.2 GHz grade at 833 ps, stitched placement (ideal clocks); release 1.2's routed database timed at 833 ps
+     - +6.9 (placement); -22.0 (release 1.2's layout)
+     - 0; -2,200
+     - not run
+     - not run
+     - not run
+     - 67,139
+     - 8,971
+     - 55%
