@@ -193,7 +193,8 @@ check-floorplan: $(CHECK_DB)
 # Negative cases
 # Each check must fail on a broken input: a constraint naming a register that does not
 # exist, a macro moved off its place with an unconnected supply pin, settings that put
-# signals on M8, and a scan chain cut in two. Each break is a file in tests/cases, and the
+# signals on M8, a scan chain cut in two, an outline other than the frozen one and a placed
+# ceiling under the placement. Each break is a file in tests/cases, and the
 # broken copies live in the scratch folder.
 CASES := tests/cases
 
@@ -218,6 +219,14 @@ check-negative: $(BUILD)/4_scan.odb
 	@! CHECK_DB=$(SCRATCH)/broken_chains.odb CHECK_SETTINGS=$(SETTINGS) $(OPENROAD_RUN) flow/check_floorplan.tcl \
 	  > $(LOGS)/negative_chains.log 2>&1 || { echo "check_floorplan passed a broken scan chain"; exit 1; }
 	@grep -q "FAIL scan" $(LOGS)/negative_chains.log
+	@cat $(SETTINGS) $(CASES)/outline_wrong.tcl > $(SCRATCH)/wrong_outline_settings.tcl
+	@cat $(SETTINGS) $(CASES)/placed_ceiling_low.tcl > $(SCRATCH)/low_ceiling_settings.tcl
+	@! CHECK_DB=$(BUILD)/4_1_global.odb CHECK_SETTINGS=$(SCRATCH)/wrong_outline_settings.tcl $(OPENROAD_RUN) flow/check_floorplan.tcl \
+	  > $(LOGS)/negative_outline.log 2>&1 || { echo "check_floorplan passed a wrong outline"; exit 1; }
+	@grep -q "FAIL outline" $(LOGS)/negative_outline.log
+	@! CHECK_DB=$(BUILD)/4_1_global.odb CHECK_SETTINGS=$(SCRATCH)/low_ceiling_settings.tcl $(OPENROAD_RUN) flow/check_floorplan.tcl \
+	  > $(LOGS)/negative_ceiling.log 2>&1 || { echo "check_floorplan passed a ceiling under the placement"; exit 1; }
+	@grep -q "FAIL utilization" $(LOGS)/negative_ceiling.log
 	@echo "check-negative: every check failed on its broken input"
 
 # CI: synthesis through scan stitching, then the checks

@@ -17,6 +17,30 @@ if {[info exists ::env(CHECK_SLVT_SHARE_MAX)]} {
   }
 }
 
+# Synthesized netlist
+# The share is held from synthesis on, since ABC already picks SLVT there. Each instance line
+# of the flat netlist begins with its master, and the macros are not counted.
+if {![info exists ::env(CHECK_SYNTH)] || ![file isfile $::env(CHECK_SYNTH)]} {
+  fail "no synthesized netlist at [expr {[info exists ::env(CHECK_SYNTH)] ? $::env(CHECK_SYNTH) : {CHECK_SYNTH (unset)}}]"
+}
+set handle [open $::env(CHECK_SYNTH)]
+set synth_counts {L 0 R 0 SL 0}
+set synth_unknown {}
+set macros 0
+while {[gets $handle line] >= 0} {
+  if {![regexp {^\s+([A-Za-z][A-Za-z0-9_]*)\s+\S+\s+\($} $line -> master]} {
+    continue
+  }
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} {
+    dict incr synth_counts $vt
+  } elseif {[string match fakeram* $master]} {
+    incr macros
+  } else {
+    lappend synth_unknown $master
+  }
+}
+close $handle
+
 # Database
 set block [read_check_db]
 
@@ -43,18 +67,24 @@ foreach inst [$block getInsts] {
 }
 
 # Verdict
-set total [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
-puts "cell_mix: LVT [dict get $counts L], RVT [dict get $counts R], SLVT [dict get $counts SL] of $total standard cells on $::env(CHECK_DB)"
-puts "cell_mix: $physical taps, fill and decap cells excluded"
-if {[llength $unknown]} {
-  fail "[llength $unknown] standard cells of unknown threshold voltage, first [lindex $unknown 0]"
+set failures {}
+foreach {label source mix odd} [list "at synthesis" $::env(CHECK_SYNTH) $synth_counts $synth_unknown "in the final database" $::env(CHECK_DB) $counts $unknown] {
+  set total [expr {[dict get $mix L] + [dict get $mix R] + [dict get $mix SL]}]
+  puts "cell_mix: $label LVT [dict get $mix L], RVT [dict get $mix R], SLVT [dict get $mix SL] of $total standard cells in $source"
+  if {[llength $odd]} {
+    fail "[llength $odd] standard cells of unknown threshold voltage in $source, first [lindex $odd 0]"
+  }
+  if {$total == 0} {
+    fail "no standard cells found in $source"
+  }
+  set share [expr {double([dict get $mix SL]) / $total}]
+  puts [format "cell_mix: %s SLVT share %.2f%%, at most %.2f%%" $label [expr {100 * $share}] [expr {100 * $limit}]]
+  if {$share > $limit} {
+    lappend failures [format "SLVT share %.2f%% %s is over %.2f%%" [expr {100 * $share}] $label [expr {100 * $limit}]]
+  }
 }
-if {$total == 0} {
-  fail "no standard cells found"
-}
-set share [expr {double([dict get $counts SL]) / $total}]
-puts [format "cell_mix: SLVT share %.2f%%, at most %.2f%%" [expr {100 * $share}] [expr {100 * $limit}]]
-if {$share > $limit} {
-  fail [format "SLVT share %.2f%% is over %.2f%%" [expr {100 * $share}] [expr {100 * $limit}]]
+puts "cell_mix: $macros macros left out at synthesis, $physical taps, fill and decap cells in the final database"
+if {[llength $failures]} {
+  fail [join $failures ", "]
 }
 puts "CELL_MIX PASS"

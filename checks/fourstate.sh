@@ -4,11 +4,12 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/fourstate
+out=${FOURSTATE_DIR:-build/fourstate}
+design=designs/fcp_1200.json
 mkdir -p "$out"
-rtl=$(sed -n 's/^ *"\(rtl\/[^"]*\.sv\)".*/\1/p' design.json | tr '\n' ' ')
+rtl=$(sed -n 's/^ *"\(rtl\/[^"]*\.sv\)".*/\1/p' "$design" | tr '\n' ' ')
 if [ -z "$rtl" ]; then
-  echo "FOURSTATE FAIL: no RTL files found in design.json"
+  echo "FOURSTATE FAIL: no RTL files found in $design"
   exit 1
 fi
 

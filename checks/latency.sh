@@ -3,7 +3,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-report=${1:-$root/build/signoff/full/report.json}
+report=${1:-$root/build/signoff/fcp_1200/report.json}
 spec=${CHECK_SPEC:-$root/doc/spec.rst}
 
 fail() {

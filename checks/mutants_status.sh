@@ -63,9 +63,14 @@ else
 fi
 
 # One build and run per mutant, each on one thread. -O0 halves the build, which dominates these short runs.
+# The bench runs at the grade's compute clock period.
+period=$(jq -er '.clocks[] | select(.port == "clk") | .period_ns' designs/fcp_1200.json) || {
+  echo "MUTANTS_STATUS FAIL: no clk period in designs/fcp_1200.json"
+  exit 1
+}
 run_one() {
   local name=$1
-  BENCH_RTL="$scratch/$name/rtl" BENCH_OUT="$scratch/$name/bench" JOBS=1 TESTS="$tests" \
+  BENCH_RTL="$scratch/$name/rtl" BENCH_OUT="$scratch/$name/bench" JOBS=1 TESTS="$tests" PERIOD_NS="$period" \
     BENCH_MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" timeout 600 tb/run.sh >"$scratch/$name.log" 2>&1
   echo $? >"$scratch/$name.status"
 }

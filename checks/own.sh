@@ -1,16 +1,15 @@
 #!/usr/bin/env bash
-# The project's own sign-off scripts on the final database; a miss passes only under its key in signoff/pending
+# The project's own sign-off scripts on the grade's final database; a miss passes only under its key in signoff/pending
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# The final database is the metal-only ECO's; the stage databases, the scan chain table
-# and the floorplan are release 1.2's base, which the ECO leaves as they were.
-build=build/eco
-base=build/base/build/flow
+grade=${GRADE:-fcp_1200}
+build=${CHECK_BUILD:-build/$grade/flow}
+handoff=${CHECK_HANDOFF:-build/$grade/handoff}
+out=${CHECK_OUT:-build/$grade/checks}
+report=${1:-build/signoff/$grade/report.json}
 database=$build/6_final.odb
-report=${1:-build/signoff/full/report.json}
-logs=build/checks
-mkdir -p "$logs" "$build/reports"
+mkdir -p "$out"
 openroad_run=(openroad -no_init -no_splash -threads 2 -exit)
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} FLOW_DIR=$build NUM_THREADS=2
 
@@ -18,36 +17,42 @@ export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} FLOW_DIR=$build NUM_THREADS=2
 # would count as placed cells.
 checks=(
   "fanout|env CHECK_DB=$database ${openroad_run[*]} checks/fanout.tcl"
-  "cell_mix|env CHECK_DB=$database ${openroad_run[*]} checks/cell_mix.tcl"
+  "cell_mix|env CHECK_DB=$database CHECK_SYNTH=$build/1_synth.v ${openroad_run[*]} checks/cell_mix.tcl"
   "outline|env CHECK_DB=$database CHECK_SETTINGS=flow/settings.tcl ${openroad_run[*]} checks/outline.tcl"
-  "floorplan|env CHECK_DB=$base/5_2_route.odb CHECK_SETTINGS=flow/settings.tcl ${openroad_run[*]} flow/check_floorplan.tcl"
-  "fourstate|./checks/fourstate.sh"
-  "scan_shift|./checks/scan_shift.sh $build/6_final.v $base/reports/scan_chains.tsv"
-  "spares|env CHECK_DB=$database CHECK_SPARES_USED=$build/eco_spares.tsv ${openroad_run[*]} checks/spares.tcl"
-  "clock_tree|env CHECK_DB=$database CHECK_SPEF=$base/5_4_vt.spef CHECK_STAGE_DBS='$base/5_cts.odb $base/5_1_grt.odb $base/5_2_route.odb $base/5_3_eco.odb $base/5_4_vt.odb' CHECK_REPORT=$build/reports/clock_tree.txt ${openroad_run[*]} checks/clock_tree.tcl"
+  "floorplan|env CHECK_DB=$build/5_2_route.odb CHECK_SETTINGS=flow/settings.tcl ${openroad_run[*]} flow/check_floorplan.tcl"
+  "views|./checks/views.py --handoff $handoff --release-lef views/fcp.lef"
+  "fourstate|env FOURSTATE_DIR=$out/fourstate ./checks/fourstate.sh"
+  "scan_shift|env SCAN_SHIFT_DIR=$out/scan_shift ./checks/scan_shift.sh $build/6_final.v $build/reports/scan_chains.tsv"
+  "spares|env CHECK_DB=$database ${openroad_run[*]} checks/spares.tcl"
+  "clock_tree|env CHECK_DB=$database CHECK_SPEF=$build/5_4_vt.spef CHECK_STAGE_DBS='$build/5_cts.odb $build/5_1_grt.odb $build/5_2_route.odb $build/5_3_eco.odb $build/5_4_vt.odb' CHECK_REPORT=$out/clock_tree.txt ${openroad_run[*]} checks/clock_tree.tcl"
   "latency|./checks/latency.sh $report"
-  "eco_timing|python3 checks/eco_timing.py --base $build/timing/base --eco $build/timing/eco"
-  "selftest|env CHECK_DB=$database CHECK_SPEF=$base/5_4_vt.spef CHECK_SPARES_USED=$build/eco_spares.tsv CHECK_SCRATCH=$logs/selftest ./checks/selftest.sh"
-  "scan_shift_selftest|./checks/scan_shift.sh --selftest $build/6_final.v $base/reports/scan_chains.tsv"
+  "selftest|env CHECK_DB=$database CHECK_SPEF=$build/5_4_vt.spef CHECK_SYNTH=$build/1_synth.v CHECK_SCRATCH=$out/selftest ./checks/selftest.sh"
+  "scan_shift_selftest|env SCAN_SHIFT_DIR=$out/scan_shift ./checks/scan_shift.sh --selftest $build/6_final.v $build/reports/scan_chains.tsv"
 )
 
 pending_keys=$(grep -v '^\s*#' signoff/pending 2>/dev/null | awk '$1 !~ /:/ {print $1}')
 open=0
 unlisted=0
+for key in $pending_keys; do
+  if ! printf '%s\n' "${checks[@]%%|*}" | grep -qx "$key"; then
+    echo "FAIL  signoff/pending lists $key, which no own check carries; remove the row"
+    unlisted=$((unlisted + 1))
+  fi
+done
 for entry in "${checks[@]}"; do
   key=${entry%%|*}
   command=${entry#*|}
-  if bash -c "$command" >"$logs/$key.log" 2>&1; then
+  if bash -c "$command" >"$out/$key.log" 2>&1; then
     echo "PASS  $key"
     if grep -qx "$key" <<<"$pending_keys"; then
       echo "      $key passes but is listed in signoff/pending; remove the row"
       unlisted=$((unlisted + 1))
     fi
   elif grep -qx "$key" <<<"$pending_keys"; then
-    echo "OPEN  $key (pending): $(tail -n 1 "$logs/$key.log")"
+    echo "OPEN  $key (pending): $(tail -n 1 "$out/$key.log")"
     open=$((open + 1))
   else
-    echo "FAIL  $key: $(tail -n 1 "$logs/$key.log")"
+    echo "FAIL  $key: $(tail -n 1 "$out/$key.log")"
     unlisted=$((unlisted + 1))
   fi
 done

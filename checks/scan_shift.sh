@@ -9,9 +9,9 @@ if [ "${1:-}" = "--selftest" ]; then
   shift
 fi
 root=$(cd "$(dirname "$0")/.." && pwd)
-netlist=$(realpath -ms "${1:-$root/build/flow/6_final.v}")
-chains=$(realpath -ms "${2:-$root/build/flow/reports/scan_chains.tsv}")
-out=$(realpath -ms "${SCAN_SHIFT_DIR:-$root/build/scan_shift}")
+netlist=$(realpath -ms "${1:-$root/build/fcp_1200/flow/6_final.v}")
+chains=$(realpath -ms "${2:-$root/build/fcp_1200/flow/reports/scan_chains.tsv}")
+out=$(realpath -ms "${SCAN_SHIFT_DIR:-$root/build/fcp_1200/checks/scan_shift}")
 cd "$root"
 mkdir -p "$out"
 started=$(date +%s)

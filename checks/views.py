@@ -123,12 +123,9 @@ def doc_table(path):
 
 
 # LEF
-def check_lef(path, table, die, failures):
+def parse_lef(path, failures):
+    """SIZE, pins {name: direction, use, rects} and obstructions {layer: rects} of the macro."""
     text = read(path)
-    if GENERATED not in text.splitlines()[0]:
-        failures.append(f"{path}: no generator line")
-    if DATE.search(text):
-        failures.append(f"{path}: holds a date")
     pins, obstructions, size = {}, {}, None
     section, layer = None, None
     for number, raw in enumerate(text.splitlines(), 1):
@@ -174,12 +171,12 @@ def check_lef(path, table, die, failures):
                 obstructions.setdefault(layer, []).append(tuple(map(float, words[1:])))
             else:
                 failures.append(f"{path}:{number}: unparsed line '{line}'")
-    if size != die:
-        failures.append(f"{path}: size {size} is not the frozen die {die}")
-        return
-    width, height = die
+    return text, size, pins, obstructions
 
-    # Signal pins by edge and place
+
+def pin_places(path, pins, die, failures):
+    """{signal pin: (edge, place along the edge, layer, direction)}, places counted as in the pin table."""
+    width, height = die
     placed = {}
     for name, pin in pins.items():
         if name in ("VDD", "VSS"):
@@ -204,10 +201,31 @@ def check_lef(path, table, die, failures):
     for edge, entries in placed.items():
         for index, (_, name, layer, direction) in enumerate(sorted(entries), 1):
             found[name] = (edge, index, layer, {"INPUT": "in", "OUTPUT": "out"}.get(direction, direction))
+    return found
+
+
+def table_places(table):
     expected = {}
     for row in table:
         for offset, name in enumerate(bits(row)):
             expected[name] = (row["edge"], row["first"] + offset, row["layer"], row["direction"])
+    return expected
+
+
+def check_lef(path, table, die, failures):
+    text, size, pins, obstructions = parse_lef(path, failures)
+    if GENERATED not in text.splitlines()[0]:
+        failures.append(f"{path}: no generator line")
+    if DATE.search(text):
+        failures.append(f"{path}: holds a date")
+    if size != die:
+        failures.append(f"{path}: size {size} is not the frozen die {die}")
+        return
+    width, height = die
+
+    # Signal pins by edge and place
+    found = pin_places(path, pins, die, failures)
+    expected = table_places(table)
     for name in sorted(set(expected) | set(found)):
         if expected.get(name) != found.get(name):
             failures.append(f"{path}: {name} is (edge, place, layer, direction) {found.get(name)}, "
@@ -234,6 +252,60 @@ def check_lef(path, table, die, failures):
             if x1 < sx2 and sx1 < x2 and y1 < sy2 and sy1 < y2:
                 failures.append(f"{path}: M9 obstruction {x1} to {x2} covers a supply pin")
                 break
+
+
+# Release 1.3's footprint
+# The grade drops in where release 1.3 stands, so its abstract must equal 1.3's committed one
+# in size, pins, layers, shapes and obstructions, and its pin table must give 1.3's places.
+def shapes(rects):
+    listed = ", ".join(f"{rect[0]} ({', '.join(f'{value:g}' for value in rect[1:])})" for rect in rects[:2])
+    return listed + (f" and {len(rects) - 2} more" if len(rects) > 2 else "") if rects else "no shape"
+
+
+def check_release(path, release, table, failures, report):
+    _, size, pins, obstructions = parse_lef(path, [])
+    _, release_size, release_pins, release_obstructions = parse_lef(release, failures)
+    if release_size is None:
+        failures.append(f"{release}: no SIZE")
+        return
+    found = len(failures)
+    if size != release_size:
+        failures.append(f"{path}: size {size} differs from release 1.3's {release_size}")
+    for name in sorted(set(release_pins) - set(pins)):
+        failures.append(f"{path}: no pin {name}, which release 1.3 has")
+    for name in sorted(set(pins) - set(release_pins)):
+        failures.append(f"{path}: pin {name} is not in release 1.3")
+    for name in sorted(set(pins) & set(release_pins)):
+        pin, release_pin = pins[name], release_pins[name]
+        for key in ("direction", "use"):
+            if pin[key] != release_pin[key]:
+                failures.append(f"{path}: pin {name} has {key} {pin[key]}, release 1.3 has {release_pin[key]}")
+        added = sorted(set(pin["rects"]) - set(release_pin["rects"]))
+        removed = sorted(set(release_pin["rects"]) - set(pin["rects"]))
+        if added or removed:
+            failures.append(f"{path}: pin {name} has {shapes(added)} where release 1.3 has {shapes(removed)}")
+    for layer in sorted(set(obstructions) | set(release_obstructions)):
+        added = sorted(set(obstructions.get(layer, [])) - set(release_obstructions.get(layer, [])))
+        removed = sorted(set(release_obstructions.get(layer, [])) - set(obstructions.get(layer, [])))
+        if added or removed:
+            failures.append(f"{path}: obstruction on {layer} has {shapes([(layer, *rect) for rect in added])} "
+                            f"where release 1.3 has {shapes([(layer, *rect) for rect in removed])}")
+
+    expected = table_places(table)
+    release_places = pin_places(release, release_pins, release_size, failures)
+    for name in sorted(set(expected) | set(release_places)):
+        if expected.get(name) != release_places.get(name):
+            failures.append(f"{os.path.join(os.path.dirname(path), 'pins.tsv')}: {name} is (edge, place, layer, "
+                            f"direction) {expected.get(name)}, "
+                            f"release 1.3 has {release_places.get(name)}")
+
+    signal = sum(1 for name in release_pins if name not in ("VDD", "VSS"))
+    supply_shapes = sum(len(release_pins[name]["rects"]) for name in ("VDD", "VSS") if name in release_pins)
+    count = len(failures) - found
+    state = "equal" if count == 0 else f"{count} difference{'' if count == 1 else 's'}"
+    report.append(f"Footprint against release 1.3 ({release}): size {release_size[0]:g} x {release_size[1]:g} um, "
+                  f"{signal} signal pins, {supply_shapes} supply shapes, obstructions on "
+                  f"{len(release_obstructions)} layers: {state}")
 
 
 # Liberty
@@ -592,7 +664,7 @@ def check_parent(handoff, mode, corner, failures, report):
             report.append(f"{mode:6} {corner:6} {group:16} {spread[group][0]:+8.2f} {spread[group][1]:+8.2f}")
 
 
-def run_checks(handoff, doc, frozen):
+def run_checks(handoff, doc, frozen, release):
     failures, report = [], []
     try:
         table = pin_table(os.path.join(handoff, "pins.tsv"))
@@ -611,6 +683,7 @@ def run_checks(handoff, doc, frozen):
 
     checks = [
         lambda: check_lef(os.path.join(handoff, "fcp.lef"), table, die, failures),
+        lambda: check_release(os.path.join(handoff, "fcp.lef"), release, table, failures, report),
         lambda: check_netlist(os.path.join(handoff, "fcp.v"), table, [], failures),
         lambda: check_netlist(os.path.join(handoff, "fcp_pg.v"), table, ["VDD", "VSS"], failures),
         lambda: check_gds(os.path.join(handoff, "fcp.gds"), failures),
@@ -713,6 +786,25 @@ def swap_rects(first, second):
     return change
 
 
+def move_pin(name, dx, dy):
+    def change(text):
+        match = re.search(rf"PIN {re.escape(name)}\n(?:.*\n)*?\s*RECT +(\S+) (\S+) (\S+) (\S+) ;\n", text)
+        if not match:
+            raise Mismatch(f"selftest: no rect of {name}")
+        x1, y1, x2, y2 = (float(value) for value in match.groups())
+        moved = " ".join(f"{value:.3f}".rstrip("0").rstrip(".") for value in (x1 + dx, y1 + dy, x2 + dx, y2 + dy))
+        return text[:match.start(1)] + moved + text[match.end(4):]
+    return change
+
+
+def rename_pin(name, new_name):
+    def change(text):
+        if f"PIN {name}\n" not in text or f"END {name}\n" not in text:
+            raise Mismatch(f"selftest: no pin {name}")
+        return text.replace(f"PIN {name}\n", f"PIN {new_name}\n").replace(f"END {name}\n", f"END {new_name}\n")
+    return change
+
+
 def arc_margins(handoff, library, port, arc, transition):
     """Model less STA (STA less model for the earliest output) of one arc at each condition."""
     mode, corner = next(key for key, name in LIBRARIES.items() if library.startswith(name + ".")
@@ -786,8 +878,10 @@ def break_model(handoff, folder):
     print(f"views: earliest {transition} of {ports[register]} moved {margin + 1.0:.3f} ps later in {folder}")
 
 
-def selftest(handoff, doc, frozen, scratch):
+def selftest(handoff, doc, frozen, release, scratch):
     cases = [
+        ("release_moved", "fcp.lef", move_pin("clk", 1.152, 0.0), r"pin clk has M5 \(124\.272, .* where release 1\.3 has M5"),
+        ("release_renamed", "fcp.lef", rename_pin("ring_in_first", "ring_in_start"), "no pin ring_in_first, which release 1.3 has"),
         ("lef_order", "fcp.lef", swap_rects("s_axis_tdata[0]", "s_axis_tdata[1]"), r"s_axis_tdata\[0\] is \(edge, place"),
         ("lef_supply", "fcp.lef", regex(r"(PIN VDD\n(?:.*\n){3}\s*LAYER) M9", r"\1 M8"), "VDD has shapes on"),
         ("lef_obstruction", "fcp.lef", regex(r"^    LAYER M3 ;\n     RECT [^\n]*\n", ""), "no obstruction on M3"),
@@ -825,7 +919,7 @@ def selftest(handoff, doc, frozen, scratch):
     if os.path.exists(scratch):
         shutil.rmtree(scratch)
     clean = os.path.join(scratch, "clean")
-    failures, _ = run_checks(link_copy(handoff, clean), doc, frozen)
+    failures, _ = run_checks(link_copy(handoff, clean), doc, frozen, release)
     if failures:
         print(f"views selftest: the untouched copy fails ({failures[0]})")
         return 1
@@ -849,7 +943,7 @@ def selftest(handoff, doc, frozen, scratch):
         except Mismatch as error:
             missed.append(f"{name}: {error}")
             continue
-        failures, _ = run_checks(folder, case_doc, frozen)
+        failures, _ = run_checks(folder, case_doc, frozen, release)
         if not failures:
             missed.append(f"{name} passed")
         elif not any(re.search(expected, failure) for failure in failures):
@@ -879,12 +973,13 @@ def link_copy(handoff, folder):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--handoff", default="build/handoff")
+    parser.add_argument("--handoff", default="build/fcp_1200/handoff")
     parser.add_argument("--doc", default="doc/integration.rst")
     parser.add_argument("--frozen", default="flow/settings.tcl")
+    parser.add_argument("--release-lef", default="views/fcp.lef", help="release 1.3's committed LEF")
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--break-model", metavar="FOLDER", help="write the broken model copy of the parent's negative case")
-    parser.add_argument("--scratch", default="build/handoff/work/selftest")
+    parser.add_argument("--scratch", default="build/fcp_1200/handoff/work/selftest")
     arguments = parser.parse_args()
     if arguments.break_model:
         try:
@@ -894,8 +989,8 @@ def main():
             return 1
         return 0
     if arguments.selftest:
-        return selftest(arguments.handoff, arguments.doc, arguments.frozen, arguments.scratch)
-    failures, report = run_checks(arguments.handoff, arguments.doc, arguments.frozen)
+        return selftest(arguments.handoff, arguments.doc, arguments.frozen, arguments.release_lef, arguments.scratch)
+    failures, report = run_checks(arguments.handoff, arguments.doc, arguments.frozen, arguments.release_lef)
     for line in report:
         print(line)
     for failure in failures:
@@ -903,7 +998,8 @@ def main():
     if failures:
         print(f"VIEWS FAIL: {len(failures)} mismatches")
         return 1
-    print(f"VIEWS PASS: pin table, LEF, {len(MODELS)} models, 2 netlists, 2 SDCs and GDS agree; the models lie "
+    print(f"VIEWS PASS: pin table, LEF, {len(MODELS)} models, 2 netlists, 2 SDCs and GDS agree, the LEF footprint "
+          f"equals release 1.3's; the models lie "
           f"within {MODEL_BOUND_PS} ps of block STA and {PARENT_BOUND_PS} ps of flat timing, never optimistic")
     return 0
 

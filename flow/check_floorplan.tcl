@@ -226,30 +226,39 @@ foreach channel $channels {
   }
 }
 
-# Utilization
-# The outline holds the synthesized cells and the macros at the starting utilization, and
-# the placed design stays under the placement limit.
-set synth_cell_area [[odb::dbDoubleProperty_find $block synth_cell_area] getValue]
-set synthesized [expr {$synth_cell_area + $macro_area}]
-set starting [expr {$synthesized / $core_area}]
-set placed [expr {($cell_area + $macro_area) / $core_area}]
-lappend notes [format "utilization: %.1f%% at synthesis, %.1f%% placed" [expr {100 * $starting}] [expr {100 * $placed}]]
-if {abs($starting - $core_utilization) > $utilization_tolerance} {
-  lappend failures [format "utilization: outline gives %.1f%% at synthesis, %.1f%% planned" [expr {100 * $starting}] [expr {100 * $core_utilization}]]
+# Outline and utilization
+# The outline is frozen, so die and core must keep their frozen sizes and the placed design
+# must stay under the placement ceiling. The planned starting utilization sized the outline
+# at 1.125 GHz. At a shorter period synthesis grows the cells inside the same core, so the
+# starting figure is reported against the plan and not held to it.
+set die [$block getDieArea]
+foreach {name box} [list die $die core $core] {
+  if {![info exists frozen_$name]} {
+    lappend failures "outline: no frozen_$name in the settings, so the outline is not frozen"
+    continue
+  }
+  lassign [set frozen_$name] width height
+  if {[$box dx] != round($width * $dbu) || [$box dy] != round($height * $dbu)} {
+    lappend failures [format "outline: %s %.3f x %.3f um, frozen %.3f x %.3f um" $name [microns [$box dx]] [microns [$box dy]] $width $height]
+  }
 }
+lappend notes [format "core %.3f x %.3f um (%.2f:1), die %.3f x %.3f um, as frozen" [microns [$core dx]] [microns [$core dy]] \
+  [expr {double([$core dx]) / [$core dy]}] [microns [$die dx]] [microns [$die dy]]]
+
+set synth_cell_area [[odb::dbDoubleProperty_find $block synth_cell_area] getValue]
+set starting [expr {($synth_cell_area + $macro_area) / $core_area}]
+set placed [expr {($cell_area + $macro_area) / $core_area}]
+set growth [expr {$synth_cell_area - ($core_utilization * $core_area - $macro_area)}]
+lappend notes [format "utilization: %.1f%% at synthesis, %.1f%% planned. The plan sized the outline at 1.125 GHz. At a shorter period synthesis grows the cells inside the same core, here to %.0f um2 %s the plan." \
+  [expr {100 * $starting}] [expr {100 * $core_utilization}] [expr {abs($growth)}] [expr {$growth >= 0 ? "over" : "under"}]]
+lappend notes [format "utilization: %.1f%% placed, at most %.1f%%" [expr {100 * $placed}] [expr {100 * $placed_utilization_max}]]
 if {$placed > $placed_utilization_max} {
   lappend failures [format "utilization: %.1f%% placed, at most %.1f%%" [expr {100 * $placed}] [expr {100 * $placed_utilization_max}]]
-}
-set aspect [expr {double([$core dx]) / [$core dy]}]
-lappend notes [format "core %.2f x %.2f um, %.2f:1" [microns [$core dx]] [microns [$core dy]] $aspect]
-if {abs($aspect - $core_aspect) > 0.1} {
-  lappend failures [format "outline: aspect %.2f:1, %.2f:1 planned" $aspect $core_aspect]
 }
 
 # Pins
 # West: s_axis_*; east: m_axis_*; south: everything else. Each bus in bit order from the
 # south end (west, east) or the west end (south), with its control bits next to it.
-set die [$block getDieArea]
 proc pin_place {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   if {$bterm eq "NULL"} {

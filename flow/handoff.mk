@@ -1,6 +1,6 @@
 # Hand-off views of the fcp hard macro, all built from the final database
 
-HANDOFF := build/handoff
+HANDOFF := build/$(GRADE)/handoff
 HANDOFF_SOURCE ?= $(BUILD)
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_RUN = HANDOFF=$(HANDOFF) HANDOFF_SOURCE=$(HANDOFF_SOURCE)
@@ -16,6 +16,10 @@ HANDOFF_SDC_RESULTS := $(foreach kind,project handoff,$(foreach mode,$(HANDOFF_M
 HANDOFF_ARCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/arcs_$(mode)_$(corner).txt))
 HANDOFF_PARENT := $(foreach view,model flat,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/parent_$(view)_$(mode)_$(corner).txt)))
 PARENT_FILES := tests/cases/handoff_parent.v flow/handoff_parent.tcl flow/handoff_corner.tcl
+handoff_parent_sdc = tests/cases/handoff_parent_$(GRADE)_$(1).sdc
+
+# The grade keeps release 1.3's footprint, so its LEF is held to the committed one of 1.3.
+RELEASE_13_LEF := views/fcp.lef
 
 .PHONY: handoff check-views-negative
 
@@ -26,8 +30,10 @@ $(HANDOFF)/%: private REPORTS := $(HANDOFF_WORK)
 handoff: $(HANDOFF_SOURCE)/6_final.odb $(HANDOFF_SOURCE)/6_final.gds $(HANDOFF)/views.txt check-views-negative
 	@tail -n 1 $(HANDOFF)/views.txt
 
-# The sign-off run compares the committed views with these.
+# The sign-off run compares the committed views with these, and the own checks hold the LEF
+# to release 1.3's.
 signoff: handoff
+own-checks: handoff
 
 # GDS
 $(HANDOFF)/fcp.gds: $(HANDOFF_SOURCE)/6_final.gds
@@ -48,7 +54,7 @@ $(HANDOFF)/fcp_ss.spef $(HANDOFF)/fcp_ff.spef $(HANDOFF_WORK)/fcp_ports.spef &: 
 	$(call run_logged,handoff_spef,$(HANDOFF_RUN) $(OPENROAD_RUN) flow/handoff_spef.tcl,extraction)
 
 # SDC of each mode, and the copy for the models with port delays at zero from the clock edge
-$(HANDOFF)/fcp_%.sdc $(HANDOFF_WORK)/fcp_%_model.sdc: constraints/fcp_%.sdc $(HANDOFF)/fcp.v $(HANDOFF)/fcp_ss.spef \
+$(HANDOFF)/fcp_%.sdc $(HANDOFF_WORK)/fcp_%_model.sdc: constraints/$(GRADE)_%.sdc $(HANDOFF)/fcp.v $(HANDOFF)/fcp_ss.spef \
     flow/handoff_sdc.tcl flow/handoff_corner.tcl
 	$(call run_logged,handoff_sdc_$*,$(HANDOFF_RUN) HANDOFF_MODE=$* HANDOFF_CORNER=ss HANDOFF_PROJECT_SDC=$< $(STA_RUN) flow/handoff_sdc.tcl,SDC of $*)
 
@@ -74,11 +80,11 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 # The parent is timed once with the models and once with the netlist and parasitics.
 define parent_rule
 $(HANDOFF_WORK)/parent_model_$(1)_$(2).txt: $(HANDOFF)/$(call handoff_library,$(1),$(2)).lib $(HANDOFF)/$(call handoff_library,$(1),$(2))_early.lib \
-    tests/cases/handoff_parent_$(1).sdc $(PARENT_FILES)
-	$$(call run_logged,handoff_parent_model_$(1)_$(2),$$(HANDOFF_RUN) HANDOFF_VIEW=model HANDOFF_MODELS=$(HANDOFF) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_RESULT=$$@ $$(STA_RUN) flow/handoff_parent.tcl,test parent with the models in $(1) at $(2))
+    $(call handoff_parent_sdc,$(1)) $(PARENT_FILES)
+	$$(call run_logged,handoff_parent_model_$(1)_$(2),$$(HANDOFF_RUN) HANDOFF_PARENT_SDC=$(call handoff_parent_sdc,$(1)) HANDOFF_VIEW=model HANDOFF_MODELS=$(HANDOFF) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_RESULT=$$@ $$(STA_RUN) flow/handoff_parent.tcl,test parent with the models in $(1) at $(2))
 $(HANDOFF_WORK)/parent_flat_$(1)_$(2).txt: $(HANDOFF)/fcp.v $(HANDOFF)/fcp_$(2).spef $(HANDOFF_WORK)/fcp_ports.spef \
-    tests/cases/handoff_parent_$(1).sdc $(PARENT_FILES)
-	$$(call run_logged,handoff_parent_flat_$(1)_$(2),$$(HANDOFF_RUN) HANDOFF_VIEW=flat HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_RESULT=$$@ $$(STA_RUN) flow/handoff_parent.tcl,test parent flat in $(1) at $(2))
+    $(call handoff_parent_sdc,$(1)) $(PARENT_FILES)
+	$$(call run_logged,handoff_parent_flat_$(1)_$(2),$$(HANDOFF_RUN) HANDOFF_PARENT_SDC=$(call handoff_parent_sdc,$(1)) HANDOFF_VIEW=flat HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_RESULT=$$@ $$(STA_RUN) flow/handoff_parent.tcl,test parent flat in $(1) at $(2))
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call parent_rule,$(mode),$(corner)))))
 
@@ -90,14 +96,14 @@ $(HANDOFF_WORK)/sta_$(1)_$(2)_$(3).txt: $(4) $(HANDOFF)/fcp.v $(HANDOFF)/fcp_$(3
 	$$(call run_logged,handoff_sta_$(1)_$(2)_$(3),$$(HANDOFF_RUN) HANDOFF_CORNER=$(3) HANDOFF_SDC=$(4) HANDOFF_SDC_KIND=$(1) HANDOFF_RESULT=$$@ $$(STA_RUN) flow/handoff_sta.tcl,$(1) SDC of $(2) at $(3))
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call sta_rule,project,$(mode),$(corner),constraints/fcp_$(mode).sdc))\
+  $(eval $(call sta_rule,project,$(mode),$(corner),constraints/$(GRADE)_$(mode).sdc))\
   $(eval $(call sta_rule,handoff,$(mode),$(corner),$(HANDOFF)/fcp_$(mode).sdc))))
 
 # Agreement of the views
 $(HANDOFF)/views.txt: $(HANDOFF)/fcp.gds $(HANDOFF)/fcp.lef $(HANDOFF)/fcp.v $(HANDOFF)/fcp_pg.v $(HANDOFF_LIBERTY) \
     $(HANDOFF)/fcp_func.sdc $(HANDOFF)/fcp_shift.sdc $(HANDOFF_SDC_RESULTS) $(HANDOFF_ARCS) $(HANDOFF_PARENT) \
-    checks/views.py doc/integration.rst
-	$(call run_logged,handoff_views,./checks/views.py --handoff $(HANDOFF),view agreement)
+    checks/views.py doc/integration.rst $(RELEASE_13_LEF)
+	$(call run_logged,handoff_views,./checks/views.py --handoff $(HANDOFF) --release-lef $(RELEASE_13_LEF),view agreement)
 	@cp $(LOGS)/handoff_views.log $@
 
 # Negative cases
@@ -108,8 +114,8 @@ $(HANDOFF_WORK)/broken/fcp_ss.lib $(HANDOFF_WORK)/broken/fcp_ss_early.lib &: $(H
 	./checks/views.py --handoff $(HANDOFF) --break-model $(HANDOFF_WORK)/broken
 
 $(HANDOFF_WORK)/parent_broken_func_ss.txt: $(HANDOFF_WORK)/broken/fcp_ss.lib $(HANDOFF_WORK)/broken/fcp_ss_early.lib \
-    tests/cases/handoff_parent_func.sdc $(PARENT_FILES)
-	$(call run_logged,handoff_parent_broken_func_ss,$(HANDOFF_RUN) HANDOFF_VIEW=model HANDOFF_MODELS=$(HANDOFF_WORK)/broken HANDOFF_MODE=func HANDOFF_CORNER=ss HANDOFF_RESULT=$@ $(STA_RUN) flow/handoff_parent.tcl,test parent with a broken model)
+    $(call handoff_parent_sdc,func) $(PARENT_FILES)
+	$(call run_logged,handoff_parent_broken_func_ss,$(HANDOFF_RUN) HANDOFF_PARENT_SDC=$(call handoff_parent_sdc,func) HANDOFF_VIEW=model HANDOFF_MODELS=$(HANDOFF_WORK)/broken HANDOFF_MODE=func HANDOFF_CORNER=ss HANDOFF_RESULT=$@ $(STA_RUN) flow/handoff_parent.tcl,test parent with a broken model)
 
 check-views-negative: $(HANDOFF)/views.txt $(HANDOFF_WORK)/parent_broken_func_ss.txt
-	@./checks/views.py --handoff $(HANDOFF) --selftest --scratch $(HANDOFF_WORK)/selftest
+	@./checks/views.py --handoff $(HANDOFF) --release-lef $(RELEASE_13_LEF) --selftest --scratch $(HANDOFF_WORK)/selftest

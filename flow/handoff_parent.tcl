@@ -164,7 +164,7 @@ if {$::env(HANDOFF_VIEW) eq "flat"} {
     error "nets through the block's pins are not annotated whole: $annotation"
   }
 }
-read_sdc tests/cases/handoff_parent_$mode.sdc
+read_sdc $::env(HANDOFF_PARENT_SDC)
 
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1. The block's gates are
 # held at 0 in shift mode, as its models were written.

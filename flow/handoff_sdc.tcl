@@ -101,6 +101,23 @@ if {$pending ne ""} {
 }
 interp delete $reader
 
+# Groups without constraints
+# A group that only sets Tcl variables (the grade's period) records nothing, and its comment
+# would stand alone once the values are written out, so it is dropped. The title stays.
+set kept {}
+set group {}
+foreach statement [concat $statements [list [list text ""]]] {
+  lappend group $statement
+  if {$statement ne [list text ""]} {
+    continue
+  }
+  if {[llength $kept] == 0 || [llength [lsearch -all -index 0 -not $group text]] || [llength $group] == 1} {
+    lappend kept {*}$group
+  }
+  set group {}
+}
+set statements [lrange $kept 0 end-1]
+
 # Clock tree
 # The propagated clocks follow the clock group, which ends at the first blank line after it.
 set clock_tree [list \

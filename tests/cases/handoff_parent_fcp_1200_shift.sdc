@@ -1,15 +1,15 @@
-# Parent of one fcp in functional mode, for timing it flat and with the hand-off models (ps, fF)
+# Parent of one fcp of the 1.2 GHz grade in scan shift, for timing it flat and with the hand-off models (ps, fF)
 
 # Clocks
-create_clock -name clk -period 889 [get_ports clk]
-create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_propagated_clock [all_clocks]
 # The two clocks meet only inside the block, in its own synchronizers and FIFOs.
 set_clock_groups -asynchronous -group clk -group ring_clk
 
 # Mode
-# Scan shift is off.
-set_case_analysis 0 [get_ports scan_en]
+# Scan shift is on, and both clocks shift at 100 MHz.
+set_case_analysis 1 [get_ports scan_en]
 
 # Resets
 # The resets are asynchronous at the block's pins and pass its own synchronizers.
