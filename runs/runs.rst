@@ -227,3 +227,13 @@ From r18 on the runs are of the 1.2 GHz grade at 833 ps (``signoff/fcp_1200.toml
      - 67,139
      - 8,971
      - 55%
+   * - r19
+     - 1.2 GHz grade, first full flow to GDS; SIGNOFF FAIL on one clock pin's slew at TT (66.9 ps), no committed views and no record row yet
+     - +34.6
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 70,284
+     - 9,174
+     - 56.3%
