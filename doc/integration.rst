@@ -69,14 +69,14 @@ below. The timing models are characterized from block STA, as the section
 Timing models below describes.
 
 The hand-off SDC is the project's SDC with every helper call, variable and
-loop resolved, its comments kept and the clocks propagated. Read alone in a
-fresh OpenSTA session on ``fcp.v`` and the SPEF, it gives the same worst slacks
-as the project SDC at SS. At FF a port path's slack can differ by a few
-picoseconds (2.3 ps in run r10, 1.25 ps in shift in run r13), because the
-sign-off helper picks the register nearest the mean clock arrival anew in each
-session, and the hand-off SDC names the one picked at SS, which lay 2.1 ps off
-the mean at FF in run r10. The hand-off check
-measures that offset and allows it. ``views.txt`` lists both sets of slacks.
+loop resolved, its comments kept and the clocks propagated. For each clock it
+names the register nearest the mean clock arrival at SS and FF together, where
+the project SDC picks one anew at each corner. A port path's slack can then
+differ between the two by the difference of the two registers' early or late
+arrival (at most 1.5 ps in run r19, against 2.6 ps when the hand-off SDC named
+the register picked at SS alone), which the hand-off check measures and allows.
+``views.txt`` lists both sets of slacks, the allowance and the reference
+registers.
 
 Outline and pins
 ================

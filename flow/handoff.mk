@@ -54,9 +54,9 @@ $(HANDOFF)/fcp_ss.spef $(HANDOFF)/fcp_ff.spef $(HANDOFF_WORK)/fcp_ports.spef &: 
 	$(call run_logged,handoff_spef,$(HANDOFF_RUN) $(OPENROAD_RUN) flow/handoff_spef.tcl,extraction)
 
 # SDC of each mode, and the copy for the models with port delays at zero from the clock edge
-$(HANDOFF)/fcp_%.sdc $(HANDOFF_WORK)/fcp_%_model.sdc: constraints/$(GRADE)_%.sdc $(HANDOFF)/fcp.v $(HANDOFF)/fcp_ss.spef \
+$(HANDOFF)/fcp_%.sdc $(HANDOFF_WORK)/fcp_%_model.sdc: constraints/$(GRADE)_%.sdc $(HANDOFF)/fcp.v $(HANDOFF)/fcp_ss.spef $(HANDOFF)/fcp_ff.spef \
     flow/handoff_sdc.tcl flow/handoff_corner.tcl
-	$(call run_logged,handoff_sdc_$*,$(HANDOFF_RUN) HANDOFF_MODE=$* HANDOFF_CORNER=ss HANDOFF_PROJECT_SDC=$< $(STA_RUN) flow/handoff_sdc.tcl,SDC of $*)
+	$(call run_logged,handoff_sdc_$*,$(HANDOFF_RUN) HANDOFF_MODE=$* HANDOFF_PROJECT_SDC=$< $(STA_RUN) flow/handoff_sdc.tcl,SDC of $*)
 
 # Liberty
 # One session for each corner, which loads only that corner's libraries. Each writes the

@@ -1,18 +1,41 @@
 # Hand-off SDC of one mode: the project SDC with every helper and variable resolved (OpenSTA)
 
-source [file join [file dirname [info script]] handoff_corner.tcl]
 set handoff $::env(HANDOFF)
 set mode $::env(HANDOFF_MODE)
 set project_sdc $::env(HANDOFF_PROJECT_SDC)
 
+# Both corners
+# The sign-off helper picks the register nearest the mean clock arrival at every corner of
+# its session, and the hand-off SDC names one register for SS and FF alike, so it is picked
+# with both corners loaded. A register picked at SS alone can lie a few ps off the FF mean.
+# The libraries are those of flow/handoff_corner.tcl, read once for each corner.
+set platform $::env(FLOW_HOME)/platforms/asap7
+define_corners ss ff
+
+# Besides the timing groups on output pins (1212), the FF release of the RVT gates has a few
+# data arcs (HAxp5, XNOR2, XOR2) that the SS one lacks, and the SRAM views are read for each
+# corner under one name (1111, 1140). None of these touches a clock path.
+suppress_msg 1212 1111 1140
+foreach corner {ss ff} {
+  set process [dict get {ss SS ff FF} $corner]
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]] 0]
+    }
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x256.lib
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_32x46.lib
+}
+
 # Project SDC on the hand-off netlist
-# The sign-off helper picks the register nearest the mean clock arrival as the reference
-# of the port budgets. It is picked here on the netlist and parasitics that the hand-off
-# SDC will be read with, since a session on the database can pick a neighbour whose
-# arrival differs by a fraction of a picosecond.
+# The register is picked on the netlist and parasitics that the hand-off SDC will be read
+# with, since a session on the database can pick a neighbour whose arrival differs by a
+# fraction of a picosecond.
 read_verilog $handoff/fcp.v
 link_design fcp
-read_spef $handoff/fcp_$corner.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $handoff/fcp_$corner.spef
+}
 set ::clock_tree_built 1
 read_sdc $project_sdc
 set_propagated_clock [all_clocks]

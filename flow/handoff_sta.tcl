@@ -27,27 +27,60 @@ puts $handle "warnings [llength [regexp -all -inline -line {^.*(Warning|Error).*
 puts $handle [format "setup %.2f" [sta::worst_slack -max]]
 puts $handle [format "hold %.2f" [sta::worst_slack -min]]
 
-# The mean clock arrival at the registers, which the port budgets count from. The hand-off
-# SDC names the register nearest that mean at SS, so at another corner its budgets count from
-# an edge that lies off the mean by the offset given here.
+# Reference registers
+# Every port delay counts from a register's clock pin: in the project SDC the one nearest
+# the mean arrival at this corner, in the hand-off SDC the one nearest it at both corners.
+# A port path's slack moves by exactly the difference of the two pins' early or late
+# arrival, so both are written here for the comparison.
+source /opt/signoff/sdc.tcl
+set references {}
+if {$::env(HANDOFF_SDC_KIND) eq "project"} {
+  foreach clock {clk ring_clk} {
+    set words [at_mean_arrival $clock]
+    if {[lsearch $words -reference_pin] < 0} {
+      error "no reference pin for $clock: $words"
+    }
+    lappend references [list $clock [get_full_name [lindex $words end]]]
+  }
+} else {
+  set handle_sdc [open $sdc]
+  set text [read $handle_sdc]
+  close $handle_sdc
+  set pattern {-clock (\S+) -reference_pin \[get_pins (?:\{([^\}]+)\}|([^\s\]]+))\]}
+  set found [regexp -all -inline -- $pattern $text]
+  if {[llength $found] / 4 != [regexp -all -- {-reference_pin} $text]} {
+    error "$sdc has a -reference_pin that is not of the form '-clock CLOCK -reference_pin \[get_pins PIN\]'"
+  }
+  foreach {match clock braced bare} $found {
+    if {[list $clock $braced$bare] ni $references} {
+      lappend references [list $clock $braced$bare]
+    }
+  }
+}
+
+foreach reference $references {
+  lassign $reference clock pin
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set arrivals {}
+  foreach side {min max} {
+    dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+      lassign $key key_clock key_corner key_edge
+      if {$key_clock eq $clock && $key_edge eq "rise"} {
+        dict set arrivals $side [expr {$time * 1e12}]
+      }
+    }
+  }
+  if {[dict size $arrivals] != 2} {
+    error "no rising $clock arrival at $pin"
+  }
+  set early [dict get $arrivals min]
+  set late [dict get $arrivals max]
+  set offset [expr {($early + $late) / 2 - [mean_clock_arrival $clock]}]
+  puts $handle [format "reference %s %s early %.3f late %.3f offset %+.3f" $clock $pin $early $late $offset]
+}
 if {$::env(HANDOFF_SDC_KIND) eq "project"} {
   foreach clock {clk ring_clk} {
     puts $handle [format "mean_arrival_$clock %.1f" [mean_clock_arrival $clock]]
   }
-} else {
-  source /opt/signoff/sdc.tcl
-  set handle_sdc [open $sdc]
-  set text [read $handle_sdc]
-  close $handle_sdc
-  set offset 0.0
-  foreach {match clock pin} [regexp -all -inline {set_(?:input|output)_delay -clock (\S+) -reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
-    set latency [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
-    if {![dict exists $latency $clock]} {
-      error "no $clock latency at $pin"
-    }
-    set arrival [expr {[lindex [dict values [dict get $latency $clock]] 0] * 1e12}]
-    set offset [expr {max($offset, abs($arrival - [mean_clock_arrival $clock]))}]
-  }
-  puts $handle [format "reference_offset %.2f" $offset]
 }
 close $handle
