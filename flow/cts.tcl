@@ -7,8 +7,8 @@ read_db $flow_dir/4_scan.odb
 read_sdc $flow_dir/4_scan.sdc
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
-# The platform's clock wire is 51 mohm/um, a lower-layer figure. The tree is routed on M4 to
-# M7, so it is estimated with M5, at 19 mohm/um.
+# The platform's clock wire is 51 ohm/um, a lower-layer figure. The tree is routed on M4 to
+# M6, so it is estimated with M5, at 19 ohm/um.
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use [get_lib_cells $repair_dont_use]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -68,6 +68,7 @@ clock_tree_synthesis \
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+
 estimate_parasitics -placement
 
 # Arrivals are read only after a timing update, which a slack query forces.
@@ -259,18 +260,229 @@ puts "small gated groups driven directly: [llength $direct_gates], $collapsed of
 estimate_parasitics -placement
 
 # Mean latency of the clk registers at the slow and fast corners
-# The SDC's helper gives each register's latency midway between early and late.
-set total 0.0
-set total_fast 0.0
-set count 0
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-  set total [expr {$total + [dict get $corners slow] * 1e12}]
-  set total_fast [expr {$total_fast + [dict get $corners fast] * 1e12}]
-  incr count
+# The SDC's helper gives each register's latency midway between early and late, in a table
+# of {slow fast} by clock pin.
+proc clock_latencies {} {
+  set table {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set table [get_full_name $pin] [list [expr {[dict get $corners slow] * 1e12}] [expr {[dict get $corners fast] * 1e12}]]
+  }
+  return $table
 }
-set mean_latency [expr {$total / $count}]
-set mean_latency_fast [expr {$total_fast / $count}]
-puts [format "clk registers: %d, mean latency %.1f ps at SS, %.1f ps at FF" $count $mean_latency $mean_latency_fast]
+
+proc latency_means {table} {
+  set slow 0.0
+  set fast 0.0
+  dict for {pin corners} $table {
+    set slow [expr {$slow + [lindex $corners 0]}]
+    set fast [expr {$fast + [lindex $corners 1]}]
+  }
+  return [list [expr {$slow / [dict size $table]}] [expr {$fast / [dict size $table]}]]
+}
+
+# Registers that feed each SRAM
+# An SRAM's lead is taken on the mean of the registers that launch into its inputs, since
+# those set its input hold. The map SRAMs' feeding registers come about 7 ps after the register
+# mean and the bin SRAMs' about 10 ps before it.
+proc sram_lead {macro table} {
+  global sram_feeders
+  set slow 0.0
+  set fast 0.0
+  foreach pin [dict get $sram_feeders [$macro getName]] {
+    lassign [dict get $table $pin] pin_slow pin_fast
+    set slow [expr {$slow + $pin_slow}]
+    set fast [expr {$fast + $pin_fast}]
+  }
+  set count [llength [dict get $sram_feeders [$macro getName]]]
+  return [list [expr {$slow / $count - [sram_latency_ps [$macro getName]/clk]}] \
+    [expr {$fast / $count - [sram_latency_ps [$macro getName]/clk fast]}]]
+}
+
+set table [clock_latencies]
+lassign [latency_means $table] mean_latency mean_latency_fast
+puts [format "clk registers: %d, mean latency %.1f ps at SS, %.1f ps at FF" [dict size $table] $mean_latency $mean_latency_fast]
+set sram_feeders {}
+foreach gate $sram_gates {
+  set macro $sram_of([$gate getName])
+  set feeders {}
+  foreach start [get_fanin -to [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == input"] -startpoints_only -flat] {
+    set clock_pin [regsub {/[^/]+$} [get_full_name $start] /CLK]
+    if {[dict exists $table $clock_pin]} {
+      dict set feeders $clock_pin 1
+    }
+  }
+  if {[dict size $feeders] == 0} {
+    error "no registers found feeding [$macro getName]"
+  }
+  dict set sram_feeders [$macro getName] [dict keys $feeders]
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc new_clock_buffer {master name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Clock ports
+# The SDC drives each clock port with a BUFx2, which took 120 ps to the root and left 142 ps
+# of slew at SS on its 117 um wire in release 1.2. A buffer beside each clock pin drives that
+# wire instead.
+foreach port {clk ring_clk} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set buffer [new_clock_buffer $clock_port_buffer ${port}_port_buffer [$box xMin] [$box yMin]]
+  foreach iterm [clock_loads $net] {
+    $iterm disconnect
+    $iterm connect [[$buffer findITerm Y] getNet]
+  }
+  [$buffer findITerm A] connect $net
+}
+
+# Clock slew
+# Slews are read at SS. A net that drives registers or SRAMs is kept under
+# a bar that leaves the typical corner's clock-pin slew about 10% under its limit, and every
+# other net of the trees under a bar that leaves the slow corner under 90 ps at every pin of
+# the tree. A driver over its bar is sized up. A net still over it with the largest driver is
+# wire-bound (the tree builder left branch nets of up to 170 um), and before the balancing its
+# loads are split into two halves along its longer side, each under a new buffer at its centre.
+proc clock_tree_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set frontier {}
+  foreach port {clk ring_clk} {
+    lappend frontier [[$block findBTerm $port] getNet]
+  }
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier net]
+    if {$net eq "NULL" || [dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    foreach iterm [clock_loads $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[is_buffer $inst]} {
+        lappend frontier [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend frontier [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc drives_sinks {net} {
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    if {[is_flop $inst] || [[$inst getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc net_slew_ps {net} {
+  set worst 0.0
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
+set split_serial 0
+proc split_net {net} {
+  global clock_split_buffer split_serial
+  set loads [clock_loads $net]
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [inst_center [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $loads x $xs y $ys {list $iterm [expr {$axis ? $y : $x}] $x $y}]]
+  set half [expr {([llength $sorted] + 1) / 2}]
+  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    if {[llength $part] == 0} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach entry $part {
+      incr sum_x [lindex $entry 2]
+      incr sum_y [lindex $entry 3]
+    }
+    set buffer [new_clock_buffer $clock_split_buffer clock_split_$split_serial \
+      [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]]
+    incr split_serial
+    foreach entry $part {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect [[$buffer findITerm Y] getNet]
+    }
+    [$buffer findITerm A] connect $net
+  }
+}
+
+proc repair_clock_slew {split} {
+  global clock_sink_slew_ps clock_tree_slew_ps clock_upsize
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    sta::worst_slack_cmd max
+    set sized 0
+    set over {}
+    foreach net [clock_tree_nets] {
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        continue
+      }
+      set bar [expr {[drives_sinks $net] ? $clock_sink_slew_ps : $clock_tree_slew_ps}]
+      set slew [net_slew_ps $net]
+      if {$slew <= $bar} {
+        continue
+      }
+      set master [[$driver getMaster] getName]
+      if {[dict exists $clock_upsize $master]} {
+        $driver swapMaster [[ord::get_db] findMaster [dict get $clock_upsize $master]]
+        incr sized
+      } else {
+        lappend over [list $net $slew]
+      }
+    }
+    set splits 0
+    if {$split} {
+      foreach entry $over {
+        if {[llength [clock_loads [lindex $entry 0]]] > 1} {
+          split_net [lindex $entry 0]
+          incr splits
+        }
+      }
+    }
+    puts "clock slew pass $pass: $sized drivers sized up, $splits nets split, [llength $over] nets over their bar with the largest driver"
+    if {$sized == 0 && $splits == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  foreach entry $over {
+    puts [format "clock net over its slew bar: %s %.1f ps" [[lindex $entry 0] getName] [lindex $entry 1]]
+  }
+}
+
+repair_clock_slew 1
 
 # Pull-up
 # A gate's clock pin moves up the tree, from its buffer's output to that buffer's input, by
@@ -290,32 +502,87 @@ proc sram_latency_ps {pin_name {corner slow}} {
 
 # Every move of a round is planned before the first is made, since the timer holds no
 # parasitics for a changed net until the next estimate.
+# An SRAM gate's tap buffer costs nothing to pass, since the gate gets a new one at its new tap.
+# A split buffer is never passed, since that would hang its load back on the long net.
 proc pull_up_plan {clock_iterm late} {
   set net [$clock_iterm getNet]
   set chain {}
+  set passed 0
   while {$late > 0} {
     set driver [net_driver $net]
-    if {$driver eq "" || ![is_buffer $driver]} {
+    if {$driver eq "" || ![is_buffer $driver] || [string match clock_split_* [$driver getName]]} {
       break
     }
-    set step [expr {[arrival_ps [$driver getName]/Y] - [arrival_ps [$driver getName]/A]}]
-    if {$late < $step / 2} {
-      break
+    if {[string match sram_tap_* [$driver getName]]} {
+      set step 0.0
+    } else {
+      set step [expr {[arrival_ps [$driver getName]/Y] - [arrival_ps [$driver getName]/A]}]
+      if {$late < $step / 2} {
+        break
+      }
+      incr passed
     }
     set late [expr {$late - $step}]
     lappend chain $driver
     set net [[$driver findITerm A] getNet]
   }
+  if {$passed == 0} {
+    return [list [$clock_iterm getNet] {}]
+  }
   return [list $net $chain]
 }
 
-set target [expr {$mean_latency - $sram_clock_advance_ps}]
-for {set round 1} {$round <= 4} {incr round} {
+# SRAM gate taps
+# A pulled-up gate hung straight on a shared net loads it with a wire of up to 150 um, which
+# made the nets above balanced groups later and left 174 ps of slew at SS on the map SRAMs'
+# gates in release 1.2. A gate further than the tap distance from the other pins of its net is
+# driven by a chain of buffers of its own instead, the first beside the nearest of those pins
+# and one more for every tap span of wire towards the gate.
+set tap_serial 0
+proc sram_tap {gate} {
+  global sram_tap_buffer sram_tap_distance sram_tap_span tap_serial dbu
+  set clock_iterm [$gate findITerm CLK]
+  set net [$clock_iterm getNet]
+  lassign [inst_center $gate] x y
+  set nearest ""
+  set nearest_distance 1e12
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $gate} {
+      continue
+    }
+    lassign [inst_center $inst] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest_distance $distance
+      set nearest $inst
+    }
+  }
+  if {$nearest eq "" || $nearest_distance < $sram_tap_distance * $dbu} {
+    return
+  }
+  lassign [inst_center $nearest] start_x start_y
+  set count [expr {int(ceil(double($nearest_distance) / ($sram_tap_span * $dbu)))}]
+  $clock_iterm disconnect
+  for {set index 0} {$index < $count} {incr index} {
+    set fraction [expr {double($index) / $count}]
+    set buffer [new_clock_buffer $sram_tap_buffer sram_tap_$tap_serial \
+      [expr {round($start_x + $fraction * ($x - $start_x))}] [expr {round($start_y + $fraction * ($y - $start_y))}]]
+    incr tap_serial
+    [$buffer findITerm A] connect $net
+    set net [[$buffer findITerm Y] getNet]
+  }
+  $clock_iterm connect $net
+}
+
+for {set round 1} {$round <= 6} {incr round} {
   set plans {}
+  set table [clock_latencies]
   foreach gate $sram_gates {
     set macro $sram_of([$gate getName])
     set clock_iterm [$gate findITerm CLK]
-    lassign [pull_up_plan $clock_iterm [expr {[sram_latency_ps [$macro getName]/clk] - $target}]] net chain
+    set late [expr {$sram_clock_advance_ps - [lindex [sram_lead $macro $table] 0]}]
+    lassign [pull_up_plan $clock_iterm $late] net chain
     if {[llength $chain]} {
       lappend plans [list $gate $clock_iterm $net $chain]
     }
@@ -323,6 +590,7 @@ for {set round 1} {$round <= 4} {incr round} {
   foreach plan $plans {
     lassign $plan gate clock_iterm net chain
     hang_higher $clock_iterm $net $chain
+    sram_tap $gate
     puts [format "round %d: %s pulled up %d buffers" $round [$gate getName] [llength $chain]]
   }
   if {[llength $plans] == 0} {
@@ -330,6 +598,11 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   estimate_parasitics -placement
 }
+
+# New tree buffers are legalized before the next reading. Near the map SRAMs the legal sites
+# are scarce, and legalizing only at the end of the stage moved SRAM clock pins by up to 19 ps.
+detailed_placement
+estimate_parasitics -placement
 
 # Gates of small groups
 # The tree builder hangs these gates on its leaf buffers as if they were registers, so their
@@ -349,22 +622,6 @@ proc remove_unloaded_buffers {net} {
   }
 }
 
-proc inst_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc new_clock_buffer {master name x y} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
 # Nets of the ungated part of the clk tree, each with its driver's output arrival and place
 proc ungated_taps {clock_net} {
   set taps {}
@@ -375,7 +632,7 @@ proc ungated_taps {clock_net} {
       continue
     }
     set driver [net_driver $net]
-    if {$driver ne "" && [string match gate_tree_* [$driver getName]]} {
+    if {$driver ne "" && [regexp {^(gate_tree|sram_tap)_} [$driver getName]]} {
       continue
     }
     if {$driver ne ""} {
@@ -457,6 +714,10 @@ set gate_root [new_clock_buffer $gate_tree_buffer gate_tree_root $gate_root_x $g
 foreach buffer $cluster_buffers {
   [$buffer findITerm A] connect [[$gate_root findITerm Y] getNet]
 }
+# The wire from the tap to the root ran up to 100 um and was routed on M2 in part, 15 ps
+# slower than estimated, with 90 ps of slew at SS. A tap buffer midway splits it.
+set gate_tap [new_clock_buffer $gate_tree_buffer gate_tree_tap $gate_root_x $gate_root_y]
+[$gate_root findITerm A] connect [[$gate_tap findITerm Y] getNet]
 
 # Tap
 # The tree's own delay is read with the root on a first tap, and the tap is chosen again from
@@ -467,9 +728,9 @@ foreach gate $direct_gates {
   lappend gate_clock_pins [$gate getName]/CLK
 }
 proc gate_tree_tap {want} {
-  global clock_net gate_root gate_root_x gate_root_y gate_tap_reach
+  global clock_net gate_tap gate_root_x gate_root_y gate_tap_reach
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set root_input [$gate_root findITerm A]
+  set root_input [$gate_tap findITerm A]
   if {[$root_input getNet] ne "NULL"} {
     $root_input disconnect
   }
@@ -487,6 +748,8 @@ proc gate_tree_tap {want} {
       if {$cost < $best_cost} {
         set best_cost $cost
         set best $net
+        set best_x $x
+        set best_y $y
       }
     }
     if {$best ne ""} {
@@ -497,6 +760,7 @@ proc gate_tree_tap {want} {
     error "no clk tap within [expr {2 * $gate_tap_reach}] um of the gate tree arriving before [format %.1f $want] ps"
   }
   $root_input connect $best
+  $gate_tap setLocation [expr {($gate_root_x + $best_x) / 2}] [expr {($gate_root_y + $best_y) / 2}]
   return $best
 }
 
@@ -504,7 +768,7 @@ set tree_delay 40.0
 for {set round 1} {$round <= 3} {incr round} {
   set best [gate_tree_tap [expr {$gate_target - $tree_delay}]]
   estimate_parasitics -placement
-  set root_arrival [arrival_ps [$gate_root getName]/A]
+  set root_arrival [arrival_ps [$gate_tap getName]/A]
   set gate_arrival [mean_arrival $gate_clock_pins]
   set tree_delay [expr {$gate_arrival - $root_arrival}]
   puts [format "gate tree round %d: tap %s at %.1f ps, gate clock pins at %.1f ps (target %.1f), tree delay %.1f ps" \
@@ -513,6 +777,12 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 }
+
+# The pull-ups and the gates' tap hang new loads on nets of the tree, so slews are repaired
+# once more before the groups are trimmed, splits included.
+repair_clock_slew 1
+detailed_placement
+estimate_parasitics -placement
 
 # Group trim
 proc trim_groups {} {
@@ -621,17 +891,24 @@ proc pin_iterm {name} {
   return [$inst findITerm [string range $name [expr {$split + 1}] end]]
 }
 
+# The tree builder's dummy loads drive nothing and do not count.
 proc only_registers {net} {
   foreach iterm [clock_loads $net] {
-    if {![is_flop [$iterm getInst]]} {
-      return 0
+    set inst [$iterm getInst]
+    if {[is_flop $inst]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        return 0
+      }
     }
   }
   return 1
 }
 
 proc trim_leaves {roots} {
-  global block max_fanout clock_sink_tolerance_ps clock_sink_reach clock_delay_step_ps dbu
+  global block max_fanout clock_sink_tolerance_ps clock_sink_reach clock_delay_step_ps dbu clock_upsize
   set all_pins {}
   foreach root $roots {
     lappend all_pins {*}[lindex $root 1]
@@ -647,9 +924,12 @@ proc trim_leaves {roots} {
       dict lappend leaf_nets [$net getName] $register_pin
     }
     set near_nets {}
+    set near_loads {}
     dict for {name members} $leaf_nets {
-      if {abs([mean_arrival $members] - $group_mean) <= $clock_sink_tolerance_ps / 2 && [llength $members] < $max_fanout} {
-        lappend near_nets [$block findNet $name]
+      set net [$block findNet $name]
+      if {abs([mean_arrival $members] - $group_mean) <= $clock_sink_tolerance_ps / 2 && [llength [clock_loads $net]] < $max_fanout} {
+        lappend near_nets $net
+        dict set near_loads $name [llength [clock_loads $net]]
       }
     }
     dict for {name members} $leaf_nets {
@@ -665,6 +945,8 @@ proc trim_leaves {roots} {
           lassign [pull_up_plan $input $error] above chain
           if {[llength $chain]} {
             lappend plans [list leaf $name $error up $input [list $above $chain]]
+          } elseif {[dict exists $clock_upsize [[$driver getMaster] getName]]} {
+            lappend plans [list leaf $name $error size $driver [dict get $clock_upsize [[$driver getMaster] getName]]]
           }
         } else {
           lappend plans [list leaf $name $error delay $input [expr {max(1, round(-$error / $clock_delay_step_ps))}]]
@@ -677,6 +959,9 @@ proc trim_leaves {roots} {
         set nearest ""
         set nearest_distance [expr {$clock_sink_reach * $dbu}]
         foreach near $near_nets {
+          if {[dict get $near_loads [$near getName]] >= $max_fanout - 1} {
+            continue
+          }
           lassign [inst_center [net_driver $near]] net_x net_y
           set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
           if {$distance < $nearest_distance} {
@@ -684,8 +969,18 @@ proc trim_leaves {roots} {
             set nearest $near
           }
         }
+        # A register with no such leaf in reach gets delay buffers of its own when early, or
+        # moves up the buffers above it when late.
         if {$nearest ne ""} {
           lappend plans [list register $register_pin $error move $iterm $nearest]
+          dict incr near_loads [$nearest getName]
+        } elseif {$error < 0} {
+          lappend plans [list register $register_pin $error delay $iterm [expr {max(1, round(-$error / $clock_delay_step_ps))}]]
+        } else {
+          lassign [pull_up_plan $iterm $error] above chain
+          if {[llength $chain]} {
+            lappend plans [list register $register_pin $error up $iterm [list $above $chain]]
+          }
         }
       }
     }
@@ -694,10 +989,13 @@ proc trim_leaves {roots} {
     lassign $plan kind name error action iterm argument
     if {$action eq "up"} {
       hang_higher $iterm {*}$argument
-      puts [format "leaf %s %.1f ps off its group, buffer moved up %d" $name $error [llength [lindex $argument 1]]]
+      puts [format "%s %s %.1f ps off its group, moved up %d buffers" $kind $name $error [llength [lindex $argument 1]]]
+    } elseif {$action eq "size"} {
+      $iterm swapMaster [[ord::get_db] findMaster $argument]
+      puts [format "%s %s %.1f ps off its group, driver sized to %s" $kind $name $error $argument]
     } elseif {$action eq "delay"} {
       add_delay_buffers $iterm $argument
-      puts [format "leaf %s %.1f ps off its group, %d delay buffers" $name $error $argument]
+      puts [format "%s %s %.1f ps off its group, %d delay buffers" $kind $name $error $argument]
     } else {
       $iterm disconnect
       $iterm connect $argument
@@ -711,52 +1009,9 @@ proc trim_leaves {roots} {
 set roots [trim_groups]
 trim_leaves $roots
 
-# Clock pin slew
-# The estimate at SS is kept under a bar that leaves the typical corner's clock-pin slew about
-# 10% under its limit. A driver over it is sized up in steps.
-proc register_clock_nets {} {
-  set nets {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[is_flop $inst]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[[$inst getMaster] isBlock]} {
-      set net [[$inst findITerm clk] getNet]
-    } else {
-      continue
-    }
-    if {$net ne "NULL"} {
-      dict set nets [$net getName] $net
-    }
-  }
-  return [dict values $nets]
-}
-
-proc net_slew_ps {net} {
-  set worst 0.0
-  foreach iterm [clock_loads $net] {
-    set inst [$iterm getInst]
-    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
-  }
-  return $worst
-}
-
-sta::worst_slack_cmd max
-set sized 0
-foreach net [register_clock_nets] {
-  set driver [net_driver $net]
-  if {$driver eq ""} {
-    continue
-  }
-  set master [[$driver getMaster] getName]
-  if {![dict exists $clock_upsize $master] || [net_slew_ps $net] <= $clock_sink_slew_ps} {
-    continue
-  }
-  $driver swapMaster [[ord::get_db] findMaster [dict get $clock_upsize $master]]
-  incr sized
-}
-puts "clock drivers sized up for slew: $sized"
-estimate_parasitics -placement
+# Clock slew, after the balancing
+# Sizing only from here on, since a split would add a level under part of a balanced group.
+repair_clock_slew 0
 
 # Gate tree, corrected last
 # The trim changes the loads on the tree above the gates' tap, so the gates' registers are
@@ -765,7 +1020,7 @@ estimate_parasitics -placement
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   set error [expr {[mean_arrival $direct_pins] - [mean_arrival $other_pins]}]
-  set root_arrival [arrival_ps [$gate_root getName]/A]
+  set root_arrival [arrival_ps [$gate_tap getName]/A]
   puts [format "gate tree correction %d: registers %.1f ps from the others, root at %.1f ps" $round $error $root_arrival]
   if {abs($error) < $clock_delay_step_ps / 2} {
     break
@@ -774,22 +1029,140 @@ for {set round 1} {$round <= 3} {incr round} {
     set best [gate_tree_tap [expr {$root_arrival - $error}]]
     puts "gate tree root moved to [$best getName]"
   } else {
-    add_delay_buffers [$gate_root findITerm A] [expr {max(1, round(-$error / $clock_delay_step_ps))}]
+    add_delay_buffers [$gate_tap findITerm A] [expr {max(1, round(-$error / $clock_delay_step_ps))}]
   }
 }
 
-# Mean latency again, after the balancing
-set total 0.0
-set total_fast 0.0
-set count 0
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-  set total [expr {$total + [dict get $corners slow] * 1e12}]
-  set total_fast [expr {$total_fast + [dict get $corners fast] * 1e12}]
-  incr count
+# Port registers
+# Port budgets count from the mean arrival, and sign-off holds the registers on port paths
+# within 5% of the period of it at every corner. A port register further than the port window
+# from the mean at SS or FF moves to the leaf net of its own group within reach whose mean lies
+# nearest the register mean. One with no such leaf moves up the buffers above it when late,
+# or gets delay buffers when early.
+proc port_offsets {registers} {
+  set table [clock_latencies]
+  lassign [latency_means $table] mean mean_fast
+  set offsets {}
+  foreach pin $registers {
+    lassign [dict get $table $pin] slow fast
+    dict set offsets $pin [list [expr {$slow - $mean}] [expr {$fast - $mean_fast}]]
+  }
+  return $offsets
 }
-set mean_latency [expr {$total / $count}]
-set mean_latency_fast [expr {$total_fast / $count}]
-puts [format "clk registers: %d, mean latency %.1f ps at SS, %.1f ps at FF" $count $mean_latency $mean_latency_fast]
+
+proc worst_offset {offsets} {
+  set worst 0.0
+  set worst_pin ""
+  dict for {pin off} $offsets {
+    foreach value $off {
+      if {abs($value) > abs($worst)} {
+        set worst $value
+        set worst_pin $pin
+      }
+    }
+  }
+  return [list $worst $worst_pin]
+}
+
+set table [clock_latencies]
+set port_registers {}
+foreach pin [concat \
+  [get_fanout -from [get_ports {s_axis_* scan_in*}] -endpoints_only -flat] \
+  [get_fanin -to [get_ports {m_axis_* scan_out*}] -startpoints_only -flat]] {
+  set clock_pin [regsub {/[^/]+$} [get_full_name $pin] /CLK]
+  if {[dict exists $table $clock_pin]} {
+    dict set port_registers $clock_pin 1
+  }
+}
+set port_registers [dict keys $port_registers]
+set group_of {}
+set members {}
+foreach root $roots {
+  foreach pin [lindex $root 1] {
+    set name [get_full_name [get_pins $pin]]
+    dict set group_of $name [lindex $root 0]
+    dict lappend members [lindex $root 0] $name
+  }
+}
+set offsets [port_offsets $port_registers]
+puts [format "port registers: %d, farthest %.1f ps from the mean at %s" [llength $port_registers] {*}[worst_offset $offsets]]
+
+lassign [latency_means $table] mean mean_fast
+set leaf_pins {}
+dict for {pin corners} $table {
+  set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+  dict lappend leaf_pins [$net getName] $pin
+}
+set plans {}
+dict for {pin off} $offsets {
+  if {abs([lindex $off 0]) <= $port_register_window_ps && abs([lindex $off 1]) <= $port_register_window_ps} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  lassign [inst_center [$iterm getInst]] x y
+  set own_net [$iterm getNet]
+  set best ""
+  set best_error [expr {abs([lindex $off 0])}]
+  set nets {}
+  foreach member [dict get $members [dict get $group_of $pin]] {
+    set net [[sta::sta_to_db_pin [get_pins $member]] getNet]
+    dict set nets [$net getName] $net
+  }
+  foreach net [dict values $nets] {
+    if {$net eq $own_net || ![only_registers $net] || [llength [clock_loads $net]] >= $max_fanout} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_buffer $driver]} {
+      continue
+    }
+    lassign [inst_center $driver] net_x net_y
+    if {abs($net_x - $x) + abs($net_y - $y) > $port_register_reach * $dbu} {
+      continue
+    }
+    set total 0.0
+    foreach member [dict get $leaf_pins [$net getName]] {
+      set total [expr {$total + [lindex [dict get $table $member] 0]}]
+    }
+    set error [expr {abs($total / [llength [dict get $leaf_pins [$net getName]]] - $mean)}]
+    if {$error < $best_error - $clock_delay_step_ps / 4} {
+      set best_error $error
+      set best $net
+    }
+  }
+  if {$best ne ""} {
+    lappend plans [list $pin $off move $iterm $best]
+  } elseif {[lindex $off 0] > 0} {
+    lassign [pull_up_plan $iterm [lindex $off 0]] above chain
+    if {[llength $chain]} {
+      lappend plans [list $pin $off up $iterm [list $above $chain]]
+    }
+  } else {
+    lappend plans [list $pin $off delay $iterm [expr {max(1, round(-[lindex $off 0] / $clock_delay_step_ps))}]]
+  }
+}
+foreach plan $plans {
+  lassign $plan pin off action iterm argument
+  if {$action eq "move"} {
+    $iterm disconnect
+    $iterm connect $argument
+    puts [format "port register %s %.1f ps off the mean, moved to %s" $pin [lindex $off 0] [$argument getName]]
+  } elseif {$action eq "up"} {
+    hang_higher $iterm {*}$argument
+    puts [format "port register %s %.1f ps off the mean, moved up %d buffers" $pin [lindex $off 0] [llength [lindex $argument 1]]]
+  } else {
+    add_delay_buffers $iterm $argument
+    puts [format "port register %s %.1f ps off the mean, %d delay buffers" $pin [lindex $off 0] $argument]
+  }
+}
+estimate_parasitics -placement
+set offsets [port_offsets $port_registers]
+puts [format "port registers after %d changes: farthest %.1f ps from the mean at %s" [llength $plans] {*}[worst_offset $offsets]]
+
+# Mean latency again, after the balancing
+set table [clock_latencies]
+lassign [latency_means $table] mean_latency mean_latency_fast
+puts [format "clk registers: %d, mean latency %.1f ps at SS, %.1f ps at FF" [dict size $table] $mean_latency $mean_latency_fast]
 
 # Lead window
 # A pull-up round can skip a buffer larger than the lead still missing, which left two SRAMs
@@ -798,13 +1171,14 @@ puts [format "clk registers: %d, mean latency %.1f ps at SS, %.1f ps at FF" $cou
 # not pulled up here, since its long wire would load a net above groups already balanced
 # (they came out up to 50 ps later in a trial).
 for {set round 1} {$round <= 4} {incr round} {
+  detailed_placement
   estimate_parasitics -placement
   set plans {}
+  set table [clock_latencies]
   foreach gate $sram_gates {
     set macro $sram_of([$gate getName])
     set clock_iterm [$gate findITerm CLK]
-    set lead [expr {$mean_latency - [sram_latency_ps [$macro getName]/clk]}]
-    set lead_fast [expr {$mean_latency_fast - [sram_latency_ps [$macro getName]/clk fast]}]
+    lassign [sram_lead $macro $table] lead lead_fast
     set behind [expr {$lead < $sram_clock_lead_min_ps || $lead_fast < $sram_clock_lead_min_fast_ps}]
     set driver [net_driver [$clock_iterm getNet]]
     if {$lead > $sram_clock_lead_max_ps && !$behind} {
@@ -829,13 +1203,18 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 
-# Tree nets after the hookup
+# Tree figures on the balancing estimate
 estimate_parasitics -placement
+set table [clock_latencies]
+set latencies [lsort -real [lmap corners [dict values $table] {lindex $corners 0}]]
+puts [format "clk registers at SS: least %.1f, mean %.1f, greatest %.1f ps, spread %.1f ps" [lindex $latencies 0] \
+  $mean_latency [lindex $latencies end] [expr {[lindex $latencies end] - [lindex $latencies 0]}]]
 foreach gate $sram_gates {
   set macro $sram_of([$gate getName])
-  puts [format "%s clock pin at %.1f ps, %.1f ps ahead of the mean" [$macro getName] \
-    [sram_latency_ps [$macro getName]/clk] [expr {$mean_latency - [sram_latency_ps [$macro getName]/clk]}]]
+  puts [format "%s clock pin at %.1f ps, %.1f ps ahead of its feeding registers at SS, %.1f ps at FF" [$macro getName] \
+    [sram_latency_ps [$macro getName]/clk] {*}[sram_lead $macro $table]]
 }
+puts [format "port registers: farthest %.1f ps from the mean at %s" {*}[worst_offset [port_offsets $port_registers]]]
 report_clock_skew
 report_clock_latency
 
