@@ -356,6 +356,11 @@ foreach port {clk ring_clk} {
 # the tree. A driver over its bar is sized up. A net still over it with the largest driver is
 # wire-bound (the tree builder left branch nets of up to 170 um), and before the balancing its
 # loads are split into two halves along its longer side, each under a new buffer at its centre.
+# After the pull-ups, a net above the leaf buffers that is longer than the span limit is split
+# as well, since the estimate understates a long net's slew (a 150 um net read 78 ps here and
+# 121 ps on the routed extraction). Its loads are roots of their own groups, SRAM taps and
+# delay chains, which the trims after it bring back to the mean one by one. A net over leaf
+# buffers is left whole, since a split there would put part of one group a level deeper.
 proc clock_tree_nets {} {
   set block [ord::get_db_block]
   set nets {}
@@ -438,8 +443,20 @@ proc split_net {net} {
   }
 }
 
+proc drives_leaves {net} {
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    if {[is_buffer $inst] && [drives_sinks [[$inst findITerm Y] getNet]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Mode 0 sizes only, 1 also splits nets over their bar, 2 also splits long nets above the leaves.
 proc repair_clock_slew {split} {
-  global clock_sink_slew_ps clock_tree_slew_ps clock_upsize
+  global clock_sink_slew_ps clock_tree_slew_ps clock_upsize clock_net_span_max
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   for {set pass 1} {$pass <= 3} {incr pass} {
     sta::worst_slack_cmd max
     set sized 0
@@ -447,6 +464,12 @@ proc repair_clock_slew {split} {
     foreach net [clock_tree_nets] {
       set driver [net_driver $net]
       if {$driver eq ""} {
+        continue
+      }
+      set box [$net getTermBBox]
+      set span [expr {double([$box dx] + [$box dy]) / $dbu}]
+      if {$split == 2 && $span > $clock_net_span_max && [llength [clock_loads $net]] > 1 && ![drives_leaves $net]} {
+        lappend over [list $net [net_slew_ps $net]]
         continue
       }
       set bar [expr {[drives_sinks $net] ? $clock_sink_slew_ps : $clock_tree_slew_ps}]
@@ -780,7 +803,7 @@ for {set round 1} {$round <= 3} {incr round} {
 
 # The pull-ups and the gates' tap hang new loads on nets of the tree, so slews are repaired
 # once more before the groups are trimmed, splits included.
-repair_clock_slew 1
+repair_clock_slew 2
 detailed_placement
 estimate_parasitics -placement
 

@@ -26,6 +26,7 @@ set clock_sink_reach 20
 # 70 ps at SS on the placement estimate leaves the routed clock pins about 54 ps at TT.
 set clock_sink_slew_ps 70
 set clock_tree_slew_ps 80
+set clock_net_span_max 120
 set clock_port_buffer BUFx16f_ASAP7_75t_L
 set clock_split_buffer BUFx12f_ASAP7_75t_L
 set sram_tap_buffer BUFx12f_ASAP7_75t_L
