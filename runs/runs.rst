@@ -237,3 +237,13 @@ From r18 on the runs are of the 1.2 GHz grade at 833 ps (``signoff/fcp_1200.toml
      - 70,284
      - 9,174
      - 56.3%
+   * - r20
+     - 1.2 GHz grade with its own clock tree stage, from r19's placement to GDS; every sign-off check passes with the grade's views
+     - +33.1
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 70,318
+     - 9,184
+     - 56.3%

@@ -1,54 +1,99 @@
 # fcp: frame conditioning pipeline
 
 `fcp` is the pixel pipeline of a ptychography detector readout ASIC, built as one
-flat ASAP7 hard macro clocked at 1.125 GHz. It takes 256 x 256 frames of photon
+flat ASAP7 hard macro, released at 1.125 GHz and being closed as a 1.2 GHz
+speed grade. It takes 256 x 256 frames of photon
 counts on a 128-bit AXI4-Stream, corrects each pixel for gain, interpolates masked
 pixels, tracks the beam center, crops a window around it, bins it 2 x 2 and sends
 `2*sqrt(S + 3/8)` of every bin on a 64-bit stream. Settings, gain tables and maps
 arrive on a 16-bit register ring clocked at 200 MHz. Seven SRAM macros hold the
 mask map, four gain-code maps and the binning row.
 
-![final placement by unit, spare clusters framed](runs/r13_units.png)
+![final placement by unit, spare clusters framed](runs/r20_units.png)
 
-Final placement of run r13 by unit: frame checker dark blue, map slices cyan,
-gain green, interpolation orange, centroid red, crop purple, bin brown, square
-root pink, output olive, register ring and register file ochre, cells of no
-unit light grey. The 66 clusters of spare cells are magenta, each in a black
-frame. The five map SRAMs (grey, outlined) stand along the north edge, the two
-bin SRAMs in the east part of the logic band. Black marks are pins: pixels
-enter on the west edge, bins leave on the east edge, and the clocks, resets,
-ring and scan ports are on the south edge.
+Final placement of run r20, the 1.2 GHz grade, by unit: frame checker dark
+blue, map slices cyan, gain green, interpolation orange, centroid red, crop
+purple, bin brown, square root pink, output olive, register ring and register
+file ochre, cells of no unit light grey. The 66 clusters of spare cells are
+magenta, each in a black frame. The five map SRAMs (grey, outlined) stand
+along the north edge, the two bin SRAMs in the east part of the logic band.
+Black marks are pins: pixels enter on the west edge, bins leave on the east
+edge, and the clocks, resets, ring and scan ports are on the south edge.
 
 ## Status
 
-This is **release 1.3** of the block: release 1.2 (commit 686e29b, release
-run r14) with one metal-only ECO, `STATUS` bit 3 `under_floor_seen` built
-from seven spare cells. Every figure below is of the release run r17, which
-built commit 8be9449 from a fresh clone with an empty build folder (record
-`runs/r17_release.rst`), unless it names r13 or r14, which built the same
-base. `make signoff` ended in `SIGNOFF PASS fcp: 31 passed`, with the
-`[frozen]`, equivalence and RTL checks applied, `signoff run --release`
-passed, `make handoff` built and checked every view, and `runs/signoff.csv`
-was recorded from that run. The own scripts passed with two open rows under
-their keys in `signoff/pending`: `clock_tree`, as in release 1.2, and
-`eco_timing`, whose target of at most 5 ps of loss on the paths that the ECO
-does not pass through is missed after three attempts (see Open items).
+**Release 1.3** (commit c9fbb87, release run r17) is the release: the
+1.125 GHz part, release 1.2's base (commit 686e29b, run r14) with one
+metal-only ECO that builds `STATUS` bit 3 `under_floor_seen` from seven spare
+cells. It passed `SIGNOFF PASS fcp: 31 passed` with `[frozen]`, equivalence
+and RTL applied, `--release` and `make handoff`, and its own scripts passed
+with two open rows, `clock_tree` and `eco_timing` (record
+`runs/r17_release.rst`). Its table of targets is below the grade's.
 
-After the release, `flow/eco_timing.tcl` compares the slack of a pin's worst
-path with that of its worst path through the patch, where release 1.3
-compared the pin's slack property. Re-timed on run r16's databases (equal to
-the release's), it moves pin `D` of the `OR4` `_068424_` among the patch's
-paths (413 pin checks, up from 236) and leaves 57 listed losses at SS and 32
-at FF, the worst still 27.9 ps. The layout and every other figure are those
-of release 1.3.
+Release 1.3 stays buildable from its own commit: `make release-1.3` extracts
+commit c9fbb87 into `build/release_1.3` and runs its `make signoff` there,
+which rebuilds release 1.2's base from commit 686e29b, applies the metal-only
+ECO and signs it off with `signoff/fcp.toml`. A clone checked out at
+c9fbb87 builds it the same way. Since this commit changes the RTL and the
+shared flow, `signoff/fcp.toml`, `design.json`, `constraints/fcp_func.sdc`,
+`constraints/fcp_shift.sdc` and `views/fcp*` in this tree are release 1.3's
+configuration as it was, kept for the locked 1.125 GHz limits and as release
+1.3's reference LEF, and `make signoff` no longer runs them. `make release-1.3`
+was not run in this tree.
 
-`make signoff` rebuilds release 1.2's final database from that commit's own
-files (`make base`, checked against release run r14's checksum), wires the
-patch into it (`flow/eco_patch.tcl`), routes only the patch's nets
-(`flow/eco_route.sh`), and signs off the result against the netlist
-synthesized from the new RTL, with a `[frozen]` table that holds the base
-layers, pins, pin order, outline, clock tree and every layer from V4 up to
-release 1.2.
+### Release 2.0, the 1.2 GHz grade (open)
+
+The next part is a faster speed grade of the same block, a new full-layer
+tape-out at a compute clock of 833 ps that drops in where release 1.3 stands:
+the same outline, pins, pin order, register map and behaviour cycle for cycle.
+It has its own design file (`designs/fcp_1200.json`), constraints
+(`constraints/fcp_1200_func.sdc`, `constraints/fcp_1200_shift.sdc`, where the
+period and every one-period bound come from `set clk_period 833`),
+configuration (`signoff/fcp_1200.toml` with the locked
+`signoff/fcp_1200.limits.toml`), build folder (`build/fcp_1200`), reference
+views (`views/fcp_1200/`) and rows in `runs/signoff.csv`. `make signoff` and
+CI build the grade. It is not released yet: the figures below are of
+development runs, not of a release run from a fresh clone.
+
+| target | specification | measured (run r20, commit 3ea8f6a) | state |
+|---|---|---|---|
+| compute clock | 833 ps at SS, 5% OCV, 27 ps uncertainty | setup +33.1 ps at SS | met |
+| hold, every corner and mode | not negative | +4.4 ps (FF) | met |
+| frame interval, sustained workload | at most 8,224 cycles | 8,224 | met |
+| pixel latency | exactly 25 cycles, as release 1.3 | 25 | met |
+| tracked origin after a frame's last beat | at most 30 cycles (23 as release 1.3) | exactly 23, RTL assertion in every bench run | met |
+| `STATUS.under_floor_seen` | built from the RTL, its flop in a scan chain | chain 10, position 131; `+test=status` and 9 of 9 mutants of its lines caught | met |
+| outline, pins, pin order, edges | equal to release 1.3's | LEF footprint and pin table equal (own check `views`, with two negative cases) | met |
+| die area | 43,397 to 43,398 um2 | 43,397.5 um2 | met |
+| placed utilization | at most 70% (53% at synthesis sized the outline at 1.125 GHz) | 53.1% at synthesis, 56.3% placed | met |
+| SLVT share | at most 28% of cells, from synthesis on | 11.37% in the synthesized netlist, 9.33% in the final database | met |
+| flop fanout after routing | at most 24 | 17 | met |
+| spare cells | every register within 24 um of a complete cluster | 66 of 66 clusters complete, farthest register 21.5 um | met |
+| clock-pin slew at TT | at most 60 ps (sign-off), at most 54 ps (target) | 42.5 ps (r19: 66.9 ps) | met |
+| slew at every pin of the tree, SS | at most 90 ps | 99.8 ps at `clock_trim_1/A`, one pin over (r19: 143.3 ps, 12 pins) | missed |
+| register latency spread | at most 60 ps at SS | 65.4 ps (r19: 88.3 ps) | missed |
+| SRAM clock lead on its feeding registers | ahead at SS and FF, at most 40 ps at SS | 23.5 to 45.7 ps at SS, 15.1 to 30.3 ps at FF | missed (two SRAMs) |
+| port registers from the mean arrival | within 41.65 ps (sign-off), 37.65 ps (target) | 23.7 ps at SS, 11.8 ps at FF | met |
+| power, SS, sustained workload | reported beside release 1.3's 29.5 mW (estimate) | 30.2 mW | estimate |
+| static IR drop | at most 3% per rail | 0.78% | met |
+| routing, DRC, LVS | clean | no router marker, no judged DRC marker (92 of 459 windows), LVS clean | met |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 28 of 30 and 19 of 20 | met |
+| timing models | never optimistic against block STA (5 ps), within 22 ps of flat timing | 1.68 to 2.36 ps over block STA, 1.98 to 10.45 ps under flat timing in the test parent | met |
+| sign-off | SIGNOFF PASS | not yet in one run: the full run passed 27 checks, failed `clocks` only on r19's stale pending row (removed) and `rebuilt` on views not yet built; `--only rebuilt` then passed on the committed views | open |
+
+The trial r18 (`runs/r18_trial_833.rst`) gave each lever its budget, and the
+one RTL change so far is the centroid decision (commit 45b5be1): both
+quotients are clamped to an origin while the remainder's sign is found, in the
+same cycle, which took the path into `tracked_x` from 16 cells to 11. The
+first full flow r19 (`runs/r19_first_full_833.rst`) met setup and hold in
+sign-off with release 1.3's clock tree stage, and missed the clock-pin slew
+at TT. Run r20 (`runs/r20_clock_tree_833.rst`) rebuilt the tree with the
+grade's own stage: every sign-off clock item passes, and the spread, the
+SRAM lead and the slew at the tree's pins improved but stay over their own
+targets (`clock_tree` in `signoff/pending`).
+
+### Release 1.3 (1.125 GHz)
+
 
 | target | specification | measured (r17, commit 8be9449; base of r13/r14, commit 686e29b) | state |
 |---|---|---|---|
@@ -80,6 +125,36 @@ release 1.2.
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with `[frozen]`, equivalence and RTL applied; `--release` passed; record written (release run r17) | met |
 
 The table of runs is `runs/runs.rst`.
+
+### Changes since release 1.3 (towards release 2.0)
+
+Release 1.3 is commit c9fbb87 (release run r17). These changes are of the
+grade's development runs r18 to r20 and are not released.
+
+- The grade's own files: `designs/fcp_1200.json` (the bench at 0.833 ns),
+  `constraints/fcp_1200_func.sdc` and `constraints/fcp_1200_shift.sdc` (period
+  and one-period bounds from `set clk_period 833`), `signoff/fcp_1200.toml`,
+  `build/fcp_1200`, `views/fcp_1200/` and the `fcp_1200` rows of
+  `runs/signoff.csv` (commits 420589f, 769f89c, b4d594e). Synthesis maps ABC to
+  the period less 139 ps.
+- The centroid decision clamps both quotients while the remainder's sign is
+  found (commit 45b5be1), the path shown by the trial r18 and listed as R21 in the design review.
+- The clock tree stage of the grade (commits 3ea8f6a, 37a59a6): M5 clock-wire
+  estimate, clock port buffers, slew bars over the whole tree with splits of
+  wire-bound nets, SRAM gate tap chains, SRAM leads on their feeding
+  registers, and port registers as a target.
+- The own checks read the grade's database (commit 4456c95): the floorplan
+  check holds the 70% placed ceiling and reports the starting utilization in
+  place of the 53% rule, the SLVT share is counted from synthesis on, the LEF
+  footprint and pin table are held to release 1.3's, and the clock-tree check
+  adds the port registers and the slew at every pin of the tree. The hand-off
+  SDC names the register nearest the mean at SS and FF together (commit
+  d43ccb5).
+- The interface states the ring response window of each grade (k+5 to k+7 at
+  833 ps), and the specification and integration notes have a section on the
+  grade (commit 7636388).
+- `make signoff` and CI build the grade; `make release-1.3` builds release 1.3
+  from its commit.
 
 ### Changes since release 1.2
 
@@ -150,32 +225,29 @@ Outline (frozen): die 260.928 x 166.32 um, core 256.608 x 162.0 um.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after it has checked the
-installed tools. It runs the sign-off command's function checks
-(`signoff run signoff/fcp.toml --only lock,design,bench,mutants,coverage`),
-the flow from synthesis through scan stitching on the current RTL with the
-design, floorplan and negative checks (`make flow-ci`), `signoff run --early`
-on the stitched placement, the four-state reset run, and the mutants of
+installed tools. It runs the sign-off command's function checks on the
+grade's configuration (`signoff run signoff/fcp_1200.toml --only
+lock,design,bench,mutants,coverage`, the locked bench at 0.833 ns), the flow
+from synthesis through scan stitching at 833 ps with the design, floorplan
+and negative checks (`make flow-ci`), `signoff run --early` on the stitched
+placement, the four-state reset run, and the mutants of
 `STATUS.under_floor_seen` with their negative case (`make mutants-status`).
-On a clean clone with an empty HOME and an emptied environment (PATH only),
-`.ci/run` passed in 21.5 minutes at 4 threads (commit 8be9449, the release's). `tb/run.sh`
-builds and runs the bench alone.
+CI_TIME `tb/run.sh` builds and runs the bench alone.
 
-`make signoff` builds release 1.2's final database from commit 686e29b
-(`make base`, 1 hour 49 minutes at 8 threads in release run r17, checked against release
-run r14's checksum), synthesizes the current RTL for the equivalence check,
-applies the metal-only ECO (`make metal-eco`, 16.4 minutes in the release run r17), times
-it against the base (`make eco-timing`), builds the hand-off views
-(`make handoff`), runs `signoff run signoff/fcp.toml` with every check and
-then the project's own scripts (`checks/own.sh`): flop fanout after routing,
-SLVT share, outline and utilization, the floorplan and chain check, the
-four-state reset run, the scan shift simulation of all 16 chains on the final
-netlist, the spare cells against the ECO's table of used spares, the
-clock-tree figures with the SRAM clock lead, the latency figures against the
-specification, the ECO's timing against release 1.2, and the negative case of
-each. An own miss passes only under its key in `signoff/pending`. The thread
-count is pinned by `NUM_THREADS` (8), at which a run repeats exactly. `make
-eco-picture` draws the patch (`runs/r17_patch.png`), and `make pictures` the
-whole block.
+`make signoff` builds the grade from synthesis to GDS in `build/fcp_1200/flow`,
+builds and checks the hand-off views (`make handoff`), runs `signoff run
+signoff/fcp_1200.toml` with every check and then the project's own scripts
+(`checks/own.sh`): flop fanout after routing, the SLVT share in the
+synthesized netlist and in the final database, outline and placed
+utilization, the floorplan and chain check, the LEF footprint and pin table
+against release 1.3's, the four-state reset run, the scan shift simulation of
+all 16 chains on the final netlist, the spare cells, the clock-tree figures
+(spread, SRAM lead, port registers, clock-pin slew at TT, slew at every pin
+of the tree at SS), the latency figures against the specification, and the
+negative case of each. An own miss passes only under its key in
+`signoff/pending`. The thread count is pinned by `NUM_THREADS` (8), at which
+a run repeats exactly, and the build keys record it, so a run at another
+count rebuilds every stage. `make pictures` draws the final placement by unit.
 
 The build folder's stages are keyed by the content of their inputs, not by
 dates, so a stage is redone only when a script, a setting or its input
@@ -183,8 +255,8 @@ database changes.
 
 ## Hand-off views
 
-`make handoff` builds the views of the hard macro from the final database into
-`build/handoff` and checks that they agree with the pin table of the
+`make handoff` builds the views of the hard macro from the grade's final
+database into `build/fcp_1200/handoff` and checks that they agree with the pin table of the
 integration notes and with each other (`checks/views.py`, with its negative
 cases).
 
@@ -199,8 +271,10 @@ cases).
 
 `make handoff` also times a test parent with a register on every port bit,
 once with the models and once flat with the netlist and parasitics. The LEF
-and the four functional models are committed in `views/` as reference copies,
-and the sign-off run holds the ones just built to them. The
+and the four functional models of the grade are committed in `views/fcp_1200/`
+as reference copies, and the sign-off run holds the ones just built to them.
+`views/fcp.lef` and the models beside it are release 1.3's, and the views
+check holds the grade's LEF and pin table to that LEF. The
 integration notes (`doc/integration.rst`) give the pins, clocks, resets, port
 budgets, scan, power and routing rules for the chip team.
 
@@ -211,11 +285,12 @@ budgets, scan, power and routing rules for the chip team.
 | `rtl/` | SystemVerilog, one module per file, top `fcp` |
 | `model/` | the bit-exact frame-level reference model |
 | `tb/` | the self-checking top-level bench and its SRAM models |
-| `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | Yosys and OpenROAD stage scripts, the flow settings, the metal-only ECO stage (`eco_*`) and the hand-off stages |
+| `designs/` | the design file of the 1.2 GHz grade |
+| `constraints/` | SDC of the modes `func` and `shift`, for each grade |
+| `flow/` | Yosys and OpenROAD stage scripts, the flow settings, the ECO stages (`eco_*`) and the hand-off stages |
 | `checks/` | the project's own sign-off scripts and their negative cases |
-| `signoff/` | sign-off configuration and the locked limits |
-| `views/` | reference copies of the LEF and the functional Liberty models |
+| `signoff/` | sign-off configuration of each grade and the locked limits |
+| `views/` | reference copies of the LEF and the functional Liberty models, release 1.3's and the grade's (`views/fcp_1200/`) |
 | `tests/cases/` | the project's own test inputs: the broken inputs of the negative cases and the test parent of the hand-off models |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and run records |
@@ -229,12 +304,17 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 ## Open items
 
-- The ECO's other paths lose up to 27.9 ps at SS against release 1.2, against a target of 5 ps (own check `eco_timing`, listed in `signoff/pending`), after three attempts: a full reroute of the tapped nets (run r15a, 30 ps), branches on their kept wires (r15, 33.1 ps), and taps moved to the buffered copies of three register outputs (r16 and the release run r17, 27.9 ps). What limits it is `u_centroid.phase[6]`: its QN, the output of an x1 flop, has no buffered copy, and the nearest `NOR2` spare lies 12 um away, while no cell may be resized; the response paths lose 5.9 to 6.8 ps through the branch on `command_write`'s `BUFx2` copy. Every such path keeps +212 ps or more at SS (`runs/r16_buffered_taps.rst`, `runs/r17_release.rst`).
-- In release 1.3 the own timing check compares a pin's slack property with the slack of its worst path through the patch, and the two can differ: at FF it lists pin `D` of the `OR4` `_068424_` with a loss of 23.1 ps, though that pin's worst path runs through the patch (+511.8 ps). The commit after the release compares path with path (see Status); the release itself keeps the old comparison.
-- The register latency spread is 68.0 ps at SS against 60 ps, and the clock of `u_map.u_gain_ram3` leads its feeding registers by 49.9 ps at SS against 40 ps (run r13, with the clock tree of run r11 after six attempts in `runs/r11_clock_tree.rst`; the ECO leaves the tree as it was). The tree is balanced on the placement estimate at the clock tree stage (57.8 ps there), and on the routed extraction the pipeline registers come about 31 ps earlier than that estimate while the gain-table entries on the small gates' tree come 2 ps later, so groups balanced at the stage drift about 35 ps apart (`runs/r13_eco_margin.rst`). A clock correction on the routed extraction is the next step and was not built. Listed under `clock_tree` in `signoff/pending`.
-- Three mutants survive in each sign-off run of the release run r17: 15, 21 and 96 in that of `make signoff`, as in releases 1.0 to 1.2 (reasons in `runs/r08_closure.rst`), and 15, 30 and 96 in the `--release` and `--record` runs of the same database, as in run r15; the draw differs from run to run. Mutant 30 inverts the output of `answer_gain` in `fcp_regs` together with the register's own hold path: the register then flips every cycle after decode and shows the right value again at the edge where the answer is formed, so no output changes; a proof on `fcp_regs` alone (Yosys and ABC's pdr, clock gates as pass-through) showed it equal to the RTL in release 1.1. No test at the pins can catch it.
-- The new flop `under_floor_seen` is in no scan chain, and the four spare gates in front of it are not covered by scan capture (integration notes, section Metal-only ECO).
-- The bench's 11 runs took 41.7 s together by `tb/run.sh` on a loaded machine in run r15, over the sign-off's 40 s guide; the sign-off command's own figure was 35.9 s in the release run r17.
-- The SRAM macros have typical-only timing views, so their paths carry 10% derate and the power and drop figures are estimates.
-- DRC ran on the windows that the sign-off command draws; the others are not checked.
+Of release 2.0, the 1.2 GHz grade:
+
+- No release run yet. Release 2.0 must be built once from a fresh clone with an empty build folder (`make signoff`, `signoff run signoff/fcp_1200.toml --release`, `make handoff`, `--record`); the figures above are of the development runs r19 and r20, and r20's sign-off checks passed across two runs, not in one.
+- The own `clock_tree` row stays open (`signoff/pending`, run r20): register latency spread 65.4 ps at SS against 60 ps, `u_gain_ram0` and `u_gain_ram1` 45.7 and 42.3 ps ahead of their feeding registers against 40 ps, and one pin of the tree at 99.8 ps at SS against 90 ps. The gain-table entries and the register file come about 13 ps later on the routed extraction than on the stage's M5 estimate; the split of the ungated tree's long second-level nets (commit 37a59a6) was judged at global route only. Two attempts so far: release 1.3's stage (r19) and the grade's own stage (r20).
+- The ECO stage still repairs to 45 ps and routes the whole block again, which took 31 ps of the margin in r20 (9 ps in r19). The stage that routes only the nets that it touched, with a margin measured from what that route moves, is being built and is not in this tree yet.
+- Shallower matching chains ahead of the ungated registers were not built (9 delay buffers there at the stage).
+- `make release-1.3` was not run in this tree; release 1.3's own commit built it in release run r17.
+- The pixel and ring timings of the grade rest on typical-only SRAM views, so their paths carry 10% derate and the power and drop figures are estimates.
+- DRC ran on the windows that the sign-off command draws (92 of 459); the others are not checked.
+- Three mutants survive each sign-off run (15, 30 and 96 in r19 and r20): mutant 30 was shown equal to the RTL in release 1.1, and 15 and 96 are discussed in `runs/r08_closure.rst`.
+- With `scan_en` at 1, OpenSTA clocks only the registers behind no clock gate, so the shift mode's timing covers 340 of 6,974 compute-domain registers (read on run r19's hand-off netlist).
 - The hand-off models hold within 22 ps of flat timing only when the parent drives `clk`, `ring_clk`, `s_axis_tvalid` and `ring_in_valid` with a `BUFx12f` or stronger (integration notes, section Timing models). `fcp_pg.v` has not been through LVS against `fcp.gds`.
+
+Of release 1.3, as it was released (`runs/r17_release.rst`): the ECO's other paths lose up to 27.9 ps at SS against release 1.2 (target 5 ps, three attempts), the register latency spread is 68.0 ps and `u_gain_ram3` leads by 49.9 ps, and the new flop `under_floor_seen` is in no scan chain.
