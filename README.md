@@ -232,7 +232,10 @@ from synthesis through scan stitching at 833 ps with the design, floorplan
 and negative checks (`make flow-ci`), `signoff run --early` on the stitched
 placement, the four-state reset run, and the mutants of
 `STATUS.under_floor_seen` with their negative case (`make mutants-status`).
-CI_TIME `tb/run.sh` builds and runs the bench alone.
+On a clean clone with an empty HOME and an emptied environment (PATH only),
+`.ci/run` passed in 15 minutes at 4 threads (commit b4d594e; the later
+commits change only records, views, the README and unreferenced scripts).
+`tb/run.sh` builds and runs the bench alone.
 
 `make signoff` builds the grade from synthesis to GDS in `build/fcp_1200/flow`,
 builds and checks the hand-off views (`make handoff`), runs `signoff run
