@@ -34,9 +34,9 @@ Release 1.3 stays buildable from its own commit: `make release-1.3` extracts
 commit c9fbb87 into `build/release_1.3` and runs its `make signoff` there,
 which rebuilds release 1.2's base from commit 686e29b, applies the metal-only
 ECO and signs it off with `signoff/fcp.toml`. A clone checked out at
-c9fbb87 builds it the same way. Since this commit changes the RTL and the
+c9fbb87 builds it the same way. Since this tree changes the RTL and the
 shared flow, `signoff/fcp.toml`, `design.json`, `constraints/fcp_func.sdc`,
-`constraints/fcp_shift.sdc` and `views/fcp*` in this tree are release 1.3's
+`constraints/fcp_shift.sdc`, `views/fcp.lef` and `views/fcp_*.lib` in this tree are release 1.3's
 configuration as it was, kept for the locked 1.125 GHz limits and as release
 1.3's reference LEF, and `make signoff` no longer runs them. `make release-1.3`
 was not run in this tree.
