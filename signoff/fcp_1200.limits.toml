@@ -8,7 +8,9 @@ kit = "asap7"
 cells = 100000
 
 [limits]
-ir_drop_pct = 3
+# the chip's 3% per rail is shared between the levels, since their drops add: the block
+# holds its own 1% (integration notes, Power) and the parent 2%
+ir_drop_pct = 1
 
 [routing]
 top_layer = "M7"
