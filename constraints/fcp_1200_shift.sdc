@@ -28,6 +28,10 @@ set_timing_derate -late 1.05 -net_delay
 # The SRAM macros have a typical view only, so their arcs carry twice the derate.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_32x46}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_32x46}]
+# Their library setup and hold times take the same 10%. A check's derate multiplies the
+# required time, so both sides are 1.10: early 0.90 would shorten the hold requirement.
+set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeram7_256x256 */fakeram_32x46}]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram7_256x256 */fakeram_32x46}]
 
 source /opt/signoff/sdc.tcl
 
