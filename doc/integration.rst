@@ -30,7 +30,7 @@ copy of another run's final files, give its folder as ``HANDOFF_SOURCE``.
    * - file
      - contents
    * - ``fcp.gds``
-     - the signed-off stream, fill included
+     - the signed-off stream, fill included; the five ``fakeram7_256x256`` and the two ``fakeram_32x46`` cells in it are empty, since the kit has no layout for them
    * - ``fcp.lef``
      - abstract: outline, signal pins where the floorplan placed them, VDD and VSS on M9, obstructions
    * - ``fcp.v``
@@ -595,7 +595,8 @@ loading the models and on the drivers of the four long pins apply unchanged.
 
 Power. The dynamic power rises with the clock, by about 7% at the same
 activity. The block keeps its 1% share of the static drop and the parent its
-2%, and the grade's sign-off checks the drop with the grade's power.
+2%, and the grade's sign-off holds the block's drop, at the grade's power, to
+its 1%.
 
 Register ring. A response can leave one ``ring_clk`` cycle earlier than in
 release 1.3, because six periods of 833 ps are 2 ps short of one ``ring_clk``
@@ -657,13 +658,21 @@ rules:
 - the master leaves two consecutive idle slots at least once for every response it expects,
 - before ``MAP_CMD`` or ``FLOOR_LO`` it waits for the responses of all earlier writes,
 - map access and gain-table writes are carried out only while the pipeline is drained,
-- after a compute reset it repeats every request answered with an error, and after a ring reset every request left unanswered.
+- after a compute reset it writes every setting again, since every register returns to its default,
+- it repeats a ``MAP_CMD`` or ``FLOOR_LO`` that was refused or left unanswered together with the writes that it needs,
+- after a ring reset it repeats every request left unanswered.
 
 What was not checked
 ====================
 
-- The SRAM macros have typical-only views. Their paths carry a 10% derate, and
-  the power and drop figures are estimates.
+- The SRAM macros have typical-only views. In the 1.2 GHz grade their delay
+  arcs and their library setup and hold times carry a 10% derate, and the power
+  and drop figures are estimates. Release 1.3's constraints derate only the
+  macros' delay arcs (clock to ``rd_out``), so its SRAM setup and hold checks
+  were timed without the derate, at the typical 50 ps.
+- Sign-off's DRC and LVS treat the seven SRAM cells, empty in ``fcp.gds``
+  (Views), as black boxes. The chip supplies their layouts and checks DRC and
+  LVS across their edges.
 - Sign-off ran DRC on 92 of the die's 459 windows, as the sign-off command
   draws them. The other windows were not checked.
 - The models were timed in one test parent only, with the drivers of the

@@ -139,8 +139,11 @@ Ports
 
 Outputs are driven from flops. ``m_axis_tdata``, ``m_axis_tuser`` and
 ``m_axis_tlast`` are meaningful only while ``m_axis_tvalid`` is 1; they hold
-their last values otherwise. ``m_axis_tvalid``, ``m_axis_tlast`` and
-``m_axis_tuser[12]`` are 0 after a compute reset. The ``ring_out`` word of an idle slot has
+their last values otherwise, except at the ``clk`` edge at which a compute reset
+clears ``m_axis_tvalid``, which can load them once more. ``m_axis_tvalid``,
+``m_axis_tlast`` and ``m_axis_tuser[12]`` are 0 after a compute reset. After
+``rst_n`` falls, the beats of the first two ``clk`` cycles are ordinary beats, and
+``m_axis_tvalid`` is 0 from the third edge on. The ``ring_out`` word of an idle slot has
 ``first`` and ``data`` at 0.
 
 Pixel streams
@@ -184,7 +187,8 @@ and a first bit. A packet is two words on consecutive cycles: a header with
      - register address
 
 Passing. Every word sampled at ``ring_in`` at edge ``k`` of ``ring_clk`` appears
-at ``ring_out`` after edge ``k+2``, unchanged, unless this node takes the slot.
+at ``ring_out`` after edge ``k+2``, unchanged, unless this node takes the slot. An
+invalid word leaves as an idle word, with ``first`` and ``data`` at 0.
 Words that are not requests for this node (another ``node``, ``response`` = 1,
 ``error`` = 1, a header not followed at once by a data word, or a data word
 without a header) are always passed.
@@ -199,8 +203,8 @@ request is outstanding from its acceptance until its response has been sent.
 Responses. Every accepted request, read or write, gets exactly one response
 once it has been carried out: a header with ``response`` = 1, the request's
 ``write`` bit and ``address``, ``node`` = ``NODE_ID`` and the ``error`` bit, then a
-data word. The data word is the register value for a read, the written data for
-a write, and 0 for an error. Responses are sent in the order of acceptance, each
+data word. The data word is the register value for a read, the request's data word,
+all 16 bits, for a write, and 0 for an error. Responses are sent in the order of acceptance, each
 in the first two consecutive output slots that are free. A slot is free when it
 would otherwise carry an idle word or a word of a request that this node takes
 off the ring. A master that fills every slot with requests for other nodes, or
@@ -213,7 +217,7 @@ that finds no earlier request outstanding. The ring node writes the request into
 the request FIFO at edge ``k+2``, and ``C`` is the first rising edge of ``clk``
 after that edge (where the two edges coincide, ``C`` may be that ``clk`` edge or
 the next). The register file decodes the request in the ``clk`` cycle from
-``C+2`` to ``C+3``, the decode cycle of the specification (Enable and drain),
+``C+2`` to ``C+3``, the decode cycle ``d`` of the specification (Enable and drain),
 and a read returns the value that the register holds in that cycle, as sampled
 at ``C+3``. The response is written into the response FIFO at ``C+6``, and its
 header appears at ``ring_out`` after the third ``ring_clk`` edge that follows
@@ -280,9 +284,14 @@ Resets. While the compute domain is in reset, requests are passed on. Every
 request outstanding when the ring node learns of a compute reset (within three
 ``ring_clk`` cycles) is answered with an error response, and the outstanding
 count is cleared. A request so answered may or may not have been carried out,
-and the master repeats it after the reset. A ring reset forgets every
-outstanding request without a response, so the master repeats every request
-unanswered at a ring reset. The first ring word taken after a ring reset is the
+and every register is back at its default, so the master writes every setting
+again after the reset (integration notes, Register ring master). A ring reset
+forgets every outstanding request without a response, so the master repeats
+every request unanswered at a ring reset. After ``ring_rst_n`` falls, the words
+of the first two ``ring_clk`` edges leave as usual, and ``ring_out`` is idle from
+the third edge until the word sampled at ``R0+2`` leaves after ``R0+4``. A
+response whose header has already left loses its data word, and the master
+takes a header without its data word as no response. The first ring word taken after a ring reset is the
 one sampled at the second ``ring_clk`` edge after ``ring_rst_n`` is first sampled
 high (``R0+2`` in the specification), and a request whose header is sampled
 there is accepted if the compute domain is out of reset. After a compute reset,
@@ -352,7 +361,7 @@ the pipeline is disabled and empty.
      - ``APPLIED``
      - RO
      - 0x0000
-     - origin of the last frame whose first beat passed its check, after its clamp, bits 7:0 ``ox``, bits 15:8 ``oy``
+     - origin of the last frame whose first beat passed its check, after its clamp, bits 7:0 ``ox``, bits 15:8 ``oy``; changes in cycle ``f+2``
    * - 0x08
      - ``CENTER_X``
      - RO
@@ -367,7 +376,7 @@ the pipeline is disabled and empty.
      - ``FRAMES_LO``
      - RO
      - 0x0000
-     - bits 15:0 of the complete-frame count; a read also copies bits 31:16 to the ``FRAMES_HI`` shadow
+     - bits 15:0 of the complete-frame count, which counts in cycle ``L+24``; a read also copies bits 31:16 to the ``FRAMES_HI`` shadow
    * - 0x0B
      - ``FRAMES_HI``
      - RO
@@ -377,12 +386,12 @@ the pipeline is disabled and empty.
      - ``FRAME_ERRORS``
      - RO
      - 0x0000
-     - aborted frames, saturating at 0xFFFF
+     - aborted frames, saturating at 0xFFFF; counts in cycle ``a+2``, and the second of two aborts in one cycle in ``a+3``
    * - 0x0D
      - ``STRAY_BEATS``
      - RO
      - 0x0000
-     - stray beats, saturating at 0xFFFF
+     - stray beats, saturating at 0xFFFF; counts in cycle ``s+2``
    * - 0x0E
      - ``INFO``
      - RO
@@ -407,12 +416,16 @@ the pipeline is disabled and empty.
      - ``MAP_CMD``
      - WO, drained
      -
-     - 1 writes the staging row to the selected map, 2 reads the selected map row into the staging row
+     - bits 15:0: 1 writes the staging row to the selected map, 2 reads the selected map row into the staging row; any other word is refused
    * - 0x40 + 16t + e
      - ``GAIN`` t, e
      - RW, writes drained
      - 0x0800
      - bits 11:0 factor ``G[t][e]`` (U1.11); reset 1.0
+
+Cycles in the rows are ``clk`` cycles at the pins: ``f`` and ``L`` are those of a
+frame's first and last beat, ``a`` the one at which a frame aborts and ``s`` that
+of a stray beat. A read decoded in cycle ``n`` sees a change of cycle ``n``.
 
 Bits not listed read as 0 and are ignored on writes. ``CTRL`` is read at each
 start of frame, ``CROP``, ``ORIGIN`` and the floor are copied by each frame at
@@ -435,7 +448,7 @@ leaves every one of them as it is.
      - 1
    * - 1
      - ``in_frame``
-     - 1 while a frame is in progress at the framer
+     - 1 while a frame is in progress at the framer: rises in cycle ``f+2``, falls in ``L+2``, or in ``a+2`` for a frame aborted at pin cycle ``a``, unless the beat there starts a new frame
      - 0
    * - 2
      - ``under_floor``
@@ -489,10 +502,10 @@ Where requests meet
      - outcome
    * - ``CTRL``, ``CROP``, ``ORIGIN`` or the floor written while a frame is in flight or in the frame gap
      - used from the next start of frame; never splits a frame
-   * - such a write in the same cycle as a start of frame is checked
-     - the order is free: the frame takes either the old or the new value whole
+   * - such a write decoded near a start of frame
+     - a write decoded in cycle ``d`` is used by every frame whose first beat is at the pins in cycle ``d+2`` or later, and by none whose first beat is at the pins in cycle ``d`` or earlier. A first beat in cycle ``d+1`` takes the old or the new value whole
    * - ``CROP`` written between a frame's last beat and its frame-end decision
-     - the decision clamps the tracked origin with the new ``W``; the next frame clamps again with its own ``W``
+     - a ``CROP`` write decoded up to cycle ``L+20`` is used by that frame's decision, and a later one from the next frame on; the next frame clamps again with its own ``W``
    * - map access or ``GAIN`` write while not drained
      - error response, nothing changed, the streams unaffected
    * - ``GAIN`` read while streaming

@@ -156,7 +156,8 @@ At the end of a complete frame (see Framing) it decides:
 - Otherwise ``cx = floor(16*Sx/S)`` and ``cy = floor(16*Sy/S)`` (U8.4, 1/16 pixel,
   truncated) become the center, ``under_floor`` is cleared, and the tracked origin
   becomes ``ox = clamp(floor(cx/16) - W/2, 0, 256 - W)`` and likewise ``oy``, with
-  the crop size ``W`` in the registers at that cycle.
+  the crop size ``W`` in the registers at that cycle, ``L+22`` for a last beat at
+  the pins in cycle ``L`` (interface document, Where requests meet).
 
 The center itself is never clamped. The frame count increments at every
 complete frame, whatever the floor decides. An aborted frame changes none of
@@ -260,8 +261,8 @@ stray beats. With ``CTRL.enable`` at 0 the beat starts nothing and
 The beats 0 to ``q-1`` of an aborted frame are processed normally, as a frame
 that ended after beat ``q-1``, with the right-hand search of that beat cut at its
 last column. Every output beat whose pixels all lie in those beats is sent,
-with the ordinary framing bits, and no other. Such a frame has no complete last
-binned row, so its output ends without a final ``tlast`` of the frame. The
+with the ordinary framing bits, and no other. When the cut falls inside the
+crop window, its output ends without a final ``tlast`` of the frame. The
 aborted frame changes no center, origin, ``under_floor``, ``under_floor_seen``
 or frame count, and ``FRAME_ERRORS`` counts it.
 
@@ -549,7 +550,7 @@ each domain, the crossing of the reset status into the other domain (three
    * - compute (``rst_n``)
      - pipeline emptied, any frame in flight dropped, every register at its default (maps are not cleared); the ring node refuses requests within three ``ring_clk`` edges of ``rst_n`` falling, answers every request still outstanding with an error response, and accepts again once both FIFO sides have left reset
    * - ring (``ring_rst_n``)
-     - ring node emptied, ``ring_out`` idle, outstanding requests forgotten (they are never answered and must be repeated), both FIFOs emptied; the frame stream and all registers carry on unchanged
+     - ring node emptied, ``ring_out`` idle from the third ``ring_clk`` edge after ``ring_rst_n`` falls (interface document, Resets), outstanding requests forgotten (they are never answered and must be repeated), both FIFOs emptied; the frame stream and all registers carry on unchanged
 
 Both FIFOs are held empty on both sides while either domain is in reset. The
 compute side leaves its FIFO reset only after it has seen the ring side leave
@@ -664,8 +665,9 @@ through via stacks. The M9 straps are 1.6 um wide, 5.4 um apart for each supply.
 The M8 straps are narrow (0.144 um) and lie right over a rail of their own
 supply, VDD and VSS straps nine rows apart, because every stack from a rail to
 M9 crosses M8, and a wide M8 strap would short the other supply's stacks under
-it. The static drop at the slow corner is at most 3% of the
-supply on each rail. Sign-off adds an assumed 4 mW for each 256 x 256 macro and
+it. The block's own static drop at the slow corner is at most 1% of the
+supply on each rail, its share of the 3% that the chip allows (integration
+notes, Power). Sign-off adds an assumed 4 mW for each 256 x 256 macro and
 1 mW for each 32 x 46 macro to the power that their typical-only Liberty gives,
 so the mesh is sized for about 7 mW at each map macro and 4 mW at each bin
 macro, with M9 straps over every macro. These power figures are estimates.
