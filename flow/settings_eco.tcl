@@ -13,3 +13,8 @@ set eco_hold_margin_ps 5
 # was already SLVT ended 1.8 ps over the 320 ps limit (run r08), so slews are repaired to 10%
 # under the limit.
 set eco_slew_margin_percent 10
+
+# A register's clock pin whose routed slew at SS is over 62 ps moves to a nearer leaf. The
+# routed pins read 0.86 times their SS slew at TT in run r21 (78.7 ps at SS, 67.6 ps at TT),
+# so 62 ps at SS keeps them under the 54 ps target at TT and the sign-off's 60 ps.
+set eco_clock_sink_slew_ps 62
