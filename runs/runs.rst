@@ -22,7 +22,10 @@ from commit 686e29b; its cells are release 1.2's. Run r16 is the same ECO
 with taps on buffered copies (commit 8be9449) at 4 threads in a checkout of
 its own, timed by the own check only; its WNS is the own check's at SS. Run
 r17 is the release run of commit 8be9449, whose ECO database equals r16's.
-From r18 on the runs are of the 1.2 GHz grade at 833 ps (``signoff/fcp_1200.toml``).
+From r18 on the runs are of the 1.2 GHz grade at 833 ps (``signoff/fcp_1200.toml``). Up to r20 the
+SRAMs' 10% covered their delay arcs only; from r21 on it covers their library
+setup and hold times too. Run r22 is the flow of commit 6ac21da on r21's
+databases, from the ECO stage on.
 
 .. list-table::
    :header-rows: 1
@@ -246,4 +249,24 @@ From r18 on the runs are of the 1.2 GHz grade at 833 ps (``signoff/fcp_1200.toml
      - 0
      - 70,318
      - 9,184
+     - 56.3%
+   * - r21
+     - 1.2 GHz grade with the SRAMs' check derate, full flow to GDS; SIGNOFF FAIL on two registers' clock-pin slew at TT (67.6 ps)
+     - +35.0
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 70,434
+     - 9,192
+     - 56.3%
+   * - r22
+     - r21 with the ECO stage's move of far clock sinks, ECO to GDS; SIGNOFF PASS in one run
+     - +35.0
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 70,435
+     - 9,192
      - 56.3%

@@ -9,9 +9,9 @@ pixels, tracks the beam center, crops a window around it, bins it 2 x 2 and send
 arrive on a 16-bit register ring clocked at 200 MHz. Seven SRAM macros hold the
 mask map, four gain-code maps and the binning row.
 
-![final placement by unit, spare clusters framed](runs/r20_units.png)
+![final placement by unit, spare clusters framed](runs/r22_units.png)
 
-Final placement of run r20, the 1.2 GHz grade, by unit: frame checker dark
+Final placement of run r22, the 1.2 GHz grade, by unit: frame checker dark
 blue, map slices cyan, gain green, interpolation orange, centroid red, crop
 purple, bin brown, square root pink, output olive, register ring and register
 file ochre, cells of no unit light grey. The 66 clusters of spare cells are
@@ -39,9 +39,13 @@ shared flow, `signoff/fcp.toml`, `design.json`, `constraints/fcp_func.sdc`,
 `constraints/fcp_shift.sdc`, `views/fcp.lef` and `views/fcp_*.lib` in this tree are release 1.3's
 configuration as it was, kept for the locked 1.125 GHz limits and as release
 1.3's reference LEF, and `make signoff` no longer runs them. `make release-1.3`
-was not run in this tree.
+was not run in this tree. Release 1.3's metal-only ECO scripts
+(`flow/eco_patch.tcl`, `eco_route.sh`, `eco_route.tcl`, `eco_splice.tcl`,
+`eco_extract.tcl`, `eco_final.tcl`, `eco_timing.tcl`, `eco_picture.tcl` and
+`eco_picture.py`) stay in the tree as they were; they run at commit c9fbb87,
+and no rule of this tree or of CI calls them.
 
-### Release 2.0, the 1.2 GHz grade (open)
+### The 1.2 GHz grade (release 2.0 not built)
 
 The next part is a faster speed grade of the same block, a new full-layer
 tape-out at a compute clock of 833 ps that drops in where release 1.3 stands:
@@ -52,34 +56,44 @@ period and every one-period bound come from `set clk_period 833`),
 configuration (`signoff/fcp_1200.toml` with the locked
 `signoff/fcp_1200.limits.toml`), build folder (`build/fcp_1200`), reference
 views (`views/fcp_1200/`) and rows in `runs/signoff.csv`. `make signoff` and
-CI build the grade. It is not released yet: the figures below are of
-development runs, not of a release run from a fresh clone.
+CI build the grade. It is not released: the figures below are of the
+development runs r21 and r22 (`runs/r21_sram_derate_833.rst`), not of a
+release run from a fresh clone. r21 is the flow of commit 9f3ac7c from
+synthesis to GDS; r22 is the flow of commit 6ac21da on r21's databases, which
+redid the ECO stage and the stages after it. Later commits change only
+documents, records, reference views and scripts that no rule calls.
 
-| target | specification | measured (run r20, commit 3ea8f6a) | state |
+Since run r21 the SRAMs' library setup and hold times carry the 10% derate of
+a typical-only view in both modes (`-cell_check` 1.10, early and late): 50 ps
+before, 55 ps after at `u_map.u_gain_ram0.u_sram/we_in` at SS and FF. The
+static drop is held to the block's 1% share of the chip's 3%.
+
+| target | specification | measured (run r22, commit 6ac21da) | state |
 |---|---|---|---|
-| compute clock | 833 ps at SS, 5% OCV, 27 ps uncertainty | setup +33.1 ps at SS | met |
-| hold, every corner and mode | not negative | +4.4 ps (FF) | met |
+| compute clock | 833 ps at SS, 5% OCV (10% on the SRAMs' arcs and checks), 27 ps uncertainty | setup +34.98 ps at SS | met |
+| hold, every corner and mode | not negative | +2.83 ps (FF) | met |
+| SRAM setup and hold checks | library times with the 10% derate | 55 ps in place of 50 ps at every SRAM input; worst SRAM input +51.78 ps setup at SS, +1.39 ps hold at FF (run r21, `runs/r21_sram_checks.tcl`) | met |
 | frame interval, sustained workload | at most 8,224 cycles | 8,224 | met |
 | pixel latency | exactly 25 cycles, as release 1.3 | 25 | met |
 | tracked origin after a frame's last beat | at most 30 cycles (23 as release 1.3) | exactly 23, RTL assertion in every bench run | met |
-| `STATUS.under_floor_seen` | built from the RTL, its flop in a scan chain | chain 10, position 131; `+test=status` and 9 of 9 mutants of its lines caught | met |
+| `STATUS.under_floor_seen` | built from the RTL, its flop in a scan chain | in a compute-domain chain; `+test=status` and 9 of 9 mutants of its lines caught | met |
 | outline, pins, pin order, edges | equal to release 1.3's | LEF footprint and pin table equal (own check `views`, with two negative cases) | met |
 | die area | 43,397 to 43,398 um2 | 43,397.5 um2 | met |
-| placed utilization | at most 70% (53% at synthesis sized the outline at 1.125 GHz) | 53.1% at synthesis, 56.3% placed | met |
-| SLVT share | at most 28% of cells, from synthesis on | 11.37% in the synthesized netlist, 9.33% in the final database | met |
+| placed utilization | at most 70% (53% at synthesis sized the outline at 1.125 GHz) | 56.3% placed | met |
+| SLVT share | at most 28% of cells, from synthesis on | 11.38% in the synthesized netlist, 9.43% in the final database | met |
 | flop fanout after routing | at most 24 | 17 | met |
-| spare cells | every register within 24 um of a complete cluster | 66 of 66 clusters complete, farthest register 21.5 um | met |
-| clock-pin slew at TT | at most 60 ps (sign-off), at most 54 ps (target) | 42.5 ps (r19: 66.9 ps) | met |
-| slew at every pin of the tree, SS | at most 90 ps | 99.8 ps at `clock_trim_1/A`, one pin over (r19: 143.3 ps, 12 pins) | missed |
-| register latency spread | at most 60 ps at SS | 65.4 ps (r19: 88.3 ps) | missed |
-| SRAM clock lead on its feeding registers | ahead at SS and FF, at most 40 ps at SS | 23.5 to 45.7 ps at SS, 15.1 to 30.3 ps at FF | missed (two SRAMs) |
-| port registers from the mean arrival | within 41.65 ps (sign-off), 37.65 ps (target) | 23.7 ps at SS, 11.8 ps at FF | met |
+| spare cells | every register within 24 um of a complete cluster | 66 of 66 clusters complete, farthest register 21.3 um | met |
+| clock-pin slew at TT | at most 60 ps (sign-off), at most 54 ps (target) | 49.5 ps (r21 before its ECO: 67.6 ps at two registers, moved by the ECO of r22) | met |
+| slew at every pin of the tree, SS | at most 90 ps | 80.5 ps at `clkbuf_leaf_11_clk_regs/A` (r20: 99.8 ps) | met |
+| register latency spread | at most 60 ps at SS | 85.1 ps (r20: 65.4 ps) | missed |
+| SRAM clock lead on its feeding registers | ahead at SS and FF, at most 40 ps at SS | 15.9 to 44.0 ps at SS, 3.6 to 29.4 ps at FF | missed (two SRAMs) |
+| port registers from the mean arrival | within 41.65 ps (sign-off), 37.65 ps (target) | 28.2 ps at SS, 15.3 ps at FF | met |
 | power, SS, sustained workload | reported beside release 1.3's 29.5 mW (estimate) | 30.2 mW | estimate |
-| static IR drop | at most 3% per rail | 0.78% | met |
-| routing, DRC, LVS | clean | no router marker, no judged DRC marker (92 of 459 windows), LVS clean | met |
+| static IR drop | the block's own drop at most 1% per rail, its share of the chip's 3% | 0.78% | met |
+| routing, DRC, LVS | clean | no router marker, no judged DRC marker (92 of 459 windows), LVS clean; the SRAM cells are black boxes | met |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 28 of 30 and 19 of 20 | met |
-| timing models | never optimistic against block STA (5 ps), within 22 ps of flat timing | 1.68 to 2.36 ps over block STA, 1.98 to 10.45 ps under flat timing in the test parent | met |
-| sign-off | SIGNOFF PASS | not yet in one run: the full run passed 27 checks, failed `clocks` only on r19's stale pending row (removed) and `rebuilt` on views not yet built; `--only rebuilt` then passed on the committed views | open |
+| timing models | never optimistic against block STA (5 ps), within 22 ps of flat timing | 1.43 to 2.60 ps over block STA, 1.79 to 11.40 ps under flat timing in the test parent | met |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS fcp_1200: 30 passed` in one `make signoff` run, own scripts passing with `clock_tree` open in `signoff/pending`; `--record` renewed `runs/signoff.csv` | met |
 
 The trial r18 (`runs/r18_trial_833.rst`) gave each lever its budget, and the
 one RTL change so far is the centroid decision (commit 45b5be1): both
@@ -88,12 +102,20 @@ same cycle, which took the path into `tracked_x` from 16 cells to 11. The
 first full flow r19 (`runs/r19_first_full_833.rst`) met setup and hold in
 sign-off with release 1.3's clock tree stage, and missed the clock-pin slew
 at TT. Run r20 (`runs/r20_clock_tree_833.rst`) rebuilt the tree with the
-grade's own stage: every sign-off clock item passes, and the spread, the
-SRAM lead and the slew at the tree's pins improved but stay over their own
-targets (`clock_tree` in `signoff/pending`).
+grade's own stage. Runs r21 and r22 (`runs/r21_sram_derate_833.rst`) are the
+first full flow with the SRAM check derate and with the split of long tree
+nets of commit 37a59a6: r21 failed sign-off only on two registers' clock-pin
+slew at TT, which a leaf of the tree builder had left 75 um from its buffer,
+and the ECO stage of r22 moves such registers to a nearer leaf on the routed
+extraction. The spread and the SRAM lead stay over their own targets
+(`clock_tree` in `signoff/pending`).
 
 ### Release 1.3 (1.125 GHz)
 
+Release 1.3's SRAM setup and hold checks were timed without the derate. Its
+constraints derate only the SRAM macros' delay arcs (clock to `rd_out`), so
+the library setup and hold times of every SRAM input stayed at their typical
+50 ps at SS and at FF, and its setup and hold figures below rest on that.
 
 | target | specification | measured (r17, commit 8be9449; base of r13/r14, commit 686e29b) | state |
 |---|---|---|---|
@@ -129,7 +151,7 @@ The table of runs is `runs/runs.rst`.
 ### Changes since release 1.3 (towards release 2.0)
 
 Release 1.3 is commit c9fbb87 (release run r17). These changes are of the
-grade's development runs r18 to r20 and are not released.
+grade's development runs r18 to r22 and are not released.
 
 - The grade's own files: `designs/fcp_1200.json` (the bench at 0.833 ns),
   `constraints/fcp_1200_func.sdc` and `constraints/fcp_1200_shift.sdc` (period
@@ -155,6 +177,18 @@ grade's development runs r18 to r20 and are not released.
   grade (commit 7636388).
 - `make signoff` and CI build the grade; `make release-1.3` builds release 1.3
   from its commit.
+- The SRAMs' library setup and hold times carry the 10% derate of a
+  typical-only view in both modes of the grade and in the test parent
+  (commit 9f3ac7c), and the grade's locked static drop bar is the block's 1%
+  (commit 16f32fc).
+- The ECO stage moves a register whose routed clock-pin slew at SS is over
+  62 ps to a nearer leaf (commit 6ac21da).
+- The interface, specification and integration notes state the cycles at the
+  pins after resets, around a start of frame and of the status and counter
+  changes, the master's rules after resets, and that `fcp.gds` holds the
+  SRAM cells empty (commit 247810f).
+- Release 1.3's metal-only ECO scripts are back in `flow/`, unreferenced
+  (commit 1033896).
 
 ### Changes since release 1.2
 
@@ -265,7 +299,7 @@ cases).
 
 | view | file |
 |---|---|
-| layout, with fill | `fcp.gds` |
+| layout, with fill; the seven SRAM cells empty, since the kit has no layout for them | `fcp.gds` |
 | abstract | `fcp.lef` |
 | netlist for timing and simulation, and with supply pins for LVS | `fcp.v`, `fcp_pg.v` |
 | timing models of `func` at SS and FF, and of `shift`: latest arcs, and earliest arcs for hold | `fcp_ss.lib`, `fcp_ff.lib`, `fcp_shift_ss.lib`, `fcp_shift_ff.lib`; `fcp_ss_early.lib`, `fcp_ff_early.lib`, `fcp_shift_ss_early.lib`, `fcp_shift_ff_early.lib` |
@@ -290,7 +324,7 @@ budgets, scan, power and routing rules for the chip team.
 | `tb/` | the self-checking top-level bench and its SRAM models |
 | `designs/` | the design file of the 1.2 GHz grade |
 | `constraints/` | SDC of the modes `func` and `shift`, for each grade |
-| `flow/` | Yosys and OpenROAD stage scripts, the flow settings, the ECO stages (`eco_*`) and the hand-off stages |
+| `flow/` | Yosys and OpenROAD stage scripts, the flow settings, the grade's ECO stages (`eco.tcl`, `eco_vt.tcl`, `eco_vt_apply.tcl`), the hand-off stages, and release 1.3's metal-only ECO scripts (the other `eco_*`, which run at commit c9fbb87) |
 | `checks/` | the project's own sign-off scripts and their negative cases |
 | `signoff/` | sign-off configuration of each grade and the locked limits |
 | `views/` | reference copies of the LEF and the functional Liberty models, release 1.3's and the grade's (`views/fcp_1200/`) |
@@ -307,17 +341,19 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 ## Open items
 
-Of release 2.0, the 1.2 GHz grade:
+Of the 1.2 GHz grade (release 2.0 not built):
 
-- No release run yet. Release 2.0 must be built once from a fresh clone with an empty build folder (`make signoff`, `signoff run signoff/fcp_1200.toml --release`, `make handoff`, `--record`); the figures above are of the development runs r19 and r20, and r20's sign-off checks passed across two runs, not in one.
-- The own `clock_tree` row stays open (`signoff/pending`, run r20): register latency spread 65.4 ps at SS against 60 ps, `u_gain_ram0` and `u_gain_ram1` 45.7 and 42.3 ps ahead of their feeding registers against 40 ps, and one pin of the tree at 99.8 ps at SS against 90 ps. The gain-table entries and the register file come about 13 ps later on the routed extraction than on the stage's M5 estimate; the split of the ungated tree's long second-level nets (commit 37a59a6) was judged at global route only. Two attempts so far: release 1.3's stage (r19) and the grade's own stage (r20).
-- The ECO stage still repairs to 45 ps and routes the whole block again, which took 31 ps of the margin in r20 (9 ps in r19). The stage that routes only the nets that it touched, with a margin measured from what that route moves, is being built and is not in this tree yet.
-- Shallower matching chains ahead of the ungated registers were not built (9 delay buffers there at the stage).
+- No release run yet. Release 2.0 must be built once from a fresh clone with an empty build folder (`make signoff`, `signoff run signoff/fcp_1200.toml --release`, `make handoff`, `--record`); the figures above are of the development runs r21 and r22 in one build folder, whose `make signoff` passed in one run.
+- The own `clock_tree` row stays open (`signoff/pending`, run r22): register latency spread 85.1 ps at SS against 60 ps, and `u_gain_ram0` and `u_gain_ram1` 44.0 and 41.9 ps ahead of their feeding registers against 40 ps. The latest register hangs under a split of the ungated tree's second level (commit 37a59a6) that adds a buffer level under part of a balanced group, which took the spread from r20's 65.4 ps to 85.1 ps; the tree is balanced on the stage's M5 estimate, not on the routed extraction. Three stages so far: release 1.3's (r19), the grade's own (r20) and the grade's with the splits (r21, r22).
+- The tree builder can leave registers far from their leaf buffer; the stage does not catch it on its estimate, and the ECO stage mends it on the routed extraction (two registers in r22).
+- The ECO stage still repairs to 45 ps and routes the whole block again, which took 9.8 ps of the margin in r21 (31 ps in r20). The stage that routes only the nets that it touched did not converge and is not in this tree.
+- Shallower matching chains ahead of the ungated registers were not built (10 delay buffers on the way to the latest register in r22).
 - `make release-1.3` was not run in this tree; release 1.3's own commit built it in release run r17.
-- The pixel and ring timings of the grade rest on typical-only SRAM views, so their paths carry 10% derate and the power and drop figures are estimates.
+- The pixel and ring timings of the grade rest on typical-only SRAM views, so their arcs and their setup and hold checks carry 10% derate, and the power and drop figures are estimates.
+- `fcp.gds` holds the five `fakeram7_256x256` and the two `fakeram_32x46` cells as empty cells, since the kit has no layout for them, and the sign-off's DRC and LVS treat them as black boxes: the chip supplies their layouts and checks DRC and LVS across their edges.
 - DRC ran on the windows that the sign-off command draws (92 of 459); the others are not checked.
-- Three mutants survive each sign-off run (15, 30 and 96 in r19 and r20): mutant 30 was shown equal to the RTL in release 1.1, and 15 and 96 are discussed in `runs/r08_closure.rst`.
+- Three mutants survive each sign-off run: 15, 30 and 96 in r22 (15, 21 and 96 in the sign-off run of r21, whose draw differed). Mutant 30 was shown equal to the RTL in release 1.1, and 15 and 96 are discussed in `runs/r08_closure.rst`. Mutant 21 (`u_centroid.product_valid` stuck at 1 in `product_valid && product_start`, in the logic of `sum_rows_owed`) has no better test yet, since the bench is locked for this grade.
 - With `scan_en` at 1, OpenSTA clocks only the registers behind no clock gate, so the shift mode's timing covers 340 of 6,974 compute-domain registers (read on run r19's hand-off netlist).
 - The hand-off models hold within 22 ps of flat timing only when the parent drives `clk`, `ring_clk`, `s_axis_tvalid` and `ring_in_valid` with a `BUFx12f` or stronger (integration notes, section Timing models). `fcp_pg.v` has not been through LVS against `fcp.gds`.
 
-Of release 1.3, as it was released (`runs/r17_release.rst`): the ECO's other paths lose up to 27.9 ps at SS against release 1.2 (target 5 ps, three attempts), the register latency spread is 68.0 ps and `u_gain_ram3` leads by 49.9 ps, and the new flop `under_floor_seen` is in no scan chain.
+Of release 1.3, as it was released (`runs/r17_release.rst`): the ECO's other paths lose up to 27.9 ps at SS against release 1.2 (target 5 ps, three attempts), the register latency spread is 68.0 ps and `u_gain_ram3` leads by 49.9 ps, the new flop `under_floor_seen` is in no scan chain, and its SRAM setup and hold checks were timed without the 10% derate.
