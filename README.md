@@ -267,8 +267,8 @@ and negative checks (`make flow-ci`), `signoff run --early` on the stitched
 placement, the four-state reset run, and the mutants of
 `STATUS.under_floor_seen` with their negative case (`make mutants-status`).
 On a clean clone with an empty HOME and an emptied environment (PATH only),
-`.ci/run` passed in 15 minutes at 4 threads (commit b4d594e; the later
-commits change only records, views, the README and unreferenced scripts).
+`.ci/run` passed in 1,189 s (20 minutes) at 4 threads (commit 89b061b; the
+later commits change only records and the README).
 `tb/run.sh` builds and runs the bench alone.
 
 `make signoff` builds the grade from synthesis to GDS in `build/fcp_1200/flow`,
