@@ -355,12 +355,13 @@ foreach port {clk ring_clk} {
 # other net of the trees under a bar that leaves the slow corner under 90 ps at every pin of
 # the tree. A driver over its bar is sized up. A net still over it with the largest driver is
 # wire-bound (the tree builder left branch nets of up to 170 um), and before the balancing its
-# loads are split into two halves along its longer side, each under a new buffer at its centre.
+# loads are split in two along its longer side, each part under a new buffer at its centre.
 # After the pull-ups, a net above the leaf buffers that is longer than the span limit is split
 # as well, since the estimate understates a long net's slew (a 150 um net read 78 ps here and
 # 121 ps on the routed extraction). Its loads are roots of their own groups, SRAM taps and
 # delay chains, which the trims after it bring back to the mean one by one. A net over leaf
-# buffers is left whole, since a split there would put part of one group a level deeper.
+# buffers is left whole there, since its split would give every other such net of its group a
+# level buffer.
 proc clock_tree_nets {} {
   set block [ord::get_db_block]
   set nets {}
@@ -408,6 +409,10 @@ proc net_slew_ps {net} {
 }
 
 set split_serial 0
+# The loads are sorted along the net's longer side and cut where the larger part spans least,
+# so that no load lands under a buffer far from it. A cut at the median can put a leaf buffer
+# that lies beside the split net's driver under a new buffer far away: in run r21, 11 um and
+# 70 um, and its registers came 36 ps after the rest of their group on the routed extraction.
 proc split_net {net} {
   global clock_split_buffer split_serial
   set loads [clock_loads $net]
@@ -420,11 +425,16 @@ proc split_net {net} {
   }
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
   set sorted [lsort -integer -index 1 [lmap iterm $loads x $xs y $ys {list $iterm [expr {$axis ? $y : $x}] $x $y}]]
-  set half [expr {([llength $sorted] + 1) / 2}]
-  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
-    if {[llength $part] == 0} {
-      continue
+  set cut 1
+  set best_span ""
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set span [expr {max([part_span [lrange $sorted 0 [expr {$index - 1}]]], [part_span [lrange $sorted $index end]])}]
+    if {$best_span eq "" || $span < $best_span} {
+      set best_span $span
+      set cut $index
     }
+  }
+  foreach part [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]] {
     set sum_x 0
     set sum_y 0
     foreach entry $part {
@@ -441,6 +451,113 @@ proc split_net {net} {
     }
     [$buffer findITerm A] connect $net
   }
+}
+
+# Half perimeter of the box around a part's loads, in database units
+proc part_span {part} {
+  set xs [lmap entry $part {lindex $entry 2}]
+  set ys [lmap entry $part {lindex $entry 3}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Levels
+# A split puts a buffer level under every load of the net that it cuts. Where those loads lead
+# only to registers, every other net of the same group at the same height above the registers
+# gets one buffer as well, at the centre of its loads, so that each register of the group keeps
+# as many buffers above it as the rest. A group is the registers below one clock gate, or the
+# ungated ones below a clock port. Delay buffers beside the leaves make up a missing level on
+# the estimate but not on the routed wires (run r21).
+proc net_group {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      foreach bterm [$net getBTerms] {
+        return port:[$bterm getName]
+      }
+      return port
+    }
+    if {![is_buffer $driver]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Buffers between the net and the sinks below it, on the deepest way down
+proc net_height {net} {
+  set height 0
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [clock_loads $output]]} {
+        set height [expr {max($height, 1 + [net_height $output])}]
+      }
+    }
+  }
+  return $height
+}
+
+proc leads_to_registers_only {net} {
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+      return 0
+    }
+    if {[is_buffer $inst] && ![only_flops $inst]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The nets that need a level buffer when the given nets are split
+proc level_plan {cut_nets} {
+  set levels {}
+  set cut_names {}
+  foreach net $cut_nets {
+    dict set cut_names [$net getName] 1
+    if {[leads_to_registers_only $net]} {
+      dict set levels "[net_group $net] [net_height $net]" 1
+    }
+  }
+  if {[dict size $levels] == 0} {
+    return {}
+  }
+  set plan {}
+  foreach net [clock_tree_nets] {
+    if {[dict exists $cut_names [$net getName]] || [net_driver $net] eq "" || [llength [clock_loads $net]] == 0} {
+      continue
+    }
+    if {![leads_to_registers_only $net]} {
+      continue
+    }
+    if {[dict exists $levels "[net_group $net] [net_height $net]"]} {
+      lappend plan $net
+    }
+  }
+  return $plan
+}
+
+set level_serial 0
+proc level_net {net} {
+  global clock_split_buffer level_serial
+  set loads [clock_loads $net]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [inst_center [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [new_clock_buffer $clock_split_buffer clock_level_$level_serial \
+    [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+  incr level_serial
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect [[$buffer findITerm Y] getNet]
+  }
+  [$buffer findITerm A] connect $net
 }
 
 proc drives_leaves {net} {
@@ -486,15 +603,24 @@ proc repair_clock_slew {split} {
       }
     }
     set splits 0
+    set levelled 0
     if {$split} {
+      set cut {}
       foreach entry $over {
         if {[llength [clock_loads [lindex $entry 0]]] > 1} {
-          split_net [lindex $entry 0]
-          incr splits
+          dict set cut [[lindex $entry 0] getName] [lindex $entry 0]
         }
       }
+      set levelled [level_plan [dict values $cut]]
+      foreach net [dict values $cut] {
+        split_net $net
+        incr splits
+      }
+      foreach net $levelled {
+        level_net $net
+      }
     }
-    puts "clock slew pass $pass: $sized drivers sized up, $splits nets split, [llength $over] nets over their bar with the largest driver"
+    puts "clock slew pass $pass: $sized drivers sized up, $splits nets split, [llength $levelled] nets given a level buffer, [llength $over] nets over their bar with the largest driver"
     if {$sized == 0 && $splits == 0} {
       break
     }
@@ -1029,7 +1155,73 @@ proc trim_leaves {roots} {
   estimate_parasitics -placement
 }
 
+# Far registers
+# The tree builder can leave a register far out on its leaf: two map registers lay 73 and 78 um
+# from their leaf buffer, and the router took that wire partly on M2 and M3, so their clock
+# pins read 78.6 ps of slew at SS on the routed extraction while the estimate passed them
+# (run r21). A register further than the far distance from its leaf buffer moves to the
+# nearest leaf net of its own group whose buffer lies within reach and that has room, before
+# the leaves are trimmed.
+proc move_far_registers {roots} {
+  global block max_fanout clock_sink_far clock_sink_reach dbu
+  set moves 0
+  foreach root $roots {
+    set leaves {}
+    foreach register_pin [lindex $root 1] {
+      set net [[pin_iterm $register_pin] getNet]
+      set driver [net_driver $net]
+      if {$driver ne "" && [is_buffer $driver] && [only_registers $net]} {
+        dict set leaves [$net getName] $net
+      }
+    }
+    set loads {}
+    dict for {name net} $leaves {
+      dict set loads $name [llength [clock_loads $net]]
+    }
+    foreach register_pin [lindex $root 1] {
+      set iterm [pin_iterm $register_pin]
+      set net [$iterm getNet]
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        continue
+      }
+      lassign [inst_center [$iterm getInst]] x y
+      lassign [inst_center $driver] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance <= $clock_sink_far * $dbu} {
+        continue
+      }
+      set nearest ""
+      set nearest_distance [expr {$clock_sink_reach * $dbu}]
+      dict for {name leaf} $leaves {
+        if {$leaf eq $net || [dict get $loads $name] >= $max_fanout - 1} {
+          continue
+        }
+        lassign [inst_center [net_driver $leaf]] leaf_x leaf_y
+        set leaf_distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$leaf_distance < $nearest_distance} {
+          set nearest_distance $leaf_distance
+          set nearest $leaf
+        }
+      }
+      if {$nearest eq ""} {
+        puts [format "register %s %.1f um from its leaf buffer, no leaf of its group in reach" $register_pin [expr {double($distance) / $dbu}]]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $nearest
+      dict incr loads [$nearest getName]
+      incr moves
+      puts [format "register %s %.1f um from its leaf buffer, moved to %s %.1f um away" $register_pin \
+        [expr {double($distance) / $dbu}] [$nearest getName] [expr {double($nearest_distance) / $dbu}]]
+    }
+  }
+  puts "far registers moved: $moves"
+  estimate_parasitics -placement
+}
+
 set roots [trim_groups]
+move_far_registers $roots
 trim_leaves $roots
 
 # Clock slew, after the balancing

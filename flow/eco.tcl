@@ -23,128 +23,6 @@ read_spef -corner fast $flow_dir/5_3_eco_before.spef
 report_worst_slack -max
 report_worst_slack -min
 
-# Clock sinks far out on their leaf
-# The tree stage judges the leaves' slew on its M5 estimate. The tree builder can cluster a
-# few registers far from their leaf's buffer, and the router takes such a leaf partly on M2 to
-# M4, so that the routed slew there can pass the sign-off's limit at TT (run r21: 78.7 ps at SS
-# and 67.6 ps at TT at two registers 75 um from their leaf buffer). Each register whose routed
-# slew at SS is over the bar moves to the nearest leaf that drives only registers, has room,
-# whose buffer lies within reach, and whose registers arrive within the tolerance of its own.
-proc pin_of {iterm} {
-  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-}
-
-proc pin_slew_ps {iterm} {
-  set pin [pin_of $iterm]
-  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-}
-
-proc pin_arrival_ps {iterm} {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [[pin_of $iterm] vertices] 0] rise max]
-  if {$path eq "NULL" || $path eq ""} {
-    error "no arrival at [get_full_name [pin_of $iterm]]"
-  }
-  return [expr {[$path arrival] * 1e12}]
-}
-
-proc register_clock_iterm {inst} {
-  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
-    return ""
-  }
-  return [$inst findITerm CLK]
-}
-
-# Leaves: clock nets driven by a buffer whose loads are all register clock pins
-proc clock_leaves {} {
-  global block
-  set leaves {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver ""
-    set registers {}
-    set other 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[register_clock_iterm [$iterm getInst]] eq $iterm} {
-        lappend registers $iterm
-      } else {
-        incr other
-      }
-    }
-    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]] && $other == 0 && [llength $registers]} {
-      lappend leaves [list $net $driver $registers]
-    }
-  }
-  return $leaves
-}
-
-proc move_far_clock_sinks {} {
-  global eco_clock_sink_slew_ps clock_sink_reach clock_sink_tolerance_ps max_fanout block
-  sta::worst_slack_cmd max
-  set dbu [$block getDbUnitsPerMicron]
-  set leaves [clock_leaves]
-  set means {}
-  set counts {}
-  foreach leaf $leaves {
-    lassign $leaf net driver registers
-    set total 0.0
-    foreach iterm $registers {
-      set total [expr {$total + [pin_arrival_ps $iterm]}]
-    }
-    dict set means [$net getName] [expr {$total / [llength $registers]}]
-    dict set counts [$net getName] [llength $registers]
-  }
-  set plans {}
-  foreach leaf $leaves {
-    lassign $leaf net driver registers
-    foreach iterm $registers {
-      set slew [pin_slew_ps $iterm]
-      if {$slew <= $eco_clock_sink_slew_ps} {
-        continue
-      }
-      set arrival [pin_arrival_ps $iterm]
-      set box [[$iterm getInst] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set best ""
-      set best_distance [expr {$clock_sink_reach * $dbu}]
-      foreach other $leaves {
-        lassign $other other_net other_driver
-        if {$other_net eq $net || [dict get $counts [$other_net getName]] >= $max_fanout} {
-          continue
-        }
-        if {abs([dict get $means [$other_net getName]] - $arrival) > $clock_sink_tolerance_ps} {
-          continue
-        }
-        set other_box [$other_driver getBBox]
-        set distance [expr {abs(([$other_box xMin] + [$other_box xMax]) / 2 - $x) + abs(([$other_box yMin] + [$other_box yMax]) / 2 - $y)}]
-        if {$distance < $best_distance} {
-          set best_distance $distance
-          set best $other_net
-        }
-      }
-      set name [get_full_name [pin_of $iterm]]
-      if {$best eq ""} {
-        puts [format "clock sink %s: %.1f ps at SS, no leaf in reach" $name $slew]
-        continue
-      }
-      lappend plans [list $iterm $best]
-      dict incr counts [$best getName]
-      puts [format "clock sink %s: %.1f ps at SS, arrival %.1f ps, moves from %s to %s (%.1f um, mean %.1f ps)" \
-        $name $slew $arrival [$net getName] [$best getName] [expr {double($best_distance) / $dbu}] [dict get $means [$best getName]]]
-    }
-  }
-  foreach plan $plans {
-    lassign $plan iterm net
-    $iterm disconnect
-    $iterm connect $net
-  }
-  puts "clock sinks moved: [llength $plans]"
-}
-
 # Repair
 # Cells that stay are locked, so only new and resized cells move in legalization.
 set before {}
@@ -152,7 +30,138 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-move_far_clock_sinks
+
+# Clock tree on the routed wires
+# The tree stage balances and sizes the trees on its estimate, which reads long and wire-bound
+# clock nets faster than the routed extraction does: in run r23's route, one tree pin read
+# 99.7 ps of slew at SS and three SRAMs led their feeding registers by 43 to 50 ps. On the
+# routed extraction, a clock net whose slew at SS is over the tree bar at any load gets a
+# larger driver, and an SRAM that leads its feeding registers by more than the lead window at
+# SS gets delay buffers in front of its gate, as many as bring it back to the stage's aim.
+proc clock_net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc clock_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc size_clock_drivers {} {
+  global block eco_clock_tree_slew_ps clock_upsize
+  sta::worst_slack_cmd max
+  set sized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [clock_net_driver $net]
+    if {$driver eq "" || ![dict exists $clock_upsize [[$driver getMaster] getName]]} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [clock_net_loads $net] {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst <= $eco_clock_tree_slew_ps} {
+      continue
+    }
+    set master [dict get $clock_upsize [[$driver getMaster] getName]]
+    puts [format "clock net %s: %.1f ps at SS, driver %s sized to %s" [$net getName] $worst [$driver getName] $master]
+    $driver swapMaster [[ord::get_db] findMaster $master]
+    incr sized
+  }
+  puts "clock drivers sized: $sized"
+}
+
+# A pin's latency is midway between its early and late arrival, in ps, by corner.
+proc clk_latencies {} {
+  set table {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set table [get_full_name $pin] [list [expr {[dict get $corners slow] * 1e12}] [expr {[dict get $corners fast] * 1e12}]]
+  }
+  return $table
+}
+
+proc pin_latency_ps {pin_name corner} {
+  set latency [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  if {![dict exists $latency clk $corner]} {
+    error "no clk latency at $pin_name"
+  }
+  return [expr {[dict get $latency clk $corner] * 1e12}]
+}
+
+proc trim_sram_leads {} {
+  global block sram_clock_lead_max_ps sram_clock_advance_ps sram_clock_lead_min_fast_ps clock_delay_buffer
+  global clock_delay_step_ps
+  sta::worst_slack_cmd max
+  set table [clk_latencies]
+  set serial 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set gate [clock_net_driver [[$macro findITerm clk] getNet]]
+    set feeders {}
+    foreach start [get_fanin -to [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == input"] -startpoints_only -flat] {
+      set clock_pin [regsub {/[^/]+$} [get_full_name $start] /CLK]
+      if {[dict exists $table $clock_pin]} {
+        dict set feeders $clock_pin 1
+      }
+    }
+    if {$gate eq "" || [dict size $feeders] == 0} {
+      error "no gate or no feeding registers found for [$macro getName]"
+    }
+    set slow 0.0
+    set fast 0.0
+    foreach pin [dict keys $feeders] {
+      lassign [dict get $table $pin] pin_slow pin_fast
+      set slow [expr {$slow + $pin_slow}]
+      set fast [expr {$fast + $pin_fast}]
+    }
+    set count [dict size $feeders]
+    set lead [expr {$slow / $count - [pin_latency_ps [$macro getName]/clk slow]}]
+    set lead_fast [expr {$fast / $count - [pin_latency_ps [$macro getName]/clk fast]}]
+    puts [format "%s: %.1f ps ahead of its feeding registers at SS, %.1f ps at FF" [$macro getName] $lead $lead_fast]
+    if {$lead <= $sram_clock_lead_max_ps} {
+      continue
+    }
+    # The delay buffer takes about half as long at FF as at SS.
+    set buffers [expr {max(1, round(($lead - $sram_clock_advance_ps) / $clock_delay_step_ps))}]
+    while {$buffers > 1 && $lead_fast - $buffers * $clock_delay_step_ps / 2.0 < $sram_clock_lead_min_fast_ps} {
+      incr buffers -1
+    }
+    set pin [$gate findITerm CLK]
+    for {set index 0} {$index < $buffers} {incr index} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] eco_sram_trim_$serial]
+      set output [odb::dbNet_create $block eco_sram_trim_net_$serial]
+      $output setSigType CLOCK
+      incr serial
+      [$buffer findITerm A] connect [$pin getNet]
+      [$buffer findITerm Y] connect $output
+      $pin disconnect
+      $pin connect $output
+      set box [$pin getBBox]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+    }
+    puts [format "%s: %d delay buffers in front of its gate %s" [$macro getName] $buffers [$gate getName]]
+  }
+}
+
+size_clock_drivers
+trim_sram_leads
 repair_design -slew_margin $eco_slew_margin_percent
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin_ps

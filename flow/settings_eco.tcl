@@ -14,7 +14,8 @@ set eco_hold_margin_ps 5
 # under the limit.
 set eco_slew_margin_percent 10
 
-# A register's clock pin whose routed slew at SS is over 62 ps moves to a nearer leaf. The
-# routed pins read 0.86 times their SS slew at TT in run r21 (78.7 ps at SS, 67.6 ps at TT),
-# so 62 ps at SS keeps them under the 54 ps target at TT and the sign-off's 60 ps.
-set eco_clock_sink_slew_ps 62
+# Clock nets are sized on the routed extraction to 85 ps at SS, under the 90 ps bar at every
+# pin of the trees. SRAM leads are trimmed with the tree stage's delay buffer and step.
+set eco_clock_tree_slew_ps 85
+set clock_delay_buffer BUFx12f_ASAP7_75t_L
+set clock_delay_step_ps 20

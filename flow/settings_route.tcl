@@ -23,6 +23,8 @@ set gate_tap_reach 60
 set clock_sink_tolerance_ps 16
 set clock_delay_buffers_max 6
 set clock_sink_reach 20
+# A register further than this from its leaf buffer moves to a nearer leaf of its group.
+set clock_sink_far 40
 # 70 ps at SS on the placement estimate leaves the routed clock pins about 54 ps at TT.
 set clock_sink_slew_ps 70
 set clock_tree_slew_ps 80
