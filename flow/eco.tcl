@@ -33,11 +33,15 @@ global_route -start_incremental
 
 # Clock tree on the routed wires
 # The tree stage balances and sizes the trees on its estimate, which reads long and wire-bound
-# clock nets faster than the routed extraction does: in run r23's route, one tree pin read
-# 99.7 ps of slew at SS and three SRAMs led their feeding registers by 43 to 50 ps. On the
-# routed extraction, a clock net whose slew at SS is over the tree bar at any load gets a
-# larger driver, and an SRAM that leads its feeding registers by more than the lead window at
-# SS gets delay buffers in front of its gate, as many as bring it back to the stage's aim.
+# clock nets faster than the routed extraction does: on the route of run r23, one tree pin
+# read 99.7 ps of slew at SS and three SRAMs led their feeding registers by 43 to 50 ps (own
+# clock_tree check). On the routed extraction, a clock net whose slew at SS is over the tree
+# bar at any load gets a larger driver. The larger driver moves the clock gates below it
+# earlier (the register file's gate by 28 ps in the first ECO of run r23), so a gate that moved by more than
+# half a delay step gets delay buffers in front of it again. An SRAM that leads its feeding
+# registers by more than the lead window at SS gets delay buffers between its gate and its
+# clock pin, as many as bring it back to the tree stage's aim. New buffers go where the new
+# net is short, beside the gate, since the extraction has no wire for a new net.
 proc clock_net_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -57,9 +61,59 @@ proc clock_net_driver {net} {
   return ""
 }
 
+# Gates of registers, by name, with their clock pin's latency at SS
+proc register_gate_latencies {} {
+  global block
+  set latencies {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set gated_macro 0
+    foreach iterm [clock_net_loads $output] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set gated_macro 1
+      }
+    }
+    if {!$gated_macro && [[$inst findITerm CLK] getNet] ne "NULL"} {
+      dict set latencies [$inst getName] [pin_latency_ps [$inst getName]/CLK slow]
+    }
+  }
+  return $latencies
+}
+
+# Delay buffers in front of a pin, placed on a cell beside it
+proc insert_delay_buffers {pin count beside} {
+  global block clock_delay_buffer eco_delay_serial
+  lassign [clock_inst_center $beside] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] eco_clock_trim_$eco_delay_serial]
+    set output [odb::dbNet_create $block eco_clock_trim_net_$eco_delay_serial]
+    $output setSigType CLOCK
+    incr eco_delay_serial
+    [$buffer findITerm A] connect [$pin getNet]
+    [$buffer findITerm Y] connect $output
+    $pin disconnect
+    $pin connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+proc clock_inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set eco_delay_serial 0
 proc size_clock_drivers {} {
-  global block eco_clock_tree_slew_ps clock_upsize
+  global block eco_clock_tree_slew_ps clock_upsize clock_delay_step_ps
   sta::worst_slack_cmd max
+  set before [register_gate_latencies]
   set sized 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -83,6 +137,20 @@ proc size_clock_drivers {} {
     incr sized
   }
   puts "clock drivers sized: $sized"
+  if {$sized == 0} {
+    return
+  }
+  sta::worst_slack_cmd max
+  dict for {name latency} [register_gate_latencies] {
+    set moved [expr {[dict get $before $name] - $latency}]
+    if {$moved <= $clock_delay_step_ps / 2} {
+      continue
+    }
+    set count [expr {max(1, round($moved / $clock_delay_step_ps))}]
+    set gate [$block findInst $name]
+    insert_delay_buffers [$gate findITerm CLK] $count $gate
+    puts [format "clock gate %s: %.1f ps earlier after the sizing, %d delay buffers in front of it" $name $moved $count]
+  }
 }
 
 # A pin's latency is midway between its early and late arrival, in ps, by corner.
@@ -103,11 +171,9 @@ proc pin_latency_ps {pin_name corner} {
 }
 
 proc trim_sram_leads {} {
-  global block sram_clock_lead_max_ps sram_clock_advance_ps sram_clock_lead_min_fast_ps clock_delay_buffer
-  global clock_delay_step_ps
+  global block sram_clock_lead_max_ps sram_clock_advance_ps sram_clock_lead_min_fast_ps clock_delay_step_ps
   sta::worst_slack_cmd max
   set table [clk_latencies]
-  set serial 0
   foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} {
       continue
@@ -142,21 +208,8 @@ proc trim_sram_leads {} {
     while {$buffers > 1 && $lead_fast - $buffers * $clock_delay_step_ps / 2.0 < $sram_clock_lead_min_fast_ps} {
       incr buffers -1
     }
-    set pin [$gate findITerm CLK]
-    for {set index 0} {$index < $buffers} {incr index} {
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] eco_sram_trim_$serial]
-      set output [odb::dbNet_create $block eco_sram_trim_net_$serial]
-      $output setSigType CLOCK
-      incr serial
-      [$buffer findITerm A] connect [$pin getNet]
-      [$buffer findITerm Y] connect $output
-      $pin disconnect
-      $pin connect $output
-      set box [$pin getBBox]
-      $buffer setLocation [$box xMin] [$box yMin]
-      $buffer setPlacementStatus PLACED
-    }
-    puts [format "%s: %d delay buffers in front of its gate %s" [$macro getName] $buffers [$gate getName]]
+    insert_delay_buffers [$macro findITerm clk] $buffers $gate
+    puts [format "%s: %d delay buffers between its gate %s and its clock pin" [$macro getName] $buffers [$gate getName]]
   }
 }
 

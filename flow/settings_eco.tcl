@@ -7,7 +7,9 @@ source [file join [file dirname [info script]] settings_route.tcl]
 # (the tile select's repeater net in the map unit) by 34.6 ps in run r11, from +28.5 ps, which
 # the repair at 15 ps had left alone, to -6.1 ps.
 set eco_setup_margin_ps 45
-set eco_hold_margin_ps 5
+# Hold is repaired to 12 ps: the full reroute after the repair took up to 13.8 ps of hold
+# slack at FF in the first ECO of run r23, and 3.6 ps in run r21.
+set eco_hold_margin_ps 12
 
 # The full reroute after the repair moves slews by a few picoseconds, and one pin whose driver
 # was already SLVT ended 1.8 ps over the 320 ps limit (run r08), so slews are repaired to 10%
