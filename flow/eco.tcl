@@ -31,27 +31,15 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Clock tree on the routed wires
-# The tree stage balances and sizes the trees on its estimate, which reads long and wire-bound
-# clock nets faster than the routed extraction does: on the route of run r23, one tree pin
-# read 99.7 ps of slew at SS and three SRAMs led their feeding registers by 43 to 50 ps (own
-# clock_tree check). On the routed extraction, a clock net whose slew at SS is over the tree
-# bar at any load gets a larger driver. The larger driver moves the clock gates below it
-# earlier (the register file's gate by 28 ps in the first ECO of run r23), so a gate that moved by more than
-# half a delay step gets delay buffers in front of it again. An SRAM that leads its feeding
-# registers by more than the lead window at SS gets delay buffers between its gate and its
-# clock pin, as many as bring it back to the tree stage's aim. New buffers go where the new
-# net is short, beside the gate, since the extraction has no wire for a new net.
-proc clock_net_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
+# SRAM clock leads on the routed wires
+# The tree stage balances on its estimate, which reads long clock nets faster than the routed
+# extraction: on the route of run r23, three SRAMs led their feeding registers by 43 to 50 ps
+# at SS. An SRAM that leads by more than the lead window at SS gets delay buffers between its
+# gate and its clock pin, as many as bring it back to the tree stage's aim. They go on a new
+# net beside the gate, for which the extraction has no wire: on the gate's long routed input
+# net the repair would time the new load without that wire (hold -8.79 ps at FF after the
+# reroute, run r23). Clock drivers are not sized here, since the repair's timing of a sized
+# driver's routed net missed how much earlier its gates became (11.6 ps against 28 ps, r23).
 proc clock_net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -59,31 +47,6 @@ proc clock_net_driver {net} {
     }
   }
   return ""
-}
-
-# Gates of registers, by name, with their clock pin's latency at SS
-proc register_gate_latencies {} {
-  global block
-  set latencies {}
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [[$inst findITerm GCLK] getNet]
-    if {$output eq "NULL"} {
-      continue
-    }
-    set gated_macro 0
-    foreach iterm [clock_net_loads $output] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        set gated_macro 1
-      }
-    }
-    if {!$gated_macro && [[$inst findITerm CLK] getNet] ne "NULL"} {
-      dict set latencies [$inst getName] [pin_latency_ps [$inst getName]/CLK slow]
-    }
-  }
-  return $latencies
 }
 
 # Delay buffers in front of a pin, placed on a cell beside it
@@ -110,48 +73,6 @@ proc clock_inst_center {inst} {
 }
 
 set eco_delay_serial 0
-proc size_clock_drivers {} {
-  global block eco_clock_tree_slew_ps clock_upsize clock_delay_step_ps
-  sta::worst_slack_cmd max
-  set before [register_gate_latencies]
-  set sized 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [clock_net_driver $net]
-    if {$driver eq "" || ![dict exists $clock_upsize [[$driver getMaster] getName]]} {
-      continue
-    }
-    set worst 0.0
-    foreach iterm [clock_net_loads $net] {
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    }
-    if {$worst <= $eco_clock_tree_slew_ps} {
-      continue
-    }
-    set master [dict get $clock_upsize [[$driver getMaster] getName]]
-    puts [format "clock net %s: %.1f ps at SS, driver %s sized to %s" [$net getName] $worst [$driver getName] $master]
-    $driver swapMaster [[ord::get_db] findMaster $master]
-    incr sized
-  }
-  puts "clock drivers sized: $sized"
-  if {$sized == 0} {
-    return
-  }
-  sta::worst_slack_cmd max
-  dict for {name latency} [register_gate_latencies] {
-    set moved [expr {[dict get $before $name] - $latency}]
-    if {$moved <= $clock_delay_step_ps / 2} {
-      continue
-    }
-    set count [expr {max(1, round($moved / $clock_delay_step_ps))}]
-    set gate [$block findInst $name]
-    insert_delay_buffers [$gate findITerm CLK] $count $gate
-    puts [format "clock gate %s: %.1f ps earlier after the sizing, %d delay buffers in front of it" $name $moved $count]
-  }
-}
 
 # A pin's latency is midway between its early and late arrival, in ps, by corner.
 proc clk_latencies {} {
@@ -213,7 +134,6 @@ proc trim_sram_leads {} {
   }
 }
 
-size_clock_drivers
 trim_sram_leads
 repair_design -slew_margin $eco_slew_margin_percent
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100

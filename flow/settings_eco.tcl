@@ -16,8 +16,6 @@ set eco_hold_margin_ps 12
 # under the limit.
 set eco_slew_margin_percent 10
 
-# Clock nets are sized on the routed extraction to 85 ps at SS, under the 90 ps bar at every
-# pin of the trees. SRAM leads are trimmed with the tree stage's delay buffer and step.
-set eco_clock_tree_slew_ps 85
+# SRAM leads are trimmed with the tree stage's delay buffer and step.
 set clock_delay_buffer BUFx12f_ASAP7_75t_L
 set clock_delay_step_ps 20
