@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The project's own sign-off scripts on the grade's final database; a miss passes only under its key in signoff/pending
+# The project's own sign-off scripts on the grade's final database; a miss passes only under its key in signoff/pending, and never past a listed figure
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -48,7 +48,7 @@ for entry in "${checks[@]}"; do
       echo "      $key passes but is listed in signoff/pending; remove the row"
       unlisted=$((unlisted + 1))
     fi
-  elif grep -qx "$key" <<<"$pending_keys"; then
+  elif grep -qx "$key" <<<"$pending_keys" && ! tail -n 1 "$out/$key.log" | grep -q "PAST LISTED"; then
     echo "OPEN  $key (pending): $(tail -n 1 "$out/$key.log")"
     open=$((open + 1))
   else

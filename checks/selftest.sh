@@ -80,6 +80,8 @@ expect_failure clock_tree_lead_max "CLOCK_TREE FAIL: .*SRAM clock pins ahead of 
   env CHECK_DB="$database" CHECK_SPEF="$spef" CHECK_SRAM_LEAD_MAX=-1000 CHECK_REPORT="$scratch/clock_tree_lead_max.txt" "${openroad_run[@]}" "$checks/clock_tree.tcl"
 expect_failure clock_tree_spread "CLOCK_TREE FAIL: .*register latency spread [0-9.]* ps over 0 ps at SS" \
   env CHECK_DB="$database" CHECK_SPEF="$spef" CHECK_CLOCK_SPREAD_MAX=0 CHECK_REPORT="$scratch/clock_tree_spread.txt" "${openroad_run[@]}" "$checks/clock_tree.tcl"
+expect_failure clock_tree_listed "CLOCK_TREE FAIL: PAST LISTED register latency spread [0-9.]* ps past the listed 0 ps" \
+  env CHECK_DB="$database" CHECK_SPEF="$spef" CHECK_LISTED_SPREAD=0 CHECK_REPORT="$scratch/clock_tree_listed.txt" "${openroad_run[@]}" "$checks/clock_tree.tcl"
 expect_failure clock_tree_slew "CLOCK_TREE FAIL: .*clock-pin slew [0-9.]* ps over 0 ps at TT" \
   env CHECK_DB="$database" CHECK_SPEF="$spef" CHECK_CLOCK_PIN_SLEW_MAX=0 CHECK_REPORT="$scratch/clock_tree_slew.txt" "${openroad_run[@]}" "$checks/clock_tree.tcl"
 expect_failure clock_tree_port "CLOCK_TREE FAIL: .*port register .* off the register mean at SS, over 0.00 ps" \
