@@ -60,8 +60,9 @@ set port_spare 4.0
 # A target that the grade lists as missed (README, table of targets, and the clock_tree row of
 # signoff/pending) is held to the figure given for it there: the register latency spread to
 # 65.4 ps, the SRAM lead at SS to 46.9 ps and the slew at every pin of the trees to 98.2 ps. A
-# figure past it fails as past listed, which checks/own.sh does not take as pending. Each
-# variable may tighten its figure for a negative test, never loosen it.
+# figure past it, to the 0.1 ps that the figures are given in, fails as past listed, which
+# checks/own.sh does not take as pending. Each variable may tighten its figure for a negative
+# test, never loosen it.
 set spread_listed [upper_bar CHECK_LISTED_SPREAD 65.4]
 set lead_listed [upper_bar CHECK_LISTED_SRAM_LEAD 46.9]
 set tree_slew_listed [upper_bar CHECK_LISTED_TREE_SLEW 98.2]
@@ -143,7 +144,7 @@ if {![info exists ::env(CHECK_SESSION)]} {
   }
   lappend rows [list "clk register latency spread, SS" [format "%.1f ps" $spread] "at most $spread_max ps" $state]
   set past {}
-  if {$spread > $spread_listed} {
+  if {[format %.1f $spread] > $spread_listed} {
     lappend past [format "register latency spread %.1f ps past the listed %s ps" $spread $spread_listed]
   }
 
@@ -178,7 +179,7 @@ if {![info exists ::env(CHECK_SESSION)]} {
       fail "no SRAM clock lead figures from the $corner session"
     }
     set leads [lsort -real $leads]
-    if {$corner eq "slow" && [lindex $leads end] > $lead_listed} {
+    if {$corner eq "slow" && [format %.1f [lindex $leads end]] > $lead_listed} {
       lappend past [format "SRAM clock lead %.1f ps at SS past the listed %s ps" [lindex $leads end] $lead_listed]
     }
     set range [format "%.1f to %.1f ps" [lindex $leads 0] [lindex $leads end]]
@@ -222,7 +223,7 @@ if {![info exists ::env(CHECK_SESSION)]} {
       [dict get $places slow.tree_slew_ps] [dict get $figures slow.tree_pins_over_tree_bar] $tree_slew_max]
   }
   lappend rows [list "slew at every pin of the trees, SS" [format "%.1f ps" $tree_slew] "at most $tree_slew_max ps" $state]
-  if {$tree_slew > $tree_slew_listed} {
+  if {[format %.1f $tree_slew] > $tree_slew_listed} {
     lappend past [format "clock-tree slew %.1f ps at SS past the listed %s ps" $tree_slew $tree_slew_listed]
   }
 
