@@ -25,7 +25,8 @@ r17 is the release run of commit 8be9449, whose ECO database equals r16's.
 From r18 on the runs are of the 1.2 GHz grade at 833 ps (``signoff/fcp_1200.toml``). Up to r20 the
 SRAMs' 10% covered their delay arcs only; from r21 on it covers their library
 setup and hold times too. Run r22 is the flow of commit 6ac21da on r21's
-databases, from the ECO stage on.
+databases, from the ECO stage on. Run r23 is the flow of commit 88ee1f2 from
+the clock tree stage on, on r21's stitched placement.
 
 .. list-table::
    :header-rows: 1
@@ -270,3 +271,13 @@ databases, from the ECO stage on.
      - 70,435
      - 9,192
      - 56.3%
+   * - r23
+     - 1.2 GHz grade, clock tree stage to GDS with the mended splits; SIGNOFF PASS in one run
+     - +34.1
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 71,148
+     - 9,244
+     - 56.5%
