@@ -268,9 +268,8 @@ and negative checks (`make flow-ci`), `signoff run --early` on the stitched
 placement, the four-state reset run, and the mutants of
 `STATUS.under_floor_seen` with their negative case (`make mutants-status`).
 On a clean clone with an empty HOME and an emptied environment (PATH only),
-`.ci/run` passed in 1,151 s (19 minutes) at 4 threads (commit 88ee1f2; the
-later commits change only the own sign-off scripts, which CI does not run,
-reference views, records and the README).
+`.ci/run` passed in 1,081 s (18 minutes) at 4 threads (commit 155854d; the
+later commits change only the README).
 `tb/run.sh` builds and runs the bench alone.
 
 `make signoff` builds the grade from synthesis to GDS in `build/fcp_1200/flow`,
