@@ -190,9 +190,38 @@ proc hang_higher {pin net chain} {
   return $removed
 }
 
+# Delay buffers in front of a pin. A pin further than the spread distance from the nearest other
+# pin of its net gets its buffers spread evenly along the way from that pin: in run r23 a
+# group's delay buffer beside its gate, at the end of a 100 um net from a leaf buffer, read
+# 98.2 ps of slew at SS on the routed extraction, which the estimate had passed.
 proc add_delay_buffers {pin count} {
-  global clock_delay_buffer delay_serial
+  global clock_delay_buffer delay_serial clock_delay_spread
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [$pin getBBox]
+  set pin_x [$box xMin]
+  set pin_y [$box yMin]
+  set from_x $pin_x
+  set from_y $pin_y
+  set nearest ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {$iterm eq $pin} {
+      continue
+    }
+    set other [$iterm getBBox]
+    set x [expr {([$other xMin] + [$other xMax]) / 2}]
+    set y [expr {([$other yMin] + [$other yMax]) / 2}]
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set from_x $x
+      set from_y $y
+    }
+  }
+  if {$nearest eq "" || $nearest <= $clock_delay_spread * $dbu} {
+    set from_x $pin_x
+    set from_y $pin_y
+  }
   for {set index 0} {$index < $count} {incr index} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] clock_trim_$delay_serial]
     set output [odb::dbNet_create $block clock_trim_net_$delay_serial]
@@ -202,8 +231,8 @@ proc add_delay_buffers {pin count} {
     [$buffer findITerm Y] connect $output
     $pin disconnect
     $pin connect $output
-    set box [$pin getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
+    set share [expr {($index + 1.0) / ($count + 1)}]
+    $buffer setLocation [expr {round($from_x + $share * ($pin_x - $from_x))}] [expr {round($from_y + $share * ($pin_y - $from_y))}]
     $buffer setPlacementStatus PLACED
   }
 }

@@ -35,7 +35,7 @@ global_route -start_incremental
 # The tree stage balances on its estimate, which reads long clock nets faster than the routed
 # extraction: on the route of run r23, three SRAMs led their feeding registers by 43 to 50 ps
 # at SS. An SRAM that leads by more than the lead window at SS gets delay buffers between its
-# gate and its clock pin, as many as bring it back to the tree stage's aim. They go on a new
+# gate and its clock pin, until it is inside the window. They go on a new
 # net beside the gate, for which the extraction has no wire: on the gate's long routed input
 # net the repair would time the new load without that wire (hold -8.79 ps at FF after the
 # reroute, run r23). Clock drivers are not sized here, since the repair's timing of a sized
@@ -91,10 +91,12 @@ proc pin_latency_ps {pin_name corner} {
   return [expr {[dict get $latency clk $corner] * 1e12}]
 }
 
-proc trim_sram_leads {} {
-  global block sram_clock_lead_max_ps sram_clock_advance_ps sram_clock_lead_min_fast_ps clock_delay_step_ps
+# Leads of every SRAM on its feeding registers at SS and FF, by SRAM: {gate lead lead_fast}
+proc sram_leads {} {
+  global block
   sta::worst_slack_cmd max
   set table [clk_latencies]
+  set leads {}
   foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} {
       continue
@@ -118,19 +120,39 @@ proc trim_sram_leads {} {
       set fast [expr {$fast + $pin_fast}]
     }
     set count [dict size $feeders]
-    set lead [expr {$slow / $count - [pin_latency_ps [$macro getName]/clk slow]}]
-    set lead_fast [expr {$fast / $count - [pin_latency_ps [$macro getName]/clk fast]}]
-    puts [format "%s: %.1f ps ahead of its feeding registers at SS, %.1f ps at FF" [$macro getName] $lead $lead_fast]
-    if {$lead <= $sram_clock_lead_max_ps} {
-      continue
+    dict set leads $macro [list $gate [expr {$slow / $count - [pin_latency_ps [$macro getName]/clk slow]}] \
+      [expr {$fast / $count - [pin_latency_ps [$macro getName]/clk fast]}]]
+  }
+  return $leads
+}
+
+# One delay buffer a round goes in front of each SRAM still over the window, and the leads are
+# read again, since a buffer's share differs: the first one relieves the gate of the SRAM's
+# clock pin and its wire, and took only 3 to 4 ps at SS in run r23, and a further one about a
+# buffer's delay. A buffer goes in only while the FF lead keeps the window's FF minimum after
+# half a step. The new nets lie beside the gate and the SRAM's clock pin, so that their
+# missing wires change little in the reading.
+proc trim_sram_leads {} {
+  global sram_clock_lead_max_ps sram_clock_lead_min_fast_ps clock_delay_step_ps sram_trim_rounds
+  for {set round 1} {$round <= $sram_trim_rounds + 1} {incr round} {
+    set trimmed 0
+    dict for {macro entry} [sram_leads] {
+      lassign $entry gate lead lead_fast
+      puts [format "round %d: %s %.1f ps ahead of its feeding registers at SS, %.1f ps at FF" $round [$macro getName] $lead $lead_fast]
+      if {$lead <= $sram_clock_lead_max_ps || $round > $sram_trim_rounds} {
+        continue
+      }
+      if {$lead_fast - $clock_delay_step_ps / 2.0 < $sram_clock_lead_min_fast_ps} {
+        puts [format "round %d: %s kept, since a delay buffer would leave it under %s ps ahead at FF" $round [$macro getName] $sram_clock_lead_min_fast_ps]
+        continue
+      }
+      insert_delay_buffers [$macro findITerm clk] 1 $gate
+      puts [format "round %d: %s: a delay buffer between its gate %s and its clock pin" $round [$macro getName] [$gate getName]]
+      incr trimmed
     }
-    # The delay buffer takes about half as long at FF as at SS.
-    set buffers [expr {max(1, round(($lead - $sram_clock_advance_ps) / $clock_delay_step_ps))}]
-    while {$buffers > 1 && $lead_fast - $buffers * $clock_delay_step_ps / 2.0 < $sram_clock_lead_min_fast_ps} {
-      incr buffers -1
+    if {$trimmed == 0} {
+      break
     }
-    insert_delay_buffers [$macro findITerm clk] $buffers $gate
-    puts [format "%s: %d delay buffers between its gate %s and its clock pin" [$macro getName] $buffers [$gate getName]]
   }
 }
 

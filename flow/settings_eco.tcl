@@ -19,3 +19,5 @@ set eco_slew_margin_percent 10
 # SRAM leads are trimmed with the tree stage's delay buffer and step.
 set clock_delay_buffer BUFx12f_ASAP7_75t_L
 set clock_delay_step_ps 20
+# An SRAM over the lead window gets at most this many delay buffers, one a round.
+set sram_trim_rounds 3

@@ -25,6 +25,8 @@ set clock_delay_buffers_max 6
 set clock_sink_reach 20
 # A register further than this from its leaf buffer moves to a nearer leaf of its group.
 set clock_sink_far 40
+# A pin further than this from the other pins of its net gets its delay buffers spread along the way.
+set clock_delay_spread 20
 # 70 ps at SS on the placement estimate leaves the routed clock pins about 54 ps at TT.
 set clock_sink_slew_ps 70
 set clock_tree_slew_ps 80
