@@ -34,8 +34,8 @@ global_route -start_incremental
 # SRAM clock leads on the routed wires
 # The tree stage balances on its estimate, which reads long clock nets faster than the routed
 # extraction: on the route of run r23, three SRAMs led their feeding registers by 43 to 50 ps
-# at SS. An SRAM that leads by more than the lead window at SS gets delay buffers between its
-# gate and its clock pin, until it is inside the window. They go on a new
+# at SS. An SRAM that leads by more than the lead window at SS, less an allowance for the
+# reroute, gets delay buffers between its gate and its clock pin until it is inside. They go on a new
 # net beside the gate, for which the extraction has no wire: on the gate's long routed input
 # net the repair would time the new load without that wire (hold -8.79 ps at FF after the
 # reroute, run r23). Clock drivers are not sized here, since the repair's timing of a sized
@@ -133,13 +133,14 @@ proc sram_leads {} {
 # half a step. The new nets lie beside the gate and the SRAM's clock pin, so that their
 # missing wires change little in the reading.
 proc trim_sram_leads {} {
-  global sram_clock_lead_max_ps sram_clock_lead_min_fast_ps clock_delay_step_ps sram_trim_rounds
+  global sram_clock_lead_max_ps sram_clock_lead_min_fast_ps clock_delay_step_ps sram_trim_rounds sram_reroute_allowance_ps
+  set trim_above [expr {$sram_clock_lead_max_ps - $sram_reroute_allowance_ps}]
   for {set round 1} {$round <= $sram_trim_rounds + 1} {incr round} {
     set trimmed 0
     dict for {macro entry} [sram_leads] {
       lassign $entry gate lead lead_fast
       puts [format "round %d: %s %.1f ps ahead of its feeding registers at SS, %.1f ps at FF" $round [$macro getName] $lead $lead_fast]
-      if {$lead <= $sram_clock_lead_max_ps || $round > $sram_trim_rounds} {
+      if {$lead <= $trim_above || $round > $sram_trim_rounds} {
         continue
       }
       if {$lead_fast - $clock_delay_step_ps / 2.0 < $sram_clock_lead_min_fast_ps} {

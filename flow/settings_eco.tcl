@@ -21,3 +21,7 @@ set clock_delay_buffer BUFx12f_ASAP7_75t_L
 set clock_delay_step_ps 20
 # An SRAM over the lead window gets at most this many delay buffers, one a round.
 set sram_trim_rounds 3
+# The full reroute after the repair moves an SRAM's lead too: u_gain_ram2's went from 39.6 ps at
+# SS, inside the 40 ps window and so not trimmed, to 40.8 ps in run r24. An SRAM is trimmed
+# while it leads by more than the window less this allowance.
+set sram_reroute_allowance_ps 4
