@@ -58,14 +58,13 @@ set port_spare 4.0
 
 # Listed figures
 # A target that the grade lists as missed (README, table of targets, and the clock_tree row of
-# signoff/pending) is held to the figure given for it there: the register latency spread to
-# 65.4 ps, the SRAM lead at SS to 46.9 ps and the slew at every pin of the trees to 98.2 ps. A
-# figure past it, to the 0.1 ps that the figures are given in, fails as past listed, which
-# checks/own.sh does not take as pending. Each variable may tighten its figure for a negative
-# test, never loosen it.
-set spread_listed [upper_bar CHECK_LISTED_SPREAD 65.4]
-set lead_listed [upper_bar CHECK_LISTED_SRAM_LEAD 46.9]
-set tree_slew_listed [upper_bar CHECK_LISTED_TREE_SLEW 98.2]
+# signoff/pending) is held to the figure given for it there. A figure past it, to the 0.1 ps
+# that the figures are given in, fails as past listed, which checks/own.sh does not take as
+# pending. The grade lists none of these three as missed, so each listed figure equals its
+# target. Each variable may tighten its figure for a negative test, never loosen it.
+set spread_listed [upper_bar CHECK_LISTED_SPREAD 60]
+set lead_listed [upper_bar CHECK_LISTED_SRAM_LEAD 40]
+set tree_slew_listed [upper_bar CHECK_LISTED_TREE_SLEW 90]
 
 # Stage databases
 # CHECK_STAGE_DBS lists the databases of the stages in flow order, each named by its file.
