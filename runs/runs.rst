@@ -281,3 +281,23 @@ the clock tree stage on, on r21's stitched placement.
      - 71,148
      - 9,244
      - 56.5%
+   * - r24
+     - 1.2 GHz grade, clock tree stage to GDS with delay buffers spread along long ways; own clock_tree check failed one SRAM lead (40.8 ps at SS); not signed off
+     - +32.9 (OpenROAD's extraction)
+     - 0
+     - +9.3 (OpenROAD's extraction)
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - not counted
+   * - r25
+     - r24 from the ECO stage with the SRAM trim's reroute allowance; SIGNOFF PASS in one run, own clock_tree check met
+     - +36.7
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 71,233
+     - 9,249
+     - 56.5%

@@ -9,9 +9,9 @@ pixels, tracks the beam center, crops a window around it, bins it 2 x 2 and send
 arrive on a 16-bit register ring clocked at 200 MHz. Seven SRAM macros hold the
 mask map, four gain-code maps and the binning row.
 
-![final placement by unit, spare clusters framed](runs/r23_units.png)
+![final placement by unit, spare clusters framed](runs/r25_units.png)
 
-Final placement of run r23, the 1.2 GHz grade, by unit: frame checker dark
+Final placement of run r25, the 1.2 GHz grade, by unit: frame checker dark
 blue, map slices cyan, gain green, interpolation orange, centroid red, crop
 purple, bin brown, square root pink, output olive, register ring and register
 file ochre, cells of no unit light grey. The 66 clusters of spare cells are
@@ -57,22 +57,24 @@ configuration (`signoff/fcp_1200.toml` with the locked
 `signoff/fcp_1200.limits.toml`), build folder (`build/fcp_1200`), reference
 views (`views/fcp_1200/`) and rows in `runs/signoff.csv`. `make signoff` and
 CI build the grade. It is not released: the figures below are of the
-development run r23 (`runs/r23_clock_tree_833.rst`), not of a release run
-from a fresh clone. r23 is the flow of commit 88ee1f2 from the clock tree
-stage to GDS, on the stitched placement of the flow of commit 9f3ac7c (run
-r21), whose stages up to scan stitching have the same inputs. Later commits
-change only checks, documents, records and reference views.
+development run r25 (`runs/r24_clock_tree_833.rst`), not of a release run
+from a fresh clone. r25 is the flow of commit 51edd27 from the ECO stage to
+GDS on the route of run r24, which is the flow of commit a6997f9 from the
+clock tree stage on the stitched placement of the flow of commit 9f3ac7c (run
+r21), whose stages up to scan stitching have the same inputs. Commits
+a6997f9 and 51edd27 differ only in the ECO stage. Later commits change only
+checks, documents, records and reference views.
 
 Since run r21 the SRAMs' library setup and hold times carry the 10% derate of
 a typical-only view in both modes (`-cell_check` 1.10, early and late): 50 ps
 before, 55 ps after at `u_map.u_gain_ram0.u_sram/we_in` at SS and FF. The
 static drop is held to the block's 1% share of the chip's 3%.
 
-| target | specification | measured (run r23, commit 88ee1f2) | state |
+| target | specification | measured (run r25, commit 51edd27) | state |
 |---|---|---|---|
-| compute clock | 833 ps at SS, 5% OCV (10% on the SRAMs' arcs and checks), 27 ps uncertainty | setup +34.06 ps at SS | met |
-| hold, every corner and mode | not negative | +8.38 ps (FF) | met |
-| SRAM setup and hold checks | library times with the 10% derate | 55 ps in place of 50 ps at every SRAM input; worst SRAM input +59.60 ps setup at SS, +9.21 ps hold at FF (`runs/r21_sram_checks.tcl` on the sign-off's extraction) | met |
+| compute clock | 833 ps at SS, 5% OCV (10% on the SRAMs' arcs and checks), 27 ps uncertainty | setup +36.69 ps at SS | met |
+| hold, every corner and mode | not negative | +8.58 ps (FF) | met |
+| SRAM setup and hold checks | library times with the 10% derate | 55 ps in place of 50 ps at every SRAM input; worst SRAM input +43.57 ps setup at SS, +9.43 ps hold at FF (`runs/r21_sram_checks.tcl` on the sign-off's extraction) | met |
 | frame interval, sustained workload | at most 8,224 cycles | 8,224 | met |
 | pixel latency | exactly 25 cycles, as release 1.3 | 25 | met |
 | tracked origin after a frame's last beat | at most 30 cycles (23 as release 1.3) | exactly 23, RTL assertion in every bench run | met |
@@ -80,30 +82,32 @@ static drop is held to the block's 1% share of the chip's 3%.
 | outline, pins, pin order, edges | equal to release 1.3's | LEF footprint and pin table equal (own check `views`, with two negative cases) | met |
 | die area | 43,397 to 43,398 um2 | 43,397.5 um2 | met |
 | placed utilization | at most 70% (53% at synthesis sized the outline at 1.125 GHz) | 56.5% placed | met |
-| SLVT share | at most 28% of cells, from synthesis on | 11.38% in the synthesized netlist, 9.37% in the final database | met |
+| SLVT share | at most 28% of cells, from synthesis on | 11.38% in the synthesized netlist, 9.48% in the final database | met |
 | flop fanout after routing | at most 24 | 17 | met |
 | spare cells | every register within 24 um of a complete cluster | 66 of 66 clusters complete, farthest register 21.3 um | met |
-| clock-pin slew at TT | at most 60 ps (sign-off), at most 54 ps (target) | 40.5 ps | met |
-| slew at every pin of the tree, SS | at most 90 ps | 98.2 ps at `clock_trim_1/A`, one pin over 90 ps (listed figure 98.2 ps) | missed |
-| register latency spread | at most 60 ps at SS | 60.7 ps (listed figure 65.4 ps) | missed |
-| SRAM clock lead on its feeding registers | ahead at SS and FF, at most 40 ps at SS | 16.1 to 46.9 ps at SS, 10.0 to 30.1 ps at FF (listed figure 46.9 ps) | missed (two SRAMs) |
-| port registers from the mean arrival | within 41.65 ps (sign-off), 37.65 ps (target) | 35.1 ps at SS, 20.5 ps at FF | met |
+| clock-pin slew at TT | at most 60 ps (sign-off), at most 54 ps (target) | 42.1 ps | met |
+| slew at every pin of the tree, SS | at most 90 ps | 82.4 ps at `clkbuf_leaf_21_u_control.u_regs.staging_clk/A` (r23: 98.2 ps) | met |
+| register latency spread | at most 60 ps at SS | 51.4 ps (r23: 60.7 ps) | met |
+| SRAM clock lead on its feeding registers | ahead at SS and FF, at most 40 ps at SS | 21.7 to 34.4 ps at SS, 11.5 to 24.1 ps at FF (r23: up to 46.9 ps at SS) | met |
+| port registers from the mean arrival | within 41.65 ps (sign-off), 37.65 ps (target) | 30.9 ps at SS, 14.4 ps at FF | met |
 | power, SS, sustained workload | reported beside release 1.3's 29.5 mW (estimate) | 30.1 mW | estimate |
-| static IR drop | the block's own drop at most 1% per rail, its share of the chip's 3% | 0.78% | met |
+| static IR drop | the block's own drop at most 1% per rail, its share of the chip's 3% | 0.77% (VSS), 0.54% (VDD) | met |
 | routing, DRC, LVS | clean | no router marker, no judged DRC marker (92 of 459 windows), LVS clean; the SRAM cells are black boxes | met |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 28 of 30 and 19 of 20 | met |
-| timing models | never optimistic against block STA (5 ps), within 22 ps of flat timing | 1.43 to 2.60 ps over block STA, 1.79 to 11.49 ps under flat timing in the test parent | met |
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS fcp_1200: 30 passed` in one `make signoff` run; own scripts passing with `clock_tree` open in `signoff/pending`, run again after the check's listed figures were compared at 0.1 ps; `--record` renewed `runs/signoff.csv` | met |
+| timing models | never optimistic against block STA (5 ps), within 22 ps of flat timing | 1.43 to 2.61 ps over block STA, 1.78 to 11.65 ps under flat timing in the test parent | met |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS fcp_1200: 30 passed` in one `make signoff` run, whose own scripts passed with nothing pending; `--record` renewed `runs/signoff.csv` | met |
 
 The trial r18 (`runs/r18_trial_833.rst`) gave each lever its budget, and the
 one RTL change so far is the centroid decision (commit 45b5be1): both
 quotients are clamped to an origin while the remainder's sign is found, in the
 same cycle, which took the path into `tracked_x` from 16 cells to 11. The
-tree stage balances the trees on its placement estimate; the ECO stage, on
-the routed extraction, trims SRAMs that lead their feeding registers by more
-than 40 ps and repairs setup to 45 ps and hold to 12 ps before it routes the
-whole block again. Run r23's clock tree misses three of its own targets, each
-within the figure listed for it (`clock_tree` in `signoff/pending`).
+tree stage balances the trees on its placement estimate, and spreads the
+delay buffers of a pin far from its net along the way to it; the ECO stage,
+on the routed extraction, trims SRAMs that lead their feeding registers by
+more than 36 ps (the 40 ps target less an allowance for the reroute), a delay
+buffer a round, and repairs setup to 45 ps and hold to 12 ps before it routes
+the whole block again. Run r25's clock tree meets every target of the own
+`clock_tree` check, and `signoff/pending` is empty.
 
 ### Release 1.3 (1.125 GHz)
 
@@ -146,7 +150,7 @@ The table of runs is `runs/runs.rst`.
 ### Changes since release 1.3 (towards release 2.0)
 
 Release 1.3 is commit c9fbb87 (release run r17). These changes are of the
-grade's development runs r18 to r23 and are not released.
+grade's development runs r18 to r25 and are not released.
 
 - The grade's own files: `designs/fcp_1200.json` (the bench at 0.833 ns),
   `constraints/fcp_1200_func.sdc` and `constraints/fcp_1200_shift.sdc` (period
@@ -184,6 +188,13 @@ grade's development runs r18 to r23 and are not released.
   of far clock sinks (commit 6ac21da) is no longer in the build.
 - The own `clock_tree` check holds each listed miss to its listed figure
   (commit a26cefe).
+- The clock tree stage spreads the delay buffers of a pin more than 20 um
+  from the nearest other pin of its net along the way from that pin (the
+  98.2 ps pin of run r23), and the ECO stage trims an SRAM lead a delay
+  buffer a round, reading the leads again after each (commit a6997f9), while
+  it is over 36 ps at SS (commit 51edd27). Run r25 met every target of the
+  own `clock_tree` check, whose listed figures now equal its targets, and
+  the check's row left `signoff/pending` (commit bcff5de).
 - The interface, specification and integration notes state the cycles at the
   pins after resets, around a start of frame and of the status and counter
   changes, the master's rules after resets, and that `fcp.gds` holds the
@@ -344,15 +355,14 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 Of the 1.2 GHz grade (release 2.0 not built):
 
-- No release run yet. Release 2.0 must be built once from a fresh clone with an empty build folder (`make signoff`, `signoff run signoff/fcp_1200.toml --release`, `make handoff`, `--record`); the figures above are of the development run r23. Its `make signoff` ended in SIGNOFF PASS, and its own checks failed `clock_tree` on figures a few hundredths over the listed 46.9 and 98.2 ps; after the check compared at 0.1 ps, `checks/own.sh` passed on the same files with `clock_tree` open.
-- The own `clock_tree` row stays open (`signoff/pending`, run r23): register latency spread 60.7 ps at SS against 60 ps (listed figure 65.4 ps); `u_gain_ram1` and `u_mask_ram` 46.9 and 40.2 ps ahead of their feeding registers at SS against 40 ps, worse than r22's 44.0 ps; slew 98.2 ps at SS at `clock_trim_1/A` against 90 ps (r22: 80.5 ps). The tree stage balances on its estimate, which reads the long top nets above the back and pipeline gates 15 to 25 ps slower than the routed wires; the ECO's trims between gate and SRAM took 3 to 4 ps each; sizing the driver of the 98.2 ps net on the routed database broke hold after the reroute, since the repair timed its gates 11.6 ps earlier where the wires gave 28 ps (`runs/r23_clock_tree_833.rst`).
-- The ECO stage still repairs to 45 ps and routes the whole block again. The stage that routes only the nets that it touched did not converge and is not in this tree. The repair times a new load on a routed net without that net's wire, so clock edits there are kept to new short nets.
+- No release run yet. Release 2.0 must be built once from a fresh clone with an empty build folder (`make signoff`, `signoff run signoff/fcp_1200.toml --release`, `make handoff`, `--record`); the figures above are of the development run r25, whose `make signoff` ended in SIGNOFF PASS with the own scripts passing and nothing pending.
+- The ECO stage still repairs to 45 ps and routes the whole block again. Its SRAM trim counts on the timer's reading of new nets that the extraction does not hold; in run r25 the first delay buffer of a trim moved the lead by 0.3 ps on the timer and the second by 15.4 ps, and the reroute then took another 1.4 and 2.2 ps. The tree stage's estimate still reads the long top nets slower than the routed wires: the ungated registers, brought to the group mean on the estimate, come 19.8 ps after the register mean on r25's routed wires. The stage that routes only the nets that it touched did not converge and is not in this tree. The repair times a new load on a routed net without that net's wire, so clock edits there are kept to new short nets.
 - Shallower matching chains ahead of the ungated registers were not built (10 delay buffers on the way to the ungated registers).
 - `make release-1.3` was not run in this tree; release 1.3's own commit built it in release run r17.
 - The pixel and ring timings of the grade rest on typical-only SRAM views, so their arcs and their setup and hold checks carry 10% derate, and the power and drop figures are estimates.
 - `fcp.gds` holds the five `fakeram7_256x256` and the two `fakeram_32x46` cells as empty cells, since the kit has no layout for them, and the sign-off's DRC and LVS treat them as black boxes: the chip supplies their layouts and checks DRC and LVS across their edges.
 - DRC ran on the windows that the sign-off command draws (92 of 459); the others are not checked.
-- Three mutants survive each sign-off run: 15, 30 and 96 in r23's. Mutant 30 was shown equal to the RTL in release 1.1, and 15 and 96 are discussed in `runs/r08_closure.rst`. Mutant 21 (`u_centroid.product_valid` stuck at 1 in `product_valid && product_start`, in the logic of `sum_rows_owed`) has no better test yet, since the bench is locked for this grade.
+- Three mutants survive each sign-off run: 15, 30 and 96 in r25's. Mutant 30 was shown equal to the RTL in release 1.1, and 15 and 96 are discussed in `runs/r08_closure.rst`. Mutant 21 (`u_centroid.product_valid` stuck at 1 in `product_valid && product_start`, in the logic of `sum_rows_owed`) has no better test yet, since the bench is locked for this grade.
 - With `scan_en` at 1, OpenSTA clocks only the registers behind no clock gate, so the shift mode's timing covers 340 of 6,974 compute-domain registers (read on run r19's hand-off netlist).
 - The hand-off models hold within 22 ps of flat timing only when the parent drives `clk`, `ring_clk`, `s_axis_tvalid` and `ring_in_valid` with a `BUFx12f` or stronger (integration notes, section Timing models). `fcp_pg.v` has not been through LVS against `fcp.gds`.
 
