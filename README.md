@@ -279,7 +279,7 @@ and negative checks (`make flow-ci`), `signoff run --early` on the stitched
 placement, the four-state reset run, and the mutants of
 `STATUS.under_floor_seen` with their negative case (`make mutants-status`).
 On a clean clone with an empty HOME and an emptied environment (PATH only),
-`.ci/run` passed in 1,081 s (18 minutes) at 4 threads (commit 155854d; the
+`.ci/run` passed in 822 s (14 minutes) at 4 threads (commit 07f3b16; the
 later commits change only the README).
 `tb/run.sh` builds and runs the bench alone.
 
